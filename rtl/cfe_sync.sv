@@ -1,0 +1,23 @@
+module cfe_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+  logic [1:0][WIDTH-1:0] stage_q;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_q <= '0;
+    end else begin
+      stage_q[0] <= d;
+      stage_q[1] <= stage_q[0];
+    end
+  end
+
+  assign q = stage_q[1];
+
+endmodule
