@@ -74,7 +74,10 @@ Event processor
 
 A record is 13 beats. ``ev_first`` is high on beat 0 and ``ev_last`` on beat
 12. ``ev_valid`` stays high until its beat is taken, and ``ev_data``,
-``ev_first`` and ``ev_last`` do not change while a beat waits. A record is
+``ev_first`` and ``ev_last`` do not change while a beat waits. The port
+register is loaded only when it is empty, so ``ev_valid`` is low for one cycle
+after every beat taken, and a record takes 26 cycles with ``ev_ready`` held
+high. This keeps the path from ``ev_ready`` to one register. A record is
 offered only when it is complete. A pixel reset cuts a record, which is never
 resumed, so the event processor drops a record that has no ``ev_last`` before
 the next ``ev_first``.
@@ -164,10 +167,13 @@ address  name        type  reset        fields
 
 ``G`` in the ``ID`` reset value is ``COOC_LEVELS``. ``TILES`` and ``DROPS``
 wrap at 16 bits. ``STATUS[15:8]``, ``[17]``, ``TILES`` and ``DROPS`` come from
-the pixel side through the status snapshot and lag it by a few fabric-clock
-cycles. After a pixel reset they read zero once the next status snapshot has
-arrived. ``STATUS[16]`` is set by a commit and by a fabric reset, and cleared
-when the pixel side loads the snapshot.
+the pixel side through the status snapshot and lag it by about ten
+fabric-clock cycles. A pixel reset cuts the status handshake, which the fabric
+side abandons and restarts after 256 of its cycles, so after a pixel reset
+these fields can hold their old values for up to 300 fabric-clock cycles
+before they read zero. ``STATUS[16]`` is set by a commit and by a fabric
+reset, and cleared when the fabric side loads the hold register for the pixel
+side, a few pixel-clock cycles before the snapshot is taken.
 
 A write of 1 to ``COMMIT[0]`` copies ``CTRL``, ``K``, ``BG0`` to ``BG3``,
 ``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the committed set and
@@ -184,8 +190,11 @@ The slave samples the address phase when ``ahb_hsel``, ``ahb_hready`` and
 transfers with ``ahb_hsel`` low, get a zero-wait OKAY and change nothing.
 A transfer to a mapped address completes with zero wait states and OKAY. A
 write takes ``ahb_hwdata`` in its data phase and the register changes at the
-end of that phase. Read data comes in the data phase. A write to a read-only
-register, or to ``COMMIT`` with bit 0 clear, is ignored with OKAY.
+end of that phase. Read data comes in the data phase, and ``ahb_hrdata`` is zero outside a read
+data phase. A write to a read-only register, or to ``COMMIT`` with bit 0
+clear, is ignored with OKAY. AHB-Lite forbids unaligned transfers. The slave
+takes the lanes of a halfword from ``ahb_haddr[1]`` alone and ignores
+``ahb_haddr[1:0]`` for a word.
 
 A transfer to an unmapped address (0x03C, 0x048 and above) or with
 ``ahb_hsize`` above word gets the two-cycle ERROR response: ``ahb_hresp`` high

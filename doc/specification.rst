@@ -256,8 +256,9 @@ until a snapshot taken after the last pixel reset has arrived.
 
 Status returns the same way: the fabric side requests, the pixel side loads its
 status hold register, and the fabric side captures it. The fabric side repeats
-this continuously, so status registers lag the pixel side by a few
-fabric-clock cycles.
+this continuously, so status registers lag the pixel side by about ten
+fabric-clock cycles in steady operation, and by up to 300 after a pixel reset
+that cuts a status handshake.
 
 Clocks and resets
 =================
