@@ -1,0 +1,72 @@
+include = "signoff/cfe.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/cfe/synth/cfe.v"
+def = "build/cfe/final/cfe.def"
+gds = "build/cfe/final/cfe.gds"
+
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/cfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/cfe_shift.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# crossings of the functional mode
+[[crossing]]
+scheme = "synchroniser"
+from = ["pix_rst_n"]
+modes = ["func"]
+reason = "the pixel reset is asynchronous; its assertion and release pass two stages of cfe_reset_sync"
+
+[[crossing]]
+scheme = "other"
+from = ["pix_rst_n"]
+modes = ["shift"]
+reason = "in test mode the tester drives the pixel reset directly through the bypass of cfe_reset_sync"
+
+[[timing.macro_pin]]
+name = ["u_sram_b*c*.u_macro/addr0*", "u_sram_b*c*.u_macro/addr1*", "u_sram_b*c*.u_macro/wmask0*"]
+reason = "the macro's 0.04 ns transition limit on address and mask pins is met by no cell; the pins are held to the data limit of 0.75 ns"
+
+# the shift mode keeps the functional port budgets, so the scan test sees the same environment
+[[timing.port]]
+name = "of_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[timing.port]]
+name = "is_*"
+modes = ["shift"]
+output_ns = [0.0, 5.6]
+
+[[timing.port]]
+name = "ev_*"
+modes = ["shift"]
+input_ns = [0.0, 6.8]
+output_ns = [0.0, 6.8]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "fab_rst_n"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
