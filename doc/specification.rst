@@ -335,8 +335,9 @@ Full scan has seven chains on ``pix_clk`` (``scan_in[6:0]`` to
 floorplan and stitched by location after the first global placement. No chain
 ends on a synchronizer's first stage, and ``scan_en`` gets a buffer tree.
 Clock gates (``sky130_fd_sc_hd__sdlclkp`` behind ``cfe_clock_gate``, test
-enable on ``scan_en``) gate each channel's accumulators and each row of each
-co-occurrence matrix. The scan ports are declared in the RTL with the outputs
+enable on ``scan_en``) gate each channel's accumulators, each row of each
+co-occurrence matrix, and each co-occurrence unit's previous-row buffer, which
+moves only while pixels flow. The scan ports are declared in the RTL with the outputs
 tied low until stitching.
 
 Floorplan
