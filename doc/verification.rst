@@ -1,0 +1,242 @@
+================
+cfe verification
+================
+
+The block is verified by one self-checking top-level testbench, ``cfe_tb``
+(``tb/cfe_tb.sv`` with the package ``tb/cfe_tb_pkg.sv``), and by a reference
+model in Python (``model/cfe_model.py``). Both are written from *cfe: per-cell
+feature extractor* and *cfe interface*, not from the RTL. The design stands
+once as ``dut`` with its parameters as built, and the bench reaches it only
+through the top ports. ``scan_en``, ``test_mode`` and ``scan_in`` are held at
+0.
+
+The bench runs in Verilator 5 (``--binary --timing``), which is how sign-off
+runs it, and in the four-state simulator. Each run is selected by
+``+test=NAME`` and seeded by ``+seed=N``. Sign-off adds ``+period_ns`` for
+``pix_clk``. ``fab_clk`` is 20 ns unless ``+fab_ps`` sets it, and starts at
+an offset of ``+fab_phase_ps``, so the two clocks have no fixed phase. Two runs
+use a fabric period a few picoseconds off 20 ns, so that the phase drifts
+through every value during the run. The last line of a run is
+``BENCH PASS`` only when every check passed, else ``BENCH FAIL``. A watchdog
+ends a run at 3 ms of simulated time, and every wait in the bench has its own
+limit.
+
+Bench structure
+===============
+
+All stimulus is applied a quarter period after a rising edge, and every port
+is sampled half a period before the next rising edge. A check therefore never depends
+on the order of events within a time step, and it holds for netlists too.
+
+================================  =====================================================================
+part                              function
+================================  =====================================================================
+object finder                     Queue of beats with optional gaps. While ``of_valid`` is low the data,
+                                  tag, ``of_first`` and ``of_last`` carry random values.
+object finder monitor             Applies the framing rules of *Tile transfer* to the beats that are
+                                  taken, and keeps accepted tiles with the time of their ``of_first``.
+image-store monitor               Books a slot at each ``is_start`` and expects the 1,024 beats of the
+                                  tile on consecutive cycles from exactly 5 cycles later.
+event-processor sink              ``ev_ready`` always high, random with a set probability, held low, or
+                                  dropped at a chosen beat of the next record. Checks the first/last
+                                  pairing and that a waiting beat does not change.
+AHB-Lite master                   Pipelined transfers of any size, IDLE and BUSY, transfers to another
+                                  slave with wait states on ``ahb_hready``, and the response of every
+                                  data phase.
+register model                    Staged registers, committed set, sequence number and restart flag,
+                                  and the history of committed sets with their times.
+scoreboard                        Computes each record and the tile's image-store beats with the bench
+                                  model when the record header arrives, using the committed set whose
+                                  sequence number the header carries.
+================================  =====================================================================
+
+The bench model (class ``TileModel``) forms the thresholds, the running
+background, the dilated masks, spots, accumulators, co-occurrence sums, record
+beats and image-store beats. The Python model does the same independently. The
+two share only the pixel generator, a 32-bit integer hash that both implement,
+so that a tile is named by its kind, two levels and a seed.
+
+Checks in every run
+===================
+
+- ``of_ready``, ``is_start``, ``is_valid`` and ``ev_valid`` change only at a
+  rising edge of ``pix_clk``, also when ``pix_rst_n`` asserts between edges
+  (SR-2). The stimulus changes a quarter period after the edge, so a
+  combinational path from an input to these outputs fails the same check.
+- From the fourth rising edge of a pixel reset these four outputs are low and
+  no beat is taken. For 16 cycles after the release of a reset of at least
+  four cycles ``of_ready`` stays low.
+- A record is 13 beats with ``ev_first`` on beat 0 and ``ev_last`` on beat 12.
+  A new ``ev_first`` inside a record fails, unless a pixel reset came between
+  the two, in which case the cut record is dropped as the event processor
+  would drop it (DR-03).
+- A beat offered with ``ev_ready`` low is offered again, unchanged, at the next
+  edge.
+- Every record is compared beat by beat with the bench model, and the tile's
+  1,024 image-store beats with the dilated masks of the same computation. The
+  record's tag must match the tile's ``of_first`` and ``is_tag``, and its index
+  must count the records since the last pixel reset.
+- The sequence number in a record must belong to a commit made before the
+  tile's ``of_first``, and no commit made more than 1.5 us before it (8 us near
+  a fabric reset) may be newer. The tile is then checked against that set, so
+  a tile that mixed two sets, or that kept a stale set, fails (DR-01, DR-04,
+  SR-1, SR-3, SR-5).
+- Passes started since the last pixel reset exceed the records fully taken by
+  at most two, so a stalled event processor holds the pass at the tile
+  boundary.
+- ``is_data`` is zero while ``is_valid`` is low.
+- Every AHB transfer to a mapped address completes with no wait state and
+  OKAY. An unmapped address, or a size above word, gets ``ahb_hresp`` high with
+  ``ahb_hreadyout`` low, then both high, and a read returns zero. With no data
+  phase of its own the slave shows ``ahb_hreadyout`` high and ``ahb_hresp``
+  low. Every read of ``ID`` or of a configuration register is compared with the
+  register model on the lanes that its size selects, and a read of ``COMMIT``
+  must return zero in the bits that it does not name.
+- At the end of each phase ``TILES``, ``DROPS`` and ``STATUS`` match the counts
+  of the monitors and the committed sequence number, and no tile, record or
+  image-store beat is left over.
+
+Runs
+====
+
+The runs of ``design.json`` are listed below. Several scenarios share a run.
+
+=============================  ==========================================================  ==================
+run                            scenarios                                                   findings
+=============================  ==========================================================  ==================
+``test=workload``              Configuration and tiles read from ``tests/cases/workload    DR-07
+                               .hex``. Ten tiles back to back, object finder always
+                               valid, event processor always ready. Each record is also
+                               compared with the Python model's record in the same
+                               file. Prints ``FIGURE tile_cycles`` (longest interval
+                               between ``is_start`` after the third tile, which must be
+                               at most 1,100) and ``FIGURE pass_latency``. This run
+                               gives the activity for power.
+``test=stalls``                Random gaps in the object finder stream and one gap of       DR-07
+                               1,500 cycles inside a tile. ``ev_ready`` held low at a
+                               tile boundary for 6,000 cycles: exactly two passes start
+                               and four tiles land, then ingest stops. ``ev_ready``
+                               random, down to 15% high, inside records.
+``test=config``                Commits 0 to 1,075 cycles after the ``of_first`` of each    DR-04, SR-1
+                               of eight tiles, each with a random configuration. A set
+                               spread over four registers with the second half written
+                               2 us after the first while tiles land, ``STATUS``
+                               unchanged by the staged writes. Two commits in close
+                               transfers.
+``test=resets``                Pixel reset while a tile lands after an even number of      DR-01, DR-03,
+                               commits and while a pass runs after an odd number, with a   SR-2, SR-5
+                               tile offered in the first cycle after the release. Pixel
+                               reset at each of the 13 beat positions of a record and
+                               just after its last beat. Four 3 ns pixel resets right
+                               after a commit, two over a rising edge and two between
+                               edges, and four resets of the minimum four cycles there;
+                               the first tile afterwards must carry the last sequence
+                               number. Fabric resets 30 ns after a register write and
+                               after a commit, and 50 ns after a commit, with tiles and
+                               records flowing; the registers read back their defaults
+                               and later tiles use them. A pixel reset inside a fabric
+                               reset of 5 us, so that the pixel side must abandon its
+                               request after 256 cycles and repeat it.
+``test=malformed``             Short tile (``of_last`` on beat 299), long tile (600        none
+                               beats), beats with no ``of_first``, ``of_first`` in
+                               mid-tile, ``of_first`` and ``of_last`` on one beat,
+                               ``of_last`` on beat 510. ``DROPS`` must be 5 and only the
+                               five good tiles give records.
+``test=ahb``                   Reset values with the pixel side still in reset; every      DR-02
+                               field written with ones and zeros; byte and halfword
+                               writes of zeros and ones over each register holding the
+                               opposite value, and reads of each lane; writes to read-only
+                               registers and to ``COMMIT`` without bit 0; unmapped
+                               addresses and sizes above word; IDLE and BUSY; wait
+                               states from another slave, with that slave's write data
+                               on the bus while a write of 0 to ``COMMIT`` waits;
+                               consecutive transfers on one register. A transfer lost
+                               to a fabric reset in its data phase and one presented
+                               during the reset. Reads and writes at each of the first
+                               three edges after the release of ``fab_rst_n``, and a
+                               commit at the first.
+``test=texture``               Uniform tile and 3/4 checkerboard, all pixels masked,       DR-06
+                               with the record values typed in the bench: energy sum
+                               7,872,512 (1.0) and 3,936,256 (0.5) for 1,984 pairs.
+``test=threshold``             ``k`` changed from 3 to 6 after the background update of    DR-05, SR-3
+                               a tile and before the next ``of_first``. Restart command.
+                               Thresholds 3,900 + 2.5 x 120 and 4,095 + 15.94 x 4,095,
+                               both saturating at 4,095, ``k`` = 0 and a threshold of 0.
+                               First tile after a pixel reset with programmed initial
+                               values.
+``test=random`` (two seeds)    Random tiles, gaps, commits with and without restart, and   DR-04, DR-07
+                               event-processor stalls; quantizer shifts of 0 to 15 and
+                               offsets over the whole range.
+=============================  ==========================================================  ==================
+
+DR-08 to DR-14 and SR-4 concern the layout, clocks, power and timing, and are
+covered by the flow's own reports and by sign-off, not by the bench.
+
+Reference model
+===============
+
+``model/cfe_model.py`` models the fabric-side registers and commits, the
+pixel side's framing, configuration copies, background and restart, and
+produces the record and image-store beats of each accepted tile. Its unit tests
+(``python3 -m unittest model/test_cfe_model.py``) check the uniform and 3/4
+checkerboard records, the saturating threshold (mean 3,900, deviation 120,
+``k`` = 2.5 gives 4,095), the background update and restart, the framing of
+malformed tiles, register lanes and commits, and that ``tests/cases/workload.hex``
+is what the model writes. ``python3 model/cfe_model.py vectors`` writes that
+file, with the workload's register writes, its tiles and the expected records
+for each ``COOC_LEVELS`` from 6 to 10. The bench takes the section for the
+level it is built with.
+
+Points left open by the specification
+=====================================
+
+The tests keep clear of behaviour that the specification does not fix:
+
+- The configuration copy of a tile that is later dropped is visible in no
+  record. Whether such a tile's ``of_first`` reloads the background after a
+  restart is therefore not tested, and the malformed tiles are not sent near a
+  restart commit. The Python model reloads at every ``of_first``.
+- A pixel reset shorter than four cycles may or may not reset the pixel side.
+  After a 3 ns pulse the bench lets the next record index tell which happened,
+  and checks the sequence number strictly only when the pixel side was reset.
+- The read value of ``COMMIT[1:0]`` is not checked.
+- ``ev_first``, ``ev_last`` and ``ev_data`` while ``ev_valid`` is low are not
+  checked.
+
+Results
+=======
+
+With ``COOC_LEVELS`` = 8 every run passes, in Verilator through sign-off
+(``signoff run signoff/cfe.toml --only design,bench,coverage,mutants``) and in
+the four-state simulator.
+
+=========================  ============================================
+figure                     value
+=========================  ============================================
+``tile_cycles``            1,070
+``pass_latency``           5
+simulation, all runs       3.4 s
+line coverage              99.7%
+branch coverage            99.2%
+mutants caught, all        29 of 30 (one proved equivalent and replaced)
+mutants caught, control    16 of 20
+=========================  ============================================
+
+The surviving mutants change nothing that the specification makes visible at
+the ports. Three drop the reset of the fabric side's acknowledge, of the status
+requester's timer and of ``ev_last`` while ``ev_valid`` is low. One arms the
+configuration responder before its request synchronizer has refilled after a
+fabric reset. One shortens the gap after an abandoned request.
+
+Not covered
+===========
+
+- The shift mode and the scan chains. Scan is inserted after the floorplan, and
+  the scan shift simulation through every chain is a separate project check.
+- Gate-level simulation, which sign-off runs on the synthesized and the final
+  netlist with the same bench.
+- The gap that the pixel side leaves after abandoning a request is not
+  specified, so it is not measured. Only the repeated request and the snapshot
+  that follows are checked.
+- Only ``COOC_LEVELS`` = 8 is simulated. The vectors hold the records for 6 to
+  10, and the bench takes the section for the level it is built with.

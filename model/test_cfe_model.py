@@ -1,0 +1,146 @@
+import sys
+import unittest
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import cfe_model as model  # noqa: E402
+
+
+def fields(beat, *spans):
+    values, low = [], 0
+    for width in spans:
+        values.append((beat >> low) & ((1 << width) - 1))
+        low += width
+    return values
+
+
+class Texture(unittest.TestCase):
+
+    def run_tile(self, kind, a, b):
+        registers = model.Registers(8)
+        pixel = model.PixelSide(8)
+        pixel.take_snapshot(registers)
+        return pixel.send_tile(model.generate_tile(kind, a, b, 0), 0x00AB)
+
+    def test_uniform(self):
+        out = self.run_tile(model.UNIFORM, 1000, 0)
+        self.assertEqual(out["record"][0], 0x00AB | (8 << 24))
+        for c in range(4):
+            area, intensity, spots, peak = fields(out["record"][1 + 3 * c], 11, 22, 10, 12)
+            squares, pairs = fields(out["record"][2 + 3 * c], 34, 11)
+            contrast, energy, homogeneity = fields(out["record"][3 + 3 * c], 18, 23, 19)
+            self.assertEqual((area, intensity, spots, peak), (1024, 1_024_000, 0, 1000))
+            self.assertEqual((squares, pairs), (1_024_000_000, 1984))
+            self.assertEqual((contrast, energy, homogeneity), (0, 7_872_512, 507_904))
+            self.assertEqual(energy / (2 * pairs * pairs), 1.0)
+
+    def test_checkerboard_three_four(self):
+        out = self.run_tile(model.CHECKER, 3 * 512 + 100, 4 * 512 + 100)
+        for c in range(4):
+            channel = out["result"]["channels"][c]
+            self.assertEqual(channel["bins"], {(3, 4): 1984})
+            contrast, energy, homogeneity = fields(out["record"][3 + 3 * c], 18, 23, 19)
+            self.assertEqual((contrast, energy, homogeneity), (1984, 3_936_256, 253_952))
+            self.assertEqual(energy / (2 * 1984 * 1984), 0.5)
+            self.assertEqual(homogeneity / (256 * 1984), 0.5)
+            self.assertEqual(channel["spots"], 0)
+            self.assertEqual(channel["area"], 1024)
+
+
+class Threshold(unittest.TestCase):
+
+    def test_saturates(self):
+        self.assertEqual(model.threshold(3900, 120, 0x28), 4095)
+        self.assertEqual(model.threshold(4095, 4095, 0xFF), 4095)
+        self.assertEqual(model.threshold(256, 32, 0x30), 352)
+        self.assertEqual(model.threshold(200, 20, 0x30), 260)
+        self.assertEqual(model.threshold(200, 20, 0x60), 320)
+
+    def test_saturated_tile_masks_nothing(self):
+        registers = model.Registers(8)
+        registers.write(model.BG[0], (120 << 16) | 3900)
+        registers.write(model.K, 0x3030_3028)
+        registers.write(model.COMMIT, 1)
+        pixel = model.PixelSide(8)
+        pixel.take_snapshot(registers)
+        out = pixel.send_tile(model.generate_tile(model.NOISE, 0, 0, 5), 1)
+        self.assertEqual(out["result"]["channels"][0]["threshold"], 4095)
+        self.assertEqual(out["result"]["channels"][0]["area"], 0)
+        self.assertEqual(out["result"]["channels"][0]["peak"], 0)
+        self.assertGreater(out["result"]["channels"][1]["area"], 0)
+
+
+class Background(unittest.TestCase):
+
+    def test_update_and_restart(self):
+        registers = model.Registers(8)
+        pixel = model.PixelSide(8)
+        pixel.take_snapshot(registers)
+        pixel.send_tile(model.generate_tile(model.UNIFORM, 1000, 0, 0), 1)
+        # m = 528 x 124,000 / 65536 = 999, d = 528 x 124 x 744 / 65536 = 743, s = 3
+        self.assertEqual(pixel.background.mean, [256 + (743 >> 3)] * 4)
+        self.assertEqual(pixel.background.dev, [32 + (711 >> 3)] * 4)
+        pixel.send_tile(model.generate_tile(model.UNIFORM, 0, 0, 0), 2)
+        self.assertEqual(pixel.background.mean[0], 348 + ((0 - 348) >> 3))
+        registers.write(model.COMMIT, 3)
+        pixel.take_snapshot(registers)
+        out = pixel.send_tile(model.generate_tile(model.UNIFORM, 300, 0, 0), 3)
+        self.assertEqual(out["result"]["channels"][0]["threshold"], 352)
+        self.assertEqual(out["record"][0] >> 16 & 0xFF, 1)
+
+    def test_malformed_tiles_leave_background(self):
+        registers = model.Registers(8)
+        pixel = model.PixelSide(8)
+        pixel.take_snapshot(registers)
+        beats = model.tile_beats(model.generate_tile(model.UNIFORM, 2000, 0, 0))
+        pixel.send_tile(model.generate_tile(model.UNIFORM, 1000, 0, 0), 1)
+        mean = list(pixel.background.mean)
+        for n in range(300):
+            pixel.beat(beats[n], first=n == 0, last=n == 299)
+        for n in range(600):
+            pixel.beat(beats[n % 512], first=n == 0)
+        pixel.beat(beats[0], first=True)
+        pixel.beat(beats[1], first=False)
+        self.assertEqual(pixel.drops, 2)
+        self.assertEqual(pixel.background.mean, mean)
+        for n in range(512):
+            out = pixel.beat(beats[n], first=n == 0, last=n == 511, tag=7)
+        self.assertEqual(pixel.drops, 3)
+        self.assertEqual(out["record"][0] & 0xFFFF, 7)
+        self.assertEqual(out["record"][0] >> 28, 1)
+        self.assertEqual(pixel.tiles, 2)
+
+
+class Registers(unittest.TestCase):
+
+    def test_lanes_and_commit(self):
+        registers = model.Registers(8)
+        self.assertEqual(registers.read(model.ID), (True, 0xCFE1_0080))
+        registers.write(model.K + 1, 0x0000_5500, size=0)
+        registers.write(model.K + 2, 0x1234_0000, size=1)
+        self.assertEqual(registers.read(model.K)[1], 0x1234_5530)
+        self.assertEqual(registers.committed.k, (0x30,) * 4)
+        registers.write(model.COMMIT, 0)
+        self.assertEqual(registers.seq, 0)
+        registers.write(model.COMMIT, 1)
+        self.assertEqual(registers.committed.k, (0x30, 0x55, 0x34, 0x12))
+        self.assertEqual(registers.seq, 1)
+        self.assertFalse(registers.write(0x03C, 1))
+        self.assertFalse(registers.write(0x048, 1))
+        self.assertFalse(registers.write(model.CTRL, 1, size=3))
+        self.assertEqual(registers.read(model.STATUS)[1], 0x0001_0001)
+
+
+class Vectors(unittest.TestCase):
+
+    def test_checked_in_vectors_are_current(self):
+        path = Path(__file__).resolve().parent.parent / "tests/cases/workload.hex"
+        scratch = Path(__file__).resolve().parent / "__pycache__" / "workload.hex"
+        scratch.parent.mkdir(exist_ok=True)
+        model.write_vectors(scratch)
+        self.assertEqual(path.read_text(), scratch.read_text())
+
+
+if __name__ == "__main__":
+    unittest.main()

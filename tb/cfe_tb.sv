@@ -1,0 +1,1863 @@
+`timescale 1ns/1ps
+
+module cfe_tb;
+  import cfe_tb_pkg::*;
+
+  localparam int LEVELS = cfe_pkg::COOC_LEVELS;
+  localparam int IMAGE_BEATS = 1024;
+  localparam int IMAGE_LATENCY = 5;
+
+  // ports
+
+  logic         pix_clk = 0;
+  logic         pix_rst_n = 0;
+  logic         fab_clk = 0;
+  logic         fab_rst_n = 0;
+  logic         of_valid = 0;
+  logic         of_first = 0;
+  logic         of_last = 0;
+  logic [15:0]  of_tag = '0;
+  logic [95:0]  of_data = '0;
+  wire          of_ready;
+  wire          is_start;
+  wire  [15:0]  is_tag;
+  wire          is_valid;
+  wire  [51:0]  is_data;
+  wire          ev_valid;
+  wire          ev_first;
+  wire          ev_last;
+  wire  [63:0]  ev_data;
+  logic         ev_ready = 0;
+  logic         ahb_hsel = 0;
+  logic [11:0]  ahb_haddr = '0;
+  logic [1:0]   ahb_htrans = '0;
+  logic         ahb_hwrite = 0;
+  logic [2:0]   ahb_hsize = '0;
+  logic [31:0]  ahb_hwdata = '0;
+  wire          ahb_hready;
+  wire  [31:0]  ahb_hrdata;
+  wire          ahb_hreadyout;
+  wire          ahb_hresp;
+  logic         scan_en = 0;
+  logic         test_mode = 0;
+  logic [7:0]   scan_in = '0;
+  wire  [7:0]   scan_out;
+
+  cfe dut (
+    .pix_clk       (pix_clk),
+    .pix_rst_n     (pix_rst_n),
+    .fab_clk       (fab_clk),
+    .fab_rst_n     (fab_rst_n),
+    .of_valid      (of_valid),
+    .of_ready      (of_ready),
+    .of_first      (of_first),
+    .of_last       (of_last),
+    .of_tag        (of_tag),
+    .of_data       (of_data),
+    .is_start      (is_start),
+    .is_tag        (is_tag),
+    .is_valid      (is_valid),
+    .is_data       (is_data),
+    .ev_valid      (ev_valid),
+    .ev_ready      (ev_ready),
+    .ev_first      (ev_first),
+    .ev_last       (ev_last),
+    .ev_data       (ev_data),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // run settings
+
+  string    test_name;
+  int       seed;
+  bit       verbose;
+  real      pix_period;
+  int       fab_ps;
+  int       fab_phase_ps;
+  realtime  pix_quarter;
+  realtime  fab_drive;
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    verbose = $test$plusargs("verbose");
+    if (!$value$plusargs("period_ns=%f", pix_period))
+      pix_period = 12.5;
+    if (!$value$plusargs("fab_ps=%d", fab_ps))
+      fab_ps = 20000;
+    if (!$value$plusargs("fab_phase_ps=%d", fab_phase_ps))
+      fab_phase_ps = 3700;
+    pix_quarter = pix_period / 4.0;
+    fab_drive = fab_ps / 4000.0;
+  end
+
+  // clocks
+
+  realtime  pix_rise_time = -1.0;
+  longint   pix_edges = 0;
+
+  initial begin
+    #0.001;
+    forever begin
+      #(pix_period / 2.0);
+      pix_rise_time = $realtime;
+      pix_edges += 1;
+      pix_clk = 1;
+      #(pix_period / 2.0);
+      pix_clk = 0;
+    end
+  end
+
+  initial begin
+    #0.001;
+    #(fab_phase_ps / 1000.0);
+    forever begin
+      fab_clk = 1;
+      #((fab_ps / 2) / 1000.0);
+      fab_clk = 0;
+      #((fab_ps - fab_ps / 2) / 1000.0);
+    end
+  end
+
+  TileModel model = new;
+
+  // errors and random numbers
+
+  int       errors = 0;
+  bit [31:0] random_state = 32'h1234_5678;
+
+  function automatic void fail(string message);
+    errors += 1;
+    if (errors <= 40)
+      $display("%0t ns ERROR %s", $realtime, message);
+  endfunction
+
+  function automatic bit [31:0] random();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_below(int limit);
+    return int'(random() % limit);
+  endfunction
+
+  // fabric-side register mirror and the history of committed sets
+
+  bit [31:0] staged [16];
+  int        committed_seq;
+  bit        committed_restart;
+  config_t   committed;
+  config_t   history [$];
+  realtime   history_time [$];
+  realtime   last_fab_reset = -1.0e9;
+
+  function automatic void mirror_reset();
+    for (int i = 0; i < 16; i++)
+      staged[i] = register_default(12'(4 * i));
+    committed_seq = 0;
+    committed_restart = 0;
+    committed = make_config(staged, 0, 0);
+    history.push_back(committed);
+    history_time.push_back($realtime);
+  endfunction
+
+  function automatic bit [31:0] lanes_of(bit [11:0] address, bit [2:0] size);
+    bit [31:0] mask;
+    int width;
+    int first;
+    width = 1 << size;
+    first = int'(address[1:0]) & ~(width - 1);
+    mask = '0;
+    for (int lane = first; lane < first + width; lane++)
+      mask[8*lane +: 8] = 8'hFF;
+    return mask;
+  endfunction
+
+  function automatic void mirror_write(bit [11:0] address, bit [2:0] size, bit [31:0] data);
+    bit [11:0] word;
+    bit [31:0] lanes;
+    word = address & 12'hFFC;
+    lanes = lanes_of(address, size);
+    if (is_staged(word)) begin
+      staged[word >> 2] = ((staged[word >> 2] & ~lanes) | (data & lanes)) & register_fields(word);
+    end else if (word == COMMIT && lanes[0] && data[0]) begin
+      committed_seq = (committed_seq + 1) % 256;
+      if (data[1])
+        committed_restart = !committed_restart;
+      committed = make_config(staged, committed_seq, committed_restart);
+      history.push_back(committed);
+      history_time.push_back($realtime);
+    end
+  endfunction
+
+  function automatic bit [31:0] mirror_read(bit [11:0] address);
+    bit [11:0] word;
+    word = address & 12'hFFC;
+    if (word == ID)
+      return 32'hCFE1_0000 | 32'(LEVELS << 4);
+    return staged[word >> 2];
+  endfunction
+
+  // The settle time bounds how long a committed set may take to reach the pixel side. Near a fabric
+  // reset it allows for the pixel side abandoning an unanswered request after 256 cycles.
+  function automatic realtime settle_of(realtime at);
+    realtime settle;
+    settle = 1500.0;
+    if (at < last_fab_reset + 8000.0)
+      settle = last_fab_reset + 8000.0 - at;
+    return settle;
+  endfunction
+
+  function automatic bit find_config(bit [7:0] seq, realtime at, output config_t cfg);
+    int chosen;
+    int settled;
+    chosen = -1;
+    settled = -1;
+    for (int i = 0; i < history.size(); i++) begin
+      if (history_time[i] <= at) begin
+        if (history[i].seq == seq)
+          chosen = i;
+        if (history_time[i] + settle_of(history_time[i]) <= at)
+          settled = i;
+      end
+    end
+    if (chosen < 0) begin
+      fail($sformatf("record carries sequence %0d, which no commit before its of_first (%0t ns) gave", seq, at));
+      cfg = committed;
+      return 0;
+    end
+    if (chosen < settled)
+      fail($sformatf("tile at %0t ns uses sequence %0d although sequence %0d was committed at %0t ns",
+                     at, seq, history[settled].seq, history_time[settled]));
+    cfg = history[chosen];
+    return 1;
+  endfunction
+
+  // samples taken half a cycle before each rising edge
+
+  logic        s_of_valid;
+  logic        s_of_ready;
+  logic        s_of_first;
+  logic        s_of_last;
+  logic [15:0] s_of_tag;
+  logic [95:0] s_of_data;
+  logic        s_is_start;
+  logic [15:0] s_is_tag;
+  logic        s_is_valid;
+  logic [51:0] s_is_data;
+  logic        s_ev_valid;
+  logic        s_ev_ready;
+  logic        s_ev_first;
+  logic        s_ev_last;
+  logic [63:0] s_ev_data;
+
+  always @(negedge pix_clk) begin
+    s_of_valid = of_valid;
+    s_of_ready = of_ready;
+    s_of_first = of_first;
+    s_of_last = of_last;
+    s_of_tag = of_tag;
+    s_of_data = of_data;
+    s_is_start = is_start;
+    s_is_tag = is_tag;
+    s_is_valid = is_valid;
+    s_is_data = is_data;
+    s_ev_valid = ev_valid;
+    s_ev_ready = ev_ready;
+    s_ev_first = ev_first;
+    s_ev_last = ev_last;
+    s_ev_data = ev_data;
+  end
+
+  // pixel reset tracking
+
+  int       reset_edges = 0;
+  int       since_release = 1000000;
+  bit       long_reset = 0;
+  int       pixel_resets = 0;
+  bit       checks_on = 0;
+  bit       lenient = 0;
+
+  // Handshake outputs may only change at a rising edge of pix_clk, also when the reset asserts.
+  function automatic void check_edge(string name);
+    if (checks_on && $realtime != pix_rise_time)
+      fail($sformatf("%s changed at %0t ns, between pix_clk edges", name, $realtime));
+  endfunction
+
+  always @(of_ready) check_edge("of_ready");
+  always @(is_valid) check_edge("is_valid");
+  always @(is_start) check_edge("is_start");
+  always @(ev_valid) check_edge("ev_valid");
+
+  // object finder driver
+
+  typedef struct {
+    bit [95:0] data;
+    bit        first;
+    bit        last;
+    bit [15:0] tag;
+    int        gap;
+  } beat_t;
+
+  beat_t    of_queue [$];
+  int       gap_left = 0;
+  bit       gap_loaded = 0;
+  int       of_offered = 0;
+
+  initial begin
+    forever begin
+      @(posedge pix_clk);
+      if (of_valid && s_of_ready && of_queue.size() > 0) begin
+        void'(of_queue.pop_front());
+        gap_loaded = 0;
+      end
+      #(pix_quarter);
+      if (of_queue.size() > 0 && !gap_loaded) begin
+        gap_left = of_queue[0].gap;
+        gap_loaded = 1;
+      end
+      if (of_queue.size() > 0 && gap_left == 0) begin
+        of_valid = 1;
+        of_data = of_queue[0].data;
+        of_first = of_queue[0].first;
+        of_last = of_queue[0].last;
+        of_tag = of_queue[0].tag;
+      end else begin
+        if (gap_left > 0)
+          gap_left -= 1;
+        of_valid = 0;
+        of_data = {random(), random(), random()};
+        of_first = random_state[3];
+        of_last = random_state[7];
+        of_tag = random_state[23:8];
+      end
+    end
+  end
+
+  function automatic void queue_tile(Tile tile, int gap_mode, int long_gap_at);
+    beat_t beat;
+    for (int n = 0; n < BEATS; n++) begin
+      beat.data = model.tile_beat(tile, n);
+      beat.first = n == 0;
+      beat.last = n == BEATS - 1;
+      beat.tag = (n == 0) ? tile.tag : 16'(random());
+      beat.gap = 0;
+      if (gap_mode == 1 && random_below(8) == 0)
+        beat.gap = 1 + random_below(4);
+      if (gap_mode == 2 && (n == 0 || n == 511) )
+        beat.gap = 20 + random_below(40);
+      if (n == long_gap_at)
+        beat.gap = 1500;
+      of_queue.push_back(beat);
+    end
+  endfunction
+
+  function automatic Tile make_tile(int kind, int a, int b, bit [31:0] tile_seed, bit [15:0] tag);
+    Tile tile;
+    tile = new;
+    model.generate_tile(tile, kind, a, b, tile_seed);
+    tile.tag = tag;
+    return tile;
+  endfunction
+
+  task automatic send_tile(int kind, int a, int b, bit [31:0] tile_seed, bit [15:0] tag, int gap_mode = 0);
+    queue_tile(make_tile(kind, a, b, tile_seed, tag), gap_mode, -1);
+  endtask
+
+  // object finder monitor and framing
+
+  Tile      accepted [$];
+  Tile      open_tile;
+  int       open_beats = 0;
+  bit       tile_open = 0;
+  int       tiles_accepted = 0;
+  int       tiles_dropped = 0;
+  realtime  first_times [$];
+
+  function automatic void take_beat();
+    if (s_of_first) begin
+      if (tile_open)
+        tiles_dropped += 1;
+      open_tile = new;
+      open_tile.tag = s_of_tag;
+      open_tile.first_time = $realtime;
+      if (verbose)
+        $display("%0t ns of_first of tag %h taken", $realtime, s_of_tag);
+      first_times.push_back($realtime);
+      open_beats = 0;
+      tile_open = 1;
+    end
+    if (!tile_open)
+      return;
+    model.put_beat(open_tile, open_beats, s_of_data);
+    open_beats += 1;
+    if ((s_of_last && open_beats < BEATS) || (open_beats == BEATS && !s_of_last)) begin
+      tiles_dropped += 1;
+      tile_open = 0;
+    end else if (open_beats == BEATS) begin
+      accepted.push_back(open_tile);
+      if (verbose)
+        $display("%0t ns tile %h landed", $realtime, open_tile.tag);
+      tiles_accepted += 1;
+      tile_open = 0;
+    end
+  endfunction
+
+  // image-store monitor
+
+  typedef struct {
+    longint     start_edge;
+    bit [15:0]  tag;
+  } stream_t;
+
+  class Image;
+    bit [15:0] tag;
+    bit [51:0] beat [IMAGE_BEATS];
+  endclass
+
+  stream_t  streams [$];
+  Image     image_open;
+  int       image_beats = 0;
+  Image     images [$];
+  longint   start_edges [$];
+  int       latencies [$];
+  int       is_starts = 0;
+
+  // event-processor sink and scoreboard
+
+  int       ev_mode = 0;
+  int       ev_permille = 1000;
+  int       ev_block_at = -1;
+  int       ev_beats = 0;
+  bit       record_open = 0;
+  int       record_beat = 0;
+  int       record_epoch = 0;
+  int       records_started = 0;
+  int       records_done = 0;
+  bit       expect_valid = 0;
+  bit [63:0] expected [RECORD_BEATS];
+  bit       waiting = 0;
+  bit [66:0] waiting_beat;
+  Background background = new;
+  int       checked_records = 0;
+
+  // A pulse shorter than the specified minimum may or may not reset the pixel side. The bench keeps
+  // its state from before the pulse and lets the next record index tell which happened.
+  bit       index_lenient = 0;
+  Background saved_background = new;
+  int       saved_started;
+  int       saved_done;
+  int       saved_accepted;
+  int       saved_dropped;
+  bit       short_reset_took = 0;
+
+  // typed expectations and the Python vectors
+  bit [63:0] file_records [$];
+  bit       file_check = 0;
+  int       file_index = 0;
+  bit [15:0] typed_tag [$];
+  bit [63:0] typed_beats [$];
+  Result    last_result;
+
+  initial begin
+    forever begin
+      @(posedge pix_clk);
+      #(pix_quarter);
+      if (ev_block_at >= 0 && ev_beats == ev_block_at)
+        ev_ready = 0;
+      else if (ev_mode == 2)
+        ev_ready = 0;
+      else if (ev_mode == 1)
+        ev_ready = random_below(1000) < ev_permille;
+      else
+        ev_ready = 1;
+    end
+  end
+
+  function automatic void check_image(Tile tile, Result result);
+    Image image;
+    int mismatches;
+    if (images.size() == 0) begin
+      fail($sformatf("record of tag %h came before its image-store beats", tile.tag));
+      return;
+    end
+    image = images.pop_front();
+    if (image.tag != tile.tag)
+      fail($sformatf("image-store tag %h, record tag %h", image.tag, tile.tag));
+    mismatches = 0;
+    for (int n = 0; n < IMAGE_BEATS; n++) begin
+      if (image.beat[n] != model.image_beat(tile, result, n)) begin
+        if (mismatches < 3)
+          fail($sformatf("tag %h image-store beat %0d is %h, expected %h", tile.tag, n, image.beat[n],
+                         model.image_beat(tile, result, n)));
+        mismatches += 1;
+      end
+    end
+    if (mismatches > 3)
+      fail($sformatf("tag %h: %0d image-store beats differ", tile.tag, mismatches));
+  endfunction
+
+  function automatic void take_header(bit [63:0] header);
+    Tile tile;
+    config_t cfg;
+    Result result;
+    int index;
+    expect_valid = 0;
+    if (accepted.size() == 0) begin
+      fail($sformatf("record %h with no accepted tile", header));
+      return;
+    end
+    tile = accepted.pop_front();
+    if (verbose)
+      $display("%0t ns record header %h", $realtime, header);
+    void'(find_config(header[23:16], tile.first_time, cfg));
+    if (index_lenient) begin
+      short_reset_took = header[43:28] == 0;
+      if (!short_reset_took) begin
+        background.mean = saved_background.mean;
+        background.dev = saved_background.dev;
+        background.loaded = saved_background.loaded;
+        background.last_restart = saved_background.last_restart;
+        records_started = saved_started;
+        records_done = saved_done;
+        tiles_accepted += saved_accepted;
+        tiles_dropped = saved_dropped;
+      end
+      $display("%0t ns short pixel reset %0s", $realtime, short_reset_took ? "reset the pixel side" : "was not seen");
+      index_lenient = 0;
+    end
+    index = records_started;
+    result = model.process_tile(tile, cfg, background, LEVELS, index);
+    last_result = result;
+    expected = result.record;
+    expect_valid = 1;
+    check_image(tile, result);
+    checked_records += 1;
+    if (file_check) begin
+      for (int i = 0; i < RECORD_BEATS; i++)
+        if (file_index * RECORD_BEATS + i >= file_records.size() || file_records[file_index * RECORD_BEATS + i] != expected[i])
+          fail($sformatf("bench model and Python vectors differ at record %0d beat %0d", file_index, i));
+      file_index += 1;
+    end
+    if (typed_tag.size() > 0 && typed_tag[0] == tile.tag) begin
+      for (int i = 1; i < RECORD_BEATS; i++)
+        if (typed_beats[i] != expected[i])
+          fail($sformatf("tag %h beat %0d: bench model gives %h, the typed value is %h", tile.tag, i, expected[i],
+                         typed_beats[i]));
+      void'(typed_tag.pop_front());
+      for (int i = 0; i < RECORD_BEATS; i++)
+        void'(typed_beats.pop_front());
+    end
+  endfunction
+
+  function automatic void take_record_beat();
+    if (s_ev_first) begin
+      if (record_open && record_epoch == pixel_resets)
+        fail($sformatf("ev_first at beat %0d of a record", record_beat));
+      else if (record_open)
+        $display("%0t ns record of tag %h cut by the pixel reset after %0d beats, dropped", $realtime, expected[0][15:0],
+                 record_beat);
+      record_open = 1;
+      record_beat = 0;
+      record_epoch = pixel_resets;
+      take_header(s_ev_data);
+      records_started += 1;
+    end else if (!record_open) begin
+      fail("record beat without ev_first");
+      return;
+    end
+    if (expect_valid && s_ev_data != expected[record_beat])
+      fail($sformatf("tag %h record beat %0d is %h, expected %h", expected[0][15:0], record_beat, s_ev_data,
+                     expected[record_beat]));
+    if (record_beat == RECORD_BEATS - 1) begin
+      if (!s_ev_last)
+        fail("beat 12 of a record without ev_last");
+      record_open = 0;
+      records_done += 1;
+    end else if (s_ev_last) begin
+      fail($sformatf("ev_last at beat %0d", record_beat));
+      record_open = 0;
+    end
+    record_beat += 1;
+  endfunction
+
+  // per-edge monitors
+
+  always @(posedge pix_clk) begin
+    if (!pix_rst_n)
+      reset_edges += 1;
+    else if (since_release < 1000000)
+      since_release += 1;
+
+    // outputs quiet from the third edge of a reset, and no beat taken soon after it
+    if (!pix_rst_n && reset_edges >= 4) begin
+      if (s_of_ready !== 1'b0 || s_is_valid !== 1'b0 || s_is_start !== 1'b0 || s_ev_valid !== 1'b0)
+        fail($sformatf("handshake outputs not low at edge %0d of a pixel reset", reset_edges));
+      if (reset_edges == 4 && !checks_on)
+        checks_on = 1;
+    end
+    if (pix_rst_n && long_reset && since_release <= 16 && s_of_ready !== 1'b0)
+      fail($sformatf("of_ready high %0d cycles after the pixel reset, before a snapshot could arrive", since_release));
+
+    if (checks_on) begin
+      // object finder
+      if (s_of_valid && s_of_ready === 1'b1)
+        take_beat();
+
+      // image store
+      if (s_is_start === 1'b1) begin
+        stream_t stream;
+        stream.start_edge = pix_edges;
+        stream.tag = s_is_tag;
+        if (verbose)
+          $display("%0t ns is_start of tag %h", $realtime, s_is_tag);
+        streams.push_back(stream);
+        start_edges.push_back(pix_edges);
+        is_starts += 1;
+        if (pix_rst_n && is_starts > records_done + 2)
+          fail($sformatf("pass %0d started while %0d records were not yet taken", is_starts, is_starts - 1 - records_done));
+      end
+      if (s_is_valid === 1'b1) begin
+        if (streams.size() == 0 || pix_edges != streams[0].start_edge + IMAGE_LATENCY + image_beats) begin
+          if (pix_rst_n)
+            fail("is_valid outside the slot booked by is_start");
+        end else begin
+          if (image_beats == 0) begin
+            image_open = new;
+            image_open.tag = streams[0].tag;
+            latencies.push_back(int'(pix_edges - streams[0].start_edge));
+          end
+          image_open.beat[image_beats] = s_is_data;
+          image_beats += 1;
+          if (image_beats == IMAGE_BEATS) begin
+            images.push_back(image_open);
+            void'(streams.pop_front());
+            image_beats = 0;
+          end
+        end
+      end else begin
+        if (s_is_data !== '0 && pix_rst_n)
+          fail($sformatf("is_data %h while is_valid is low", s_is_data));
+        if (pix_rst_n && streams.size() > 0 && pix_edges >= streams[0].start_edge + IMAGE_LATENCY)
+          fail($sformatf("image-store beat %0d of tag %h missing", image_beats, streams[0].tag));
+      end
+
+      // event processor
+      if (waiting && pix_rst_n && reset_edges == 0) begin
+        if (s_ev_valid !== 1'b1 || {s_ev_first, s_ev_last, s_ev_data} !== waiting_beat)
+          fail("record beat changed or withdrawn while it waited for ev_ready");
+      end
+      waiting = s_ev_valid === 1'b1 && !s_ev_ready;
+      waiting_beat = {s_ev_first, s_ev_last, s_ev_data};
+      if (s_ev_valid === 1'b1 && s_ev_ready) begin
+        ev_beats += 1;
+        take_record_beat();
+      end
+    end
+  end
+
+  // The release of a pixel reset clears what the bench expects and starts the count of quiet cycles.
+  always @(negedge pix_rst_n) begin
+    reset_edges = 0;
+    if (verbose)
+      $display("%0t ns pix_rst_n falls", $realtime);
+  end
+
+  always @(posedge pix_rst_n) begin
+    if (verbose)
+      $display("%0t ns pix_rst_n rises after %0d edges", $realtime, reset_edges);
+    long_reset = reset_edges >= 4;
+    since_release = 0;
+    pixel_resets += 1;
+    accepted.delete();
+    tile_open = 0;
+    streams.delete();
+    images.delete();
+    image_beats = 0;
+    records_started = 0;
+    records_done = 0;
+    is_starts = 0;
+    expect_valid = 0;
+    waiting = 0;
+    tiles_accepted = 0;
+    tiles_dropped = 0;
+    background.loaded = 0;
+    reset_edges = 0;
+  end
+
+  // AHB-Lite master
+
+  typedef struct {
+    bit        sel;
+    bit [1:0]  trans;
+    bit        write;
+    bit [11:0] addr;
+    bit [2:0]  size;
+    bit [31:0] wdata;
+    int        other_wait;
+  } xfer_t;
+
+  typedef struct {
+    bit [31:0] rdata;
+    bit        error;
+    int        waits;
+  } reply_t;
+
+  xfer_t    ahb_in [$];
+  reply_t   ahb_out [$];
+  bit       reset_cuts_ahb = 0;
+  bit       data_ours = 0;
+  logic     other_ready = 1;
+  logic        s_hreadyout;
+  logic        s_hresp;
+  logic [31:0] s_hrdata;
+
+  assign ahb_hready = data_ours ? ahb_hreadyout : other_ready;
+
+  always @(negedge fab_clk) begin
+    s_hreadyout = ahb_hreadyout;
+    s_hresp = ahb_hresp;
+    s_hrdata = ahb_hrdata;
+  end
+
+  function automatic xfer_t xfer(bit write, bit [11:0] address, bit [31:0] data = 0, bit [2:0] size = 2);
+    xfer_t x;
+    x.sel = 1;
+    x.trans = 2'b10;
+    x.write = write;
+    x.addr = address;
+    x.size = size;
+    x.wdata = data;
+    x.other_wait = 0;
+    return x;
+  endfunction
+
+  function automatic void finish_transfer(xfer_t x, reply_t reply, bit error_first);
+    bit active;
+    bit mapped;
+    bit [31:0] lanes;
+    active = x.sel && x.trans[1];
+    mapped = is_mapped(x.addr, x.size);
+    if (!x.sel)
+      return;
+    if (active && !mapped) begin
+      if (!reply.error || !error_first || reply.waits != 1)
+        fail($sformatf("transfer to %h size %0d: no two-cycle ERROR (error %0d, waits %0d)", x.addr, x.size,
+                       reply.error, reply.waits));
+      if (!x.write && reply.rdata != 0)
+        fail($sformatf("read of unmapped %h returned %h", x.addr, reply.rdata));
+      return;
+    end
+    if (reply.error || reply.waits != 0)
+      fail($sformatf("transfer %s %h (trans %0d): error %0d after %0d wait states", x.write ? "write" : "read",
+                     x.addr, x.trans, reply.error, reply.waits));
+    if (!active)
+      return;
+    if (x.write) begin
+      mirror_write(x.addr, x.size, x.wdata);
+    end else begin
+      lanes = lanes_of(x.addr, x.size);
+      if ((x.addr & 12'hFFC) == ID || is_staged(x.addr & 12'hFFC))
+        if ((reply.rdata & lanes) != (mirror_read(x.addr) & lanes))
+          fail($sformatf("read of %h returned %h, expected %h", x.addr, reply.rdata & lanes,
+                         mirror_read(x.addr) & lanes));
+      if ((x.addr & 12'hFFC) == COMMIT && (reply.rdata & lanes & ~32'h3) != 0)
+        fail($sformatf("read of COMMIT returned %h in bits that it does not name", reply.rdata));
+    end
+  endfunction
+
+  // One process runs the transfers of ahb_in back to back and fills ahb_out. With ahb_now set the
+  // first address phase is driven at once, else a quarter period after the next rising edge.
+  bit       ahb_go = 0;
+  bit       ahb_now = 0;
+
+  task automatic ahb_run(bit now = 0);
+    ahb_now = now;
+    ahb_go = 1;
+    wait (!ahb_go);
+  endtask
+
+  initial begin
+    forever begin
+      wait (ahb_go);
+      ahb_execute();
+      ahb_go = 0;
+    end
+  end
+
+  task automatic ahb_execute();
+    int next;
+    bit data_valid;
+    xfer_t data_phase;
+    int other_left;
+    int waits;
+    bit error_first;
+    bit ready;
+    reply_t reply;
+    next = 0;
+    data_valid = 0;
+    other_left = 0;
+    waits = 0;
+    error_first = 0;
+    ahb_out.delete();
+    if (!ahb_now) begin
+      @(posedge fab_clk);
+      #(fab_drive);
+    end
+    if (verbose)
+      foreach (ahb_in[i])
+        $display("%0t ns AHB %s %h %h", $realtime, ahb_in[i].write ? "write" : "read", ahb_in[i].addr, ahb_in[i].wdata);
+    forever begin
+      if (next < ahb_in.size()) begin
+        ahb_hsel = ahb_in[next].sel;
+        ahb_htrans = ahb_in[next].trans;
+        ahb_hwrite = ahb_in[next].write;
+        ahb_haddr = ahb_in[next].addr;
+        ahb_hsize = ahb_in[next].size;
+      end else begin
+        ahb_hsel = 0;
+        ahb_htrans = 2'b00;
+        ahb_hwrite = random_state[0];
+        ahb_haddr = 12'(random());
+        ahb_hsize = 3'b010;
+      end
+      ahb_hwdata = (data_valid && data_phase.write) ? data_phase.wdata : random();
+      data_ours = data_valid && data_phase.sel;
+      other_ready = !(data_valid && !data_phase.sel && data_phase.trans[1] && other_left > 0);
+      @(posedge fab_clk);
+      if (!fab_rst_n) begin
+        if (!reset_cuts_ahb)
+          fail("fabric reset during an AHB sequence of the bench");
+        break;
+      end
+      ready = data_ours ? s_hreadyout : other_ready;
+      if (data_ours) begin
+        if (s_hreadyout === 1'b0 && s_hresp !== 1'b1)
+          fail($sformatf("wait state on %h without ERROR", data_phase.addr));
+        if (s_hreadyout === 1'b0)
+          error_first = 1;
+      end else if (s_hreadyout !== 1'b1 || s_hresp !== 1'b0) begin
+        fail("ahb_hreadyout low or ahb_hresp high with no data phase of this slave");
+      end
+      if (ready === 1'b1) begin
+        if (data_valid) begin
+          reply.rdata = s_hrdata;
+          reply.error = s_hresp === 1'b1 && data_ours;
+          reply.waits = waits;
+          finish_transfer(data_phase, reply, error_first);
+          ahb_out.push_back(reply);
+        end
+        data_valid = 0;
+        if (next < ahb_in.size()) begin
+          data_phase = ahb_in[next];
+          data_valid = 1;
+          other_left = data_phase.other_wait;
+          next += 1;
+        end
+        waits = 0;
+        error_first = 0;
+      end else begin
+        waits += 1;
+        if (!data_ours && other_left > 0)
+          other_left -= 1;
+        if (waits > 8) begin
+          fail($sformatf("AHB transfer to %h stalled", data_phase.addr));
+          break;
+        end
+      end
+      if (!data_valid && next >= ahb_in.size())
+        break;
+      #(fab_drive);
+    end
+    #(fab_drive);
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    data_ours = 0;
+    other_ready = 1;
+    ahb_in.delete();
+  endtask
+
+  task automatic reg_write(bit [11:0] address, bit [31:0] data, bit [2:0] size = 2);
+    ahb_in.push_back(xfer(1, address, data, size));
+    ahb_run();
+  endtask
+
+  task automatic reg_read(bit [11:0] address, output bit [31:0] data);
+    ahb_in.push_back(xfer(0, address));
+    ahb_run();
+    data = ahb_out[0].rdata;
+  endtask
+
+  task automatic commit_now(bit restart = 0);
+    reg_write(COMMIT, restart ? 32'h3 : 32'h1);
+  endtask
+
+  task automatic write_config(config_t cfg);
+    reg_write(CTRL, 32'(cfg.bg_shift));
+    reg_write(K, cfg.k);
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(BG0 + 12'(4 * c), {4'h0, cfg.dev[c], 4'h0, cfg.mean[c]});
+    reg_write(SPOT01, {4'h0, cfg.spot[1], 4'h0, cfg.spot[0]});
+    reg_write(SPOT23, {4'h0, cfg.spot[3], 4'h0, cfg.spot[2]});
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(QUANT0 + 12'(4 * c), {12'h0, cfg.shift[c], 4'h0, cfg.offset[c]});
+  endtask
+
+  function automatic config_t random_config();
+    config_t cfg;
+    cfg = '0;
+    cfg.bg_shift = 3'(random_below(5));
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg.k[c] = 8'(8 + random_below(80));
+      cfg.mean[c] = 12'(100 + random_below(400));
+      cfg.dev[c] = 12'(10 + random_below(80));
+      cfg.spot[c] = 12'(600 + random_below(2400));
+      cfg.offset[c] = 12'(random_below(300));
+      cfg.shift[c] = 4'(7 + random_below(3));
+    end
+    return cfg;
+  endfunction
+
+  // waits
+
+  task automatic pix_cycles(int n);
+    repeat (n) @(posedge pix_clk);
+  endtask
+
+  task automatic fab_cycles(int n);
+    repeat (n) @(posedge fab_clk);
+  endtask
+
+  task automatic wait_snapshot(int limit_ns = 12000);
+    bit [31:0] status;
+    realtime begun;
+    begun = $realtime;
+    forever begin
+      reg_read(STATUS, status);
+      if (status[7:0] != 8'(committed_seq))
+        fail($sformatf("STATUS committed sequence %0d, expected %0d", status[7:0], committed_seq));
+      if (status[15:8] == 8'(committed_seq) && status[17] && !status[16])
+        break;
+      if ($realtime - begun > limit_ns) begin
+        fail($sformatf("no snapshot of sequence %0d within %0d ns (STATUS %h)", committed_seq, limit_ns, status));
+        break;
+      end
+      fab_cycles(8);
+    end
+  endtask
+
+  task automatic wait_quiet(int limit_cycles = 30000);
+    int waited;
+    waited = 0;
+    while ((of_queue.size() > 0 || accepted.size() > 0 || record_open || streams.size() > 0 || images.size() > 0)
+           && waited < limit_cycles) begin
+      pix_cycles(16);
+      waited += 16;
+    end
+    if (waited >= limit_cycles)
+      fail($sformatf("no progress: %0d beats queued, %0d tiles without record, record open %0d, %0d streams",
+                     of_queue.size(), accepted.size(), record_open, streams.size()));
+    pix_cycles(8);
+  endtask
+
+  task automatic check_counters();
+    bit [31:0] value;
+    fab_cycles(12);
+    reg_read(TILES, value);
+    if (value != {16'(records_done), 16'(tiles_accepted)})
+      fail($sformatf("TILES %h, expected records %0d and tiles %0d", value, records_done, tiles_accepted));
+    reg_read(DROPS, value);
+    if (value != 32'(tiles_dropped))
+      fail($sformatf("DROPS %0d, expected %0d", value, tiles_dropped));
+    reg_read(STATUS, value);
+    if (value != {14'h0, 2'b10, 8'(committed_seq), 8'(committed_seq)})
+      fail($sformatf("STATUS %h with sequence %0d committed", value, committed_seq));
+  endtask
+
+  // resets
+
+  task automatic fabric_reset(int cycles = 3);
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(cycles);
+    #1;
+    fab_rst_n = 1;
+  endtask
+
+  // Asserts pix_rst_n at a point inside the cycle and holds it for the given number of cycles.
+  task automatic pixel_reset(int cycles, real phase = 0.37);
+    @(posedge pix_clk);
+    #(pix_period * phase);
+    pix_rst_n = 0;
+    pix_cycles(cycles);
+    #(pix_period * 0.8);
+    pix_rst_n = 1;
+  endtask
+
+  task automatic start_up();
+    pix_rst_n = 0;
+    fab_rst_n = 0;
+    mirror_reset();
+    fab_cycles(4);
+    #1;
+    fab_rst_n = 1;
+    pix_cycles(6);
+    #(pix_period * 0.3);
+    pix_rst_n = 1;
+    wait_snapshot();
+  endtask
+
+  task automatic wait_header_offered();
+    int waited;
+    waited = 0;
+    while (!(s_ev_valid === 1'b1 && ev_beats == ev_block_at) && waited < 20000) begin
+      @(posedge pix_clk);
+      waited += 1;
+    end
+    if (waited >= 20000)
+      fail("record beat never offered");
+  endtask
+
+  // tests
+
+  task automatic test_workload();
+    bit [63:0] vectors [0:1023];
+    int writes;
+    int tiles;
+    int at;
+    int section;
+    int interval;
+    int longest;
+    $readmemh("tests/cases/workload.hex", vectors);
+    if (vectors[0] != 64'hCFE0_0000_0000_0001)
+      fail("tests/cases/workload.hex is missing or of another format");
+    writes = int'(vectors[1]);
+    at = 2;
+    for (int i = 0; i < writes; i++) begin
+      reg_write(vectors[at][43:32], vectors[at][31:0]);
+      at += 1;
+    end
+    commit_now();
+    wait_snapshot();
+    tiles = int'(vectors[at]);
+    at += 1;
+    section = at + 2 * tiles;
+    for (int level = 6; level < LEVELS; level++)
+      section += 1 + RECORD_BEATS * tiles;
+    if (vectors[section] != 64'(LEVELS))
+      fail($sformatf("the vectors have no section for COOC_LEVELS %0d", LEVELS));
+    for (int i = 0; i < RECORD_BEATS * tiles; i++)
+      file_records.push_back(vectors[section + 1 + i]);
+    file_check = 1;
+    for (int i = 0; i < tiles; i++) begin
+      send_tile(int'(vectors[at][39:32]), int'(vectors[at][27:16]), int'(vectors[at][11:0]), vectors[at + 1][31:0],
+                vectors[at][55:40]);
+      at += 2;
+    end
+    wait_quiet();
+    if (file_index != tiles)
+      fail($sformatf("%0d of %0d workload records checked against the vectors", file_index, tiles));
+    if (start_edges.size() != tiles)
+      fail($sformatf("%0d passes for %0d tiles", start_edges.size(), tiles));
+    longest = 0;
+    for (int i = 3; i < start_edges.size(); i++) begin
+      interval = int'(start_edges[i] - start_edges[i - 1]);
+      if (interval > longest)
+        longest = interval;
+    end
+    $display("FIGURE tile_cycles %0d", longest);
+    if (longest > 1100 || longest == 0)
+      fail($sformatf("steady-state tile takes %0d cycles, more than 1,100", longest));
+    longest = 0;
+    foreach (latencies[i])
+      if (latencies[i] > longest)
+        longest = latencies[i];
+    $display("FIGURE pass_latency %0d", longest);
+    check_counters();
+  endtask
+
+  task automatic test_stalls();
+    config_t cfg;
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+
+    // gaps in the object finder stream and a random event processor
+    ev_mode = 1;
+    ev_permille = 600;
+    send_tile(CELL, 150, 1200, 32'h51, 16'h2001, 1);
+    send_tile(CELL, 200, 2200, 32'h52, 16'h2002, 2);
+    queue_tile(make_tile(NOISE, 0, 0, 32'h53, 16'h2003), 1, 300);
+    send_tile(CELL, 120, 900, 32'h54, 16'h2004, 1);
+    wait_quiet();
+
+    // event processor stalled at a tile boundary, two passes and both banks filled
+    ev_mode = 2;
+    for (int i = 0; i < 6; i++)
+      send_tile(CELL, 100 + 20 * i, 1500, 32'h60 + i, 16'h2010 + 16'(i));
+    pix_cycles(6000);
+    if (is_starts != records_done + 2)
+      fail($sformatf("%0d passes started with the event processor stalled, expected %0d", is_starts - records_done, 2));
+    if (tiles_accepted != records_done + 4)
+      fail($sformatf("%0d tiles landed with the event processor stalled, expected 4", tiles_accepted - records_done));
+    if (s_ev_valid !== 1'b1 || s_ev_first !== 1'b1)
+      fail("no record offered while the event processor stalls");
+    ev_mode = 1;
+    ev_permille = 300;
+    wait_quiet();
+
+    // event processor stalls inside records
+    ev_mode = 1;
+    ev_permille = 150;
+    for (int i = 0; i < 3; i++)
+      send_tile(CELL, 180, 2000 + 300 * i, 32'h70 + i, 16'h2020 + 16'(i));
+    wait_quiet(40000);
+    ev_mode = 0;
+    check_counters();
+  endtask
+
+  task automatic test_config();
+    config_t cfg;
+    config_t first;
+    bit [31:0] value;
+    int first_seq;
+    int offsets [8] = '{0, 3, 200, 511, 530, 700, 1030, 1075};
+    int tiles_before;
+
+    // commits at several points in a tile's life
+    first = random_config();
+    write_config(first);
+    commit_now();
+    wait_snapshot();
+    tiles_before = first_times.size();
+    for (int i = 0; i < 8; i++)
+      send_tile(CELL, 120 + 15 * i, 1000 + 250 * i, 32'h400 + i, 16'h3000 + 16'(i));
+    for (int i = 0; i < 8; i++) begin
+      while (first_times.size() <= tiles_before + i)
+        @(posedge pix_clk);
+      pix_cycles(offsets[i]);
+      cfg = random_config();
+      write_config(cfg);
+      commit_now();
+    end
+    wait_quiet();
+
+    // a configuration spread over registers, with the second half delayed by a microsecond
+    write_config(first);
+    commit_now();
+    wait_snapshot();
+    first_seq = committed_seq;
+    tiles_before = first_times.size();
+    for (int i = 0; i < 4; i++)
+      send_tile(CELL, 150, 1800, 32'h500 + i, 16'h3100 + 16'(i));
+    cfg = random_config();
+    while (first_times.size() == tiles_before)
+      @(posedge pix_clk);
+    reg_write(K, cfg.k);
+    reg_write(SPOT01, {4'h0, cfg.spot[1], 4'h0, cfg.spot[0]});
+    #1000;
+    reg_read(STATUS, value);
+    if (value[16] || value[7:0] != 8'(first_seq))
+      fail($sformatf("staged writes changed STATUS to %h", value));
+    #1000;
+    reg_write(SPOT23, {4'h0, cfg.spot[3], 4'h0, cfg.spot[2]});
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(QUANT0 + 12'(4 * c), {12'h0, cfg.shift[c], 4'h0, cfg.offset[c]});
+    commit_now();
+    wait_quiet();
+
+    // two commits in close transfers, the pixel side ends on the later set
+    cfg = random_config();
+    write_config(cfg);
+    ahb_in.push_back(xfer(1, COMMIT, 32'h1));
+    ahb_in.push_back(xfer(1, K, 32'h2020_2020));
+    ahb_in.push_back(xfer(1, COMMIT, 32'h1));
+    ahb_run();
+    wait_snapshot();
+    send_tile(CELL, 140, 1500, 32'h600, 16'h3200);
+    wait_quiet();
+
+    check_counters();
+  endtask
+
+  task automatic test_resets();
+    config_t cfg;
+    bit [31:0] value;
+    realtime wait_until;
+    cfg = random_config();
+    cfg.mean = {12'd900, 12'd700, 12'd500, 12'd300};
+    cfg.dev = {12'd40, 12'd30, 12'd20, 12'd10};
+    write_config(cfg);
+    commit_now();
+    commit_now();
+    wait_snapshot();
+    send_tile(CELL, 150, 2000, 32'h900, 16'h4000);
+    send_tile(CELL, 150, 2000, 32'h901, 16'h4001);
+    wait_quiet();
+
+    // reset while a tile lands after an even number of commits, next tile offered at once
+    send_tile(CELL, 150, 2000, 32'h902, 16'h4002);
+    pix_cycles(300);
+    pixel_reset(5, 0.21);
+    send_tile(CELL, 150, 2000, 32'h903, 16'h4003);
+    wait_quiet();
+    check_counters();
+
+    // after an odd number of commits, reset while the pass runs
+    commit_now();
+    wait_snapshot();
+    send_tile(CELL, 150, 2000, 32'h904, 16'h4004);
+    send_tile(CELL, 150, 2000, 32'h905, 16'h4005);
+    while (streams.size() == 0)
+      @(posedge pix_clk);
+    pix_cycles(400);
+    pixel_reset(7, 0.66);
+    send_tile(CELL, 150, 2000, 32'h906, 16'h4006);
+    wait_quiet();
+    reg_read(K, value);
+
+    // reset at every beat position of a record, and just after the last
+    for (int beat = 0; beat <= RECORD_BEATS; beat++) begin
+      ev_block_at = ev_beats + beat;
+      send_tile(beat % 2 ? NOISE : CELL, 150, 1800, 32'hA00 + beat, 16'h4100 + 16'(beat));
+      if (beat < RECORD_BEATS) begin
+        wait_header_offered();
+        pix_cycles(beat % 3);
+      end else begin
+        while (records_done == 0)
+          @(posedge pix_clk);
+      end
+      pixel_reset(4 + beat % 4, 0.1 + 0.06 * beat);
+      ev_block_at = -1;
+      if (beat == RECORD_BEATS)
+        send_tile(CELL, 150, 1800, 32'hA20, 16'h4120);
+    end
+    send_tile(CELL, 150, 1800, 32'hA21, 16'h4121);
+    wait_quiet();
+    check_counters();
+
+    // Pixel resets right after a commit, over the phase of the two clocks. The first four are 3 ns
+    // pulses, below the specified minimum, which may or may not reset the pixel side, so the tile
+    // waits out three edges. The last four hold the reset for the minimum of four cycles.
+    for (int i = 0; i < 8; i++) begin
+      reg_write(K, 32'h1818_1818 + 32'(i));
+      commit_now();
+      fab_cycles(i % 4 * 3);
+      reg_write(K, 32'h2828_2828 + 32'(i));
+      commit_now(1);
+      if (i < 4) begin
+        saved_background.mean = background.mean;
+        saved_background.dev = background.dev;
+        saved_background.loaded = background.loaded;
+        saved_background.last_restart = background.last_restart;
+        saved_started = records_started;
+        saved_done = records_done;
+        saved_accepted = tiles_accepted;
+        saved_dropped = tiles_dropped;
+        index_lenient = 1;
+        if (i % 2 == 0) begin
+          wait_until = pix_rise_time + pix_period - 1.5;
+          while (wait_until <= $realtime)
+            wait_until += pix_period;
+        end else begin
+          wait_until = $realtime + 0.5 + 2.9 * i;
+        end
+        #(wait_until - $realtime);
+        pix_rst_n = 0;
+        #3;
+        pix_rst_n = 1;
+        pix_cycles(4);
+      end else begin
+        pixel_reset(4, 0.15 + 0.2 * (i - 4));
+        short_reset_took = 1;
+      end
+      send_tile(NOISE, 0, 0, 32'hB00 + i, 16'h4200 + 16'(i));
+      wait_quiet();
+      if (short_reset_took && last_result.record[0][23:16] != 8'(committed_seq))
+        fail($sformatf("first tile after the pixel reset carries sequence %0d, expected %0d",
+                       last_result.record[0][23:16], committed_seq));
+    end
+    check_counters();
+
+    // fabric reset 30 ns after a write, and after a commit, with tiles flowing
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    for (int i = 0; i < 6; i++)
+      send_tile(CELL, 130, 1700, 32'hC00 + i, 16'h5000 + 16'(i));
+    pix_cycles(700);
+    reg_write(K, 32'h1111_1111);
+    #(30 - fab_drive);
+    fabric_reset();
+    for (int address = 4; address <= 12'h038; address += 4)
+      if (address != COMMIT && address != STATUS)
+        reg_read(12'(address), value);
+    pix_cycles(900);
+    write_config(cfg);
+    reg_write(COMMIT, 32'h1);
+    #(30 - fab_drive + 7);
+    fabric_reset();
+    pix_cycles(1200);
+    write_config(cfg);
+    reg_write(COMMIT, 32'h1);
+    #(50 - fab_drive + 3);
+    fabric_reset(5);
+    wait_quiet();
+    wait_snapshot();
+    send_tile(CELL, 130, 1700, 32'hC10, 16'h5010);
+    send_tile(CELL, 130, 1700, 32'hC11, 16'h5011);
+    wait_quiet();
+    check_counters();
+
+    // A pixel reset inside a fabric reset of 5 us leaves the pixel side's request unanswered for
+    // more than 256 cycles, so it must abandon and repeat it.
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    pix_cycles(20);
+    pixel_reset(6, 0.3);
+    send_tile(CELL, 130, 1700, 32'hC12, 16'h5012);
+    #5000;
+    @(posedge fab_clk);
+    #1;
+    fab_rst_n = 1;
+    wait_quiet();
+    wait_snapshot();
+    check_counters();
+  endtask
+
+  task automatic send_partial(Tile tile, int count, int last_at, bit with_first = 1);
+    beat_t beat;
+    for (int n = 0; n < count; n++) begin
+      beat.data = model.tile_beat(tile, n % BEATS);
+      beat.first = n == 0 && with_first;
+      beat.last = n == last_at;
+      beat.tag = tile.tag;
+      beat.gap = 0;
+      of_queue.push_back(beat);
+    end
+  endtask
+
+  task automatic test_malformed();
+    config_t cfg;
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    send_tile(CELL, 150, 1600, 32'hD00, 16'h6000);
+    send_partial(make_tile(CELL, 150, 3000, 32'hD01, 16'h6001), 300, 299);
+    send_tile(CELL, 150, 1600, 32'hD02, 16'h6002);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD03, 16'h6003), 600, 599);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD04, 16'h6004), 10, -1, 0);
+    send_tile(CELL, 150, 1600, 32'hD05, 16'h6005);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD06, 16'h6006), 200, -1);
+    send_tile(CELL, 150, 1600, 32'hD07, 16'h6007);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD08, 16'h6008), 1, 0);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD09, 16'h6009), 5, -1, 0);
+    send_partial(make_tile(NOISE, 0, 0, 32'hD0A, 16'h600A), 511, 510);
+    send_tile(CELL, 150, 1600, 32'hD0B, 16'h600B);
+    wait_quiet();
+    if (tiles_dropped != 5)
+      fail($sformatf("%0d tiles dropped by the bench's framing, expected 5", tiles_dropped));
+    if (tiles_accepted != 5)
+      fail($sformatf("%0d tiles accepted by the bench's framing, expected 5", tiles_accepted));
+    check_counters();
+  endtask
+
+  task automatic test_ahb();
+    bit [31:0] value;
+    xfer_t x;
+
+    // reset values while the pixel side is still in reset
+    pix_rst_n = 0;
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(3);
+    #1;
+    fab_rst_n = 1;
+    reg_read(STATUS, value);
+    if (value != 32'h0001_0000)
+      fail($sformatf("STATUS %h after reset, expected 00010000", value));
+    for (int address = 0; address <= 12'h038; address += 4)
+      if (address != COMMIT && address != STATUS)
+        reg_read(12'(address), value);
+    reg_read(TILES, value);
+    if (value != 0)
+      fail($sformatf("TILES %h after reset", value));
+    reg_read(DROPS, value);
+    if (value != 0)
+      fail($sformatf("DROPS %h after reset", value));
+    pix_cycles(3);
+    #(pix_period * 0.4);
+    pix_rst_n = 1;
+    wait_snapshot();
+
+    // every field, then lanes of bytes and halfwords
+    for (int address = 4; address <= 12'h038; address += 4)
+      if (address != COMMIT && address != STATUS) begin
+        reg_write(12'(address), 32'hFFFF_FFFF);
+        reg_read(12'(address), value);
+        reg_write(12'(address), 32'h0);
+        reg_read(12'(address), value);
+      end
+    for (int address = 4; address <= 12'h038; address += 4)
+      if (address != COMMIT && address != STATUS) begin
+        reg_write(12'(address), 32'hFFFF_FFFF);
+        for (int lane = 0; lane < 4; lane++) begin
+          ahb_in.push_back(xfer(1, 12'(address + lane), 32'h0, 0));
+          ahb_in.push_back(xfer(0, 12'(address)));
+        end
+        for (int half = 0; half < 2; half++) begin
+          ahb_in.push_back(xfer(1, 12'(address + 2 * half), 32'hFFFF_FFFF, 1));
+          ahb_in.push_back(xfer(0, 12'(address)));
+          ahb_in.push_back(xfer(0, 12'(address + 2 * half), 0, 1));
+        end
+        ahb_run();
+      end
+    ahb_in.push_back(xfer(0, COMMIT));
+    ahb_in.push_back(xfer(0, COMMIT + 2, 0, 1));
+    ahb_in.push_back(xfer(0, COMMIT + 1, 0, 0));
+    ahb_run();
+    for (int lane = 0; lane < 4; lane++) begin
+      reg_write(K + 12'(lane), 32'hA5 << (8 * lane), 0);
+      reg_read(K, value);
+      ahb_in.push_back(xfer(0, K + 12'(lane), 0, 0));
+      ahb_run();
+    end
+    reg_write(BG0 + 2, 32'h0ABC_0000, 1);
+    reg_write(BG0, 32'h0000_0DEF, 1);
+    ahb_in.push_back(xfer(0, BG0 + 2, 0, 1));
+    ahb_in.push_back(xfer(0, BG0, 0, 1));
+    ahb_run();
+
+    // read-only registers and commits without bit 0
+    reg_write(ID, 32'h0);
+    reg_write(STATUS, 32'hFFFF_FFFF);
+    reg_write(TILES, 32'hFFFF_FFFF);
+    reg_write(DROPS, 32'hFFFF_FFFF);
+    reg_read(ID, value);
+    reg_write(COMMIT, 32'h2);
+    reg_write(COMMIT, 32'h100, 1);
+    reg_write(COMMIT + 1, 32'h0000_0100, 0);
+    reg_read(STATUS, value);
+    if (value[7:0] != 0 || value[16])
+      fail($sformatf("commit without bit 0 changed STATUS to %h", value));
+    commit_now();
+    reg_read(STATUS, value);
+    if (value[7:0] != 1)
+      fail($sformatf("STATUS sequence %0d after one commit", value[7:0]));
+    wait_snapshot();
+
+    // unmapped addresses and sizes above a word
+    ahb_in.push_back(xfer(1, 12'h03C, 32'hFFFF_FFFF));
+    ahb_in.push_back(xfer(0, 12'h03C));
+    ahb_in.push_back(xfer(0, K));
+    ahb_in.push_back(xfer(1, 12'h048, 32'h1));
+    ahb_in.push_back(xfer(0, 12'hFFC));
+    ahb_in.push_back(xfer(1, K, 32'h9999_9999, 3));
+    ahb_in.push_back(xfer(0, K, 0, 3));
+    ahb_in.push_back(xfer(0, K));
+    ahb_in.push_back(xfer(1, 12'h800, 32'h1));
+    ahb_in.push_back(xfer(1, COMMIT, 32'h1, 4));
+    ahb_in.push_back(xfer(0, STATUS));
+    ahb_run();
+    if (ahb_out[10].rdata[7:0] != 1)
+      fail("an errored commit changed the sequence number");
+
+    // IDLE and BUSY, and transfers to another slave
+    x = xfer(1, SPOT23, 32'h5555_5555);
+    x.trans = 2'b00;
+    ahb_in.push_back(x);
+    ahb_in.push_back(xfer(1, CTRL, 32'h5));
+    x = xfer(1, 12'h018, 32'h4444_4444);
+    x.trans = 2'b01;
+    ahb_in.push_back(x);
+    x = xfer(1, K, 32'h0303_0303);
+    x.trans = 2'b11;
+    ahb_in.push_back(x);
+    x = xfer(1, BG0, 32'h3333_3333);
+    x.sel = 0;
+    ahb_in.push_back(x);
+    x = xfer(1, COMMIT, 32'h1);
+    x.trans = 2'b01;
+    ahb_in.push_back(x);
+    x = xfer(1, COMMIT, 32'h1);
+    x.trans = 2'b00;
+    ahb_in.push_back(x);
+    ahb_in.push_back(xfer(0, SPOT23));
+    ahb_in.push_back(xfer(0, 12'h018));
+    ahb_in.push_back(xfer(0, K));
+    ahb_in.push_back(xfer(0, BG0));
+    ahb_in.push_back(xfer(0, STATUS));
+    ahb_run();
+    if (ahb_out[11].rdata[7:0] != 8'(committed_seq))
+      fail("an IDLE or BUSY write to COMMIT changed the sequence number");
+
+    // Another slave's write data of 1 is on the bus while a write of 0 to COMMIT waits for
+    // ahb_hready. A slave that took the address phase early would commit with that data.
+    for (int waits = 1; waits <= 2; waits++) begin
+      x = xfer(1, 12'h100, 32'h0000_0003);
+      x.sel = 0;
+      x.other_wait = waits;
+      ahb_in.push_back(x);
+      ahb_in.push_back(xfer(1, COMMIT, 32'h0));
+      x = xfer(1, 12'h104, 32'hFFFF_FFFF);
+      x.sel = 0;
+      x.other_wait = waits;
+      ahb_in.push_back(x);
+      ahb_in.push_back(xfer(1, CTRL, 32'h2));
+      ahb_in.push_back(xfer(0, STATUS));
+      ahb_in.push_back(xfer(0, CTRL));
+      ahb_run();
+      if (ahb_out[4].rdata[7:0] != 8'(committed_seq))
+        fail("a write to COMMIT waiting for ahb_hready took another slave's write data");
+    end
+
+    // wait states from another slave on the bus
+    for (int waits = 1; waits <= 3; waits++) begin
+      x = xfer(1, SPOT01, 32'hEEEE_EEEE);
+      x.sel = 0;
+      x.other_wait = waits;
+      ahb_in.push_back(x);
+      ahb_in.push_back(xfer(1, SPOT01, 32'h0123_0456 + 32'(waits)));
+      x = xfer(0, SPOT23);
+      x.sel = 0;
+      x.other_wait = waits;
+      ahb_in.push_back(x);
+      ahb_in.push_back(xfer(0, SPOT01));
+      x = xfer(1, SPOT23, 32'hDDDD_DDDD);
+      x.sel = 0;
+      x.other_wait = waits + 1;
+      ahb_in.push_back(x);
+      ahb_in.push_back(xfer(0, SPOT01));
+      ahb_in.push_back(xfer(1, SPOT23, 32'h0777_0888));
+      ahb_run();
+    end
+
+    // consecutive transfers on one register
+    ahb_in.push_back(xfer(1, QUANT0, 32'h0005_0123));
+    ahb_in.push_back(xfer(0, QUANT0));
+    ahb_in.push_back(xfer(1, QUANT0, 32'h0006_0111));
+    ahb_in.push_back(xfer(1, QUANT0, 32'h0007_0222));
+    ahb_in.push_back(xfer(0, QUANT0));
+    ahb_in.push_back(xfer(1, QUANT0 + 1, 32'h0000_0900, 0));
+    ahb_in.push_back(xfer(0, QUANT0));
+    ahb_run();
+
+    // a commit of the odd fields reaches tiles
+    commit_now();
+    wait_snapshot();
+    send_tile(CELL, 150, 1600, 32'hE00, 16'h7000);
+    wait_quiet();
+    check_counters();
+
+    // a transfer in flight when the reset asserts is lost, and none is taken during it
+    ahb_in.push_back(xfer(1, K, 32'h7777_7777));
+    reset_cuts_ahb = 1;
+    fork
+      ahb_run();
+      begin
+        @(posedge fab_clk);
+        @(posedge fab_clk);
+        #2;
+        fab_rst_n = 0;
+        last_fab_reset = $realtime;
+      end
+    join
+    reset_cuts_ahb = 0;
+    mirror_reset();
+    ahb_hsel = 1;
+    ahb_htrans = 2'b10;
+    ahb_hwrite = 1;
+    ahb_haddr = K;
+    ahb_hsize = 3'b010;
+    ahb_hwdata = 32'h6666_6666;
+    fab_cycles(3);
+    #1;
+    ahb_hsel = 0;
+    ahb_htrans = 2'b00;
+    fab_rst_n = 1;
+    reg_read(K, value);
+    for (int address = 4; address <= 12'h038; address += 4)
+      if (address != COMMIT && address != STATUS)
+        reg_read(12'(address), value);
+
+    // first three edges after the release
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(3);
+    #1;
+    fab_rst_n = 1;
+    ahb_in.push_back(xfer(1, K, 32'h1234_5678));
+    ahb_in.push_back(xfer(0, K));
+    ahb_in.push_back(xfer(1, BG0, 32'h0055_0444));
+    ahb_run(1);
+    reg_read(BG0, value);
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(3);
+    #1;
+    fab_rst_n = 1;
+    ahb_in.push_back(xfer(0, ID));
+    ahb_in.push_back(xfer(1, K, 32'h0F1E_2D3C));
+    ahb_in.push_back(xfer(0, K));
+    ahb_run(1);
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(3);
+    #1;
+    fab_rst_n = 1;
+    ahb_in.push_back(xfer(1, COMMIT, 32'h1));
+    ahb_in.push_back(xfer(0, STATUS));
+    ahb_run(1);
+    if (ahb_out[1].rdata[7:0] != 8'd1)
+      fail($sformatf("commit at the first edge after the fabric reset gave STATUS %h", ahb_out[1].rdata));
+    wait_snapshot();
+    send_tile(CELL, 130, 1700, 32'hC10, 16'h5010);
+    send_tile(CELL, 130, 1700, 32'hC11, 16'h5011);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  function automatic void typed(bit [15:0] tag, longint area, longint intensity, longint spots, longint peak,
+                                longint squares, longint pairs, longint contrast, longint energy, longint homogeneity);
+    bit [63:0] beats [RECORD_BEATS];
+    beats[0] = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      beats[1 + 3*c] = 64'(area) | (64'(intensity) << 11) | (64'(spots) << 33) | (64'(peak) << 43);
+      beats[2 + 3*c] = 64'(squares) | (64'(pairs) << 34);
+      beats[3 + 3*c] = 64'(contrast) | (64'(energy) << 18) | (64'(homogeneity) << 41);
+    end
+    typed_tag.push_back(tag);
+    for (int i = 0; i < RECORD_BEATS; i++)
+      typed_beats.push_back(beats[i]);
+  endfunction
+
+  task automatic test_texture();
+    config_t cfg;
+    cfg = '0;
+    cfg.bg_shift = 3;
+    for (int c = 0; c < CHANNELS; c++) begin
+      cfg.k[c] = 8'h10;
+      cfg.mean[c] = 12'd100;
+      cfg.dev[c] = 12'd10;
+      cfg.spot[c] = 12'h800;
+      cfg.offset[c] = 12'd0;
+      cfg.shift[c] = 4'd9;
+    end
+    write_config(cfg);
+
+    // uniform tile: all pairs on the diagonal, energy 1.0
+    commit_now(1);
+    wait_snapshot();
+    typed(16'h8001, 1024, 1_024_000, 0, 1000, 1_024_000_000, 1984, 0, 7_872_512, 507_904);
+    send_tile(UNIFORM, 1000, 0, 0, 16'h8001);
+    wait_quiet();
+
+    // 3/4 checkerboard: all pairs in bin (3, 4), energy 0.5
+    commit_now(1);
+    wait_snapshot();
+    typed(16'h8002, 1024, 1_937_408, 0, 2148, 64'd3_732_684_800, 1984, 1984, 3_936_256, 253_952);
+    send_tile(CHECKER, 1636, 2148, 0, 16'h8002);
+    wait_quiet();
+
+    check_counters();
+  endtask
+
+  task automatic test_threshold();
+    config_t cfg;
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+
+    // k changes after the background update and before the next of_first
+    cfg = random_config();
+    cfg.k = {8'h30, 8'h30, 8'h30, 8'h30};
+    write_config(cfg);
+    commit_now(1);
+    wait_snapshot();
+    send_tile(CELL, 300, 1500, 32'h700, 16'h3300);
+    while (of_queue.size() > 0)
+      @(posedge pix_clk);
+    pix_cycles(40);
+    reg_write(K, 32'h6060_6060);
+    commit_now();
+    wait_snapshot();
+    send_tile(CELL, 300, 1500, 32'h701, 16'h3301);
+    wait_quiet();
+    begin
+      Tile tile;
+      Background old_k;
+      Background new_k;
+      Result with_old;
+      Result with_new;
+      config_t cfg_old;
+      tile = make_tile(CELL, 300, 1500, 32'h701, 16'h3301);
+      old_k = new;
+      new_k = new;
+      for (int c = 0; c < CHANNELS; c++) begin
+        old_k.mean[c] = 300;
+        old_k.dev[c] = 60;
+        new_k.mean[c] = 300;
+        new_k.dev[c] = 60;
+      end
+      old_k.loaded = 1;
+      new_k.loaded = 1;
+      cfg_old = committed;
+      cfg_old.k = {8'h30, 8'h30, 8'h30, 8'h30};
+      with_old = model.process_tile(tile, cfg_old, old_k, LEVELS, 0);
+      with_new = model.process_tile(tile, committed, new_k, LEVELS, 0);
+      if (with_old.area[0] == with_new.area[0])
+        fail("the k change test tile does not tell k = 3 from k = 6");
+    end
+
+    // restart command reloads the background at the next tile
+    cfg = random_config();
+    write_config(cfg);
+    commit_now(1);
+    wait_snapshot();
+    send_tile(CELL, 160, 2500, 32'h800, 16'h3400);
+    send_tile(CELL, 160, 2500, 32'h801, 16'h3401);
+    wait_quiet();
+
+    // saturated thresholds (3,900 + 2.5 x 120, 4,095 + 15.9 x 4,095), k = 0, and a zero threshold
+    cfg.mean = {12'd0, 12'd2000, 12'd4095, 12'd3900};
+    cfg.dev = {12'd0, 12'd4095, 12'd4095, 12'd120};
+    cfg.k = {8'h30, 8'h00, 8'hFF, 8'h28};
+    write_config(cfg);
+    commit_now(1);
+    wait_snapshot();
+    send_tile(NOISE, 0, 0, 32'hF00, 16'h8003);
+    wait_quiet();
+    if (last_result.threshold[0] != 4095 || last_result.threshold[1] != 4095 || last_result.area[0] != 0 ||
+        last_result.area[1] != 0 || last_result.threshold[2] != 2000 || last_result.threshold[3] != 0)
+      fail("threshold extremes: bench model thresholds are not the saturated values");
+
+    // initial values after a pixel reset
+    cfg.mean = {12'd2500, 12'd3000, 12'd1500, 12'd2000};
+    cfg.dev = {12'd100, 12'd50, 12'd200, 12'd0};
+    cfg.k = {8'h10, 8'h10, 8'h10, 8'h10};
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    pixel_reset(6, 0.45);
+    send_tile(NOISE, 0, 0, 32'hF01, 16'h8004);
+    wait_quiet();
+    if (last_result.threshold[0] != 2000 || last_result.threshold[1] != 1700 || last_result.threshold[2] != 3050)
+      fail("first tile after the pixel reset: bench model thresholds do not follow BG");
+    send_tile(NOISE, 0, 0, 32'hF02, 16'h8005);
+    wait_quiet();
+    check_counters();
+  endtask
+
+  // Random tiles, gaps, commits and event-processor stalls. Malformed tiles stay out of this run
+  // because a dropped tile's configuration copy is not visible in any record.
+  task automatic test_random();
+    config_t cfg;
+    int kind;
+    int a;
+    int b;
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    for (int n = 0; n < 14; n++) begin
+      ev_mode = random_below(3) == 0 ? 0 : 1;
+      ev_permille = 200 + random_below(800);
+      case (random_below(10))
+        0: kind = UNIFORM;
+        1: kind = CHECKER;
+        2, 3: kind = NOISE;
+        default: kind = CELL;
+      endcase
+      a = random_below(kind == CELL ? 400 : 4096);
+      b = random_below(kind == CELL ? 3000 : 4096);
+      send_tile(kind, a, b, random(), 16'hA000 + 16'(n), random_below(3));
+      while (of_queue.size() > 256)
+        @(posedge pix_clk);
+      if (random_below(3) == 0) begin
+        pix_cycles(random_below(1200));
+        cfg = random_config();
+        cfg.shift[random_below(4)] = 4'(random_below(16));
+        cfg.offset[random_below(4)] = 12'(random_below(4096));
+        write_config(cfg);
+        commit_now(random_below(4) == 0);
+      end
+    end
+    wait_quiet(40000);
+    ev_mode = 0;
+    check_counters();
+  endtask
+
+  // watchdog
+
+  initial begin
+    int limit_us;
+    if (!$value$plusargs("watchdog_us=%d", limit_us))
+      limit_us = 3000;
+    #(limit_us * 1000.0);
+    fail($sformatf("watchdog: test %s still running after %0d us", test_name, limit_us));
+    $display("BENCH FAIL");
+    $finish;
+  end
+
+  // main
+
+  initial begin
+    #0.01;
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    $display("test %s, seed %0d, pix_clk %0.3f ns, fab_clk %0d ps, COOC_LEVELS %0d", test_name, seed, pix_period,
+             fab_ps, LEVELS);
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "stalls": test_stalls();
+      "config": test_config();
+      "resets": test_resets();
+      "malformed": test_malformed();
+      "ahb": test_ahb();
+      "texture": test_texture();
+      "threshold": test_threshold();
+      "random": test_random();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    pix_cycles(20);
+    if (accepted.size() != 0 || record_open || images.size() != 0)
+      fail("tiles, records or image-store beats left over at the end");
+    $display("%0d records checked, %0d errors", checked_records, errors);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
