@@ -1,6 +1,6 @@
 package cfe_pkg;
 
-  parameter int COOC_LEVELS = 8;
+  parameter int COOC_LEVELS = 6;
   parameter int LEVEL_BITS = (COOC_LEVELS > 8) ? 4 : 3;
   parameter int COOC_BINS = COOC_LEVELS * (COOC_LEVELS + 1) / 2;
 
