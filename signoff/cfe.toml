@@ -70,3 +70,28 @@ output_ns = [0.0, 9.0]
 name = "fab_rst_n"
 modes = ["shift"]
 input_ns = [0.0, 9.0]
+
+# scan ports: the tester drives scan_in and strobes scan_out within 40% of the
+# shift period; in the functional mode the pixel chains keep the object
+# finder's budget and the fabric chain a budget inside the AHB one
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+[[timing.port]]
+name = "scan_in[7]"
+modes = ["func"]
+input_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_out[7]"
+modes = ["func"]
+output_ns = [0.0, 8.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
