@@ -80,7 +80,8 @@ after every beat taken, and a record takes 26 cycles with ``ev_ready`` held
 high. This keeps the path from ``ev_ready`` to one register. A record is
 offered only when it is complete. A pixel reset cuts a record, which is never
 resumed, so the event processor drops a record that has no ``ev_last`` before
-the next ``ev_first``.
+the next ``ev_first``. From the third rising edge after a pixel reset asserts
+until the first beat of the next record, ``ev_first`` and ``ev_last`` are low.
 
 Record layout
 =============
@@ -171,7 +172,10 @@ the pixel side through the status snapshot and lag it by about ten
 fabric-clock cycles. A pixel reset cuts the status handshake, which the fabric
 side abandons and restarts after 256 of its cycles, so after a pixel reset
 these fields can hold their old values for up to 300 fabric-clock cycles
-before they read zero. ``STATUS[16]`` is set by a commit and by a fabric
+before they read zero. After a fabric reset the fabric side waits 16 of its
+cycles before it requests status, so these fields read zero in every transfer
+whose address phase is taken at one of the first 20 rising edges of
+``fab_clk`` after the release. ``STATUS[16]`` is set by a commit and by a fabric
 reset, and cleared when the fabric side loads the hold register for the pixel
 side, a few pixel-clock cycles before the snapshot is taken.
 

@@ -64,8 +64,14 @@ Checks in every run
   (SR-2). The stimulus changes a quarter period after the edge, so a
   combinational path from an input to these outputs fails the same check.
 - From the fourth rising edge of a pixel reset these four outputs are low and
-  no beat is taken. For 16 cycles after the release of a reset of at least
-  four cycles ``of_ready`` stays low.
+  no beat is taken. After the release of a reset of at least four cycles
+  ``of_ready`` stays low for 26 cycles. The snapshot request rises at the 20th
+  edge at the earliest, after three edges of the reset synchronizer and the
+  16-cycle gap. The acknowledge then needs two fabric synchronizer stages and
+  the acknowledge register (over 40 ns), two pixel synchronizer stages and the
+  capture, so ingest cannot raise ``of_ready`` before the 27th edge.
+- From the fourth rising edge of a pixel reset until the first beat offered
+  after it, ``ev_first`` and ``ev_last`` are low.
 - A record is 13 beats with ``ev_first`` on beat 0 and ``ev_last`` on beat 12.
   A new ``ev_first`` inside a record fails, unless a pixel reset came between
   the two, in which case the cut record is dropped as the event processor
@@ -134,9 +140,16 @@ run                            scenarios                                        
                                number. Fabric resets 30 ns after a register write and
                                after a commit, and 50 ns after a commit, with tiles and
                                records flowing; the registers read back their defaults
-                               and later tiles use them. A pixel reset inside a fabric
-                               reset of 5 us, so that the pixel side must abandon its
-                               request after 256 cycles and repeat it.
+                               and later tiles use them. From the first edge after each
+                               of these releases, 20 reads of ``STATUS``, ``TILES`` and
+                               ``DROPS`` in consecutive cycles return zero in the fields
+                               from the pixel side. A pixel reset inside a fabric reset
+                               of 5 us, so that the pixel side must abandon its request
+                               after 256 cycles and repeat it. A pixel reset inside a
+                               fabric reset that ends 150 cycles after the pixel release,
+                               while the first request is up. The fabric side serves no
+                               request before it has seen ``req`` low, so ``of_ready``
+                               stays low for 276 cycles after the release.
 ``test=malformed``             Short tile (``of_last`` on beat 299), long tile (600        none
                                beats), beats with no ``of_first``, ``of_first`` in
                                mid-tile, ``of_first`` and ``of_last`` on one beat,
@@ -145,19 +158,21 @@ run                            scenarios                                        
 ``test=ahb``                   Reset values with the pixel side still in reset; every      DR-02
                                field written with ones and zeros; byte and halfword
                                writes of zeros and ones over each register holding the
-                               opposite value, and reads of each lane; writes to read-only
-                               registers and to ``COMMIT`` without bit 0; unmapped
-                               addresses and sizes above word; IDLE and BUSY; wait
-                               states from another slave, with that slave's write data
-                               on the bus while a write of 0 to ``COMMIT`` waits;
-                               consecutive transfers on one register. A transfer lost
-                               to a fabric reset in its data phase and one presented
-                               during the reset. Reads and writes at each of the first
-                               three edges after the release of ``fab_rst_n``, and a
-                               commit at the first.
-``test=texture``               Uniform tile and 3/4 checkerboard, all pixels masked,       DR-06
-                               with the record values typed in the bench: energy sum
-                               7,872,512 (1.0) and 3,936,256 (0.5) for 1,984 pairs.
+                               opposite value, and reads of each lane; writes to
+                               read-only registers and to ``COMMIT`` without bit 0;
+                               unmapped addresses and sizes above word; IDLE and BUSY;
+                               wait states from another slave, with that slave's write
+                               data on the bus while a write of 0 to ``COMMIT`` waits;
+                               consecutive transfers on one register. A transfer lost to
+                               a fabric reset in its data phase and one presented during
+                               the reset. Reads and writes at each of the first three
+                               edges after the release of ``fab_rst_n``, and a commit at
+                               the first.
+``test=texture``               Uniform tile and 3/4 checkerboard, all pixels masked, with  DR-06
+                               the record values typed in the bench: energy sum 7,872,512
+                               (1.0) and 3,936,256 (0.5) for 1,984 pairs. A uniform tile
+                               in each level that a quantizer shift of 9 reaches (up to
+                               7), so that every diagonal bin counts to 1,984.
 ``test=threshold``             ``k`` changed from 3 to 6 after the background update of    DR-05, SR-3
                                a tile and before the next ``of_first``. Restart command.
                                Thresholds 3,900 + 2.5 x 120 and 4,095 + 15.94 x 4,095,
@@ -200,33 +215,55 @@ The tests keep clear of behaviour that the specification does not fix:
   After a 3 ns pulse the bench lets the next record index tell which happened,
   and checks the sequence number strictly only when the pixel side was reset.
 - The read value of ``COMMIT[1:0]`` is not checked.
-- ``ev_first``, ``ev_last`` and ``ev_data`` while ``ev_valid`` is low are not
-  checked.
+- ``ev_data`` while ``ev_valid`` is low is not checked, nor are ``ev_first``
+  and ``ev_last`` outside the interval from a pixel reset to the next beat.
 
 Results
 =======
 
-With ``COOC_LEVELS`` = 8 every run passes, in Verilator through sign-off
+With ``COOC_LEVELS`` = 6 every run passes, in Verilator through sign-off
 (``signoff run signoff/cfe.toml --only design,bench,coverage,mutants``) and in
 the four-state simulator.
 
 =========================  ============================================
 figure                     value
 =========================  ============================================
-``tile_cycles``            1,070
+``tile_cycles``            1,055
 ``pass_latency``           5
-simulation, all runs       3.4 s
-line coverage              99.7%
-branch coverage            99.2%
+simulation, all runs       4.0 s
+line coverage              99.4%
+branch coverage            98.4%
 mutants caught, all        29 of 30 (one proved equivalent and replaced)
-mutants caught, control    16 of 20
+mutants caught, control    20 of 20
 =========================  ============================================
 
-The surviving mutants change nothing that the specification makes visible at
-the ports. Three drop the reset of the fabric side's acknowledge, of the status
-requester's timer and of ``ev_last`` while ``ev_valid`` is low. One arms the
-configuration responder before its request synchronizer has refilled after a
-fabric reset. One shortens the gap after an abandoned request.
+Lines and branches not reached are the weights of distances 6 to 9 in
+``cfe_cooc``, which six levels never give.
+
+One mutant survives. It drops the reset of the fabric side's acknowledge, which
+then stays high from the assertion of a fabric reset to the first fabric-clock
+edge inside it. An acknowledge that rose just before the reset is then always
+taken by the pixel side, which captures the set committed before the reset.
+Without the mutant it is taken only when a pixel-clock edge falls between its
+rise and the reset. Either outcome is allowed by the specification, whose hold
+register keeps its value through a fabric reset for this case, so no check at
+the ports can tell the two designs apart.
+
+Each mutant that survived an earlier draw was applied by hand to a copy of the
+RTL and fails a run:
+
+=============================================  ==================  =====================================
+mutant                                         run that fails      check
+=============================================  ==================  =====================================
+``ev_last`` never reset                        ``test=resets``     ``ev_last`` low after a pixel reset
+bit 2 of the request timer inverted            every run           ``of_ready`` low for 26 cycles
+responder armed before its synchronizer fills  ``test=resets``     ``of_ready`` low for 276 cycles
+status timer never reset                       ``test=resets``     status fields zero for 20 cycles
+bit 8 of bin (4, 4) of channel 1 stuck at 0    ``test=texture``    uniform tile in level 4
+=============================================  ==================  =====================================
+
+From a start state of all ones, as in sign-off's mutant check, ``ev_last``
+powers up high and the ``ev_last`` mutant fails every run.
 
 Not covered
 ===========
@@ -238,5 +275,5 @@ Not covered
 - The gap that the pixel side leaves after abandoning a request is not
   specified, so it is not measured. Only the repeated request and the snapshot
   that follows are checked.
-- Only ``COOC_LEVELS`` = 8 is simulated. The vectors hold the records for 6 to
+- Only ``COOC_LEVELS`` = 6 is simulated. The vectors hold the records for 6 to
   10, and the bench takes the section for the level it is built with.

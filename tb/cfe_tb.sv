@@ -294,6 +294,14 @@ module cfe_tb;
   int       pixel_resets = 0;
   bit       checks_on = 0;
   bit       lenient = 0;
+  bit       record_port_clear = 0;
+
+  // The snapshot request waits three edges of the reset synchronizer and 16 cycles, so req rises at the
+  // 20th edge after the release at the earliest. The acknowledge then needs two fabric edges and the
+  // acknowledge register (over 40 ns), two pixel synchronizer edges and the capture, and ingest raises
+  // of_ready one edge later. of_ready is therefore low at the first 26 edges after the release.
+  localparam int READY_QUIET_EDGES = 26;
+  int       ready_quiet_edges = READY_QUIET_EDGES;
 
   // Handshake outputs may only change at a rising edge of pix_clk, also when the reset asserts.
   function automatic void check_edge(string name);
@@ -613,8 +621,19 @@ module cfe_tb;
       if (reset_edges == 4 && !checks_on)
         checks_on = 1;
     end
-    if (pix_rst_n && long_reset && since_release <= 16 && s_of_ready !== 1'b0)
+    if (pix_rst_n && long_reset && since_release <= ready_quiet_edges && s_of_ready !== 1'b0)
       fail($sformatf("of_ready high %0d cycles after the pixel reset, before a snapshot could arrive", since_release));
+
+    // ev_first and ev_last low from the fourth edge of a pixel reset to the first beat after it
+    if (!pix_rst_n && reset_edges >= 4)
+      record_port_clear = 1;
+    if (record_port_clear) begin
+      if (s_ev_valid === 1'b1)
+        record_port_clear = 0;
+      else if (s_ev_first !== 1'b0 || s_ev_last !== 1'b0)
+        fail($sformatf("ev_first %b and ev_last %b after the pixel reset, before the first beat of a record",
+                       s_ev_first, s_ev_last));
+    end
 
     if (checks_on) begin
       // object finder
@@ -991,6 +1010,24 @@ module cfe_tb;
       fail($sformatf("STATUS %h with sequence %0d committed", value, committed_seq));
   endtask
 
+  // Called in the first fabric cycle after a release. The fabric side requests status 16 of its cycles
+  // after its reset, so the transfers of the first 20 cycles read zero in the fields from the pixel side.
+  task automatic check_status_held();
+    bit [11:0] address [20];
+    bit [31:0] fields;
+    for (int i = 0; i < 20; i++) begin
+      address[i] = i % 3 == 0 ? STATUS : (i % 3 == 1 ? TILES : DROPS);
+      ahb_in.push_back(xfer(0, address[i]));
+    end
+    ahb_run(1);
+    for (int i = 0; i < 20; i++) begin
+      fields = address[i] == STATUS ? 32'h0002_FF00 : 32'hFFFF_FFFF;
+      if ((ahb_out[i].rdata & fields) != 0)
+        fail($sformatf("read %0d after the fabric reset: %h of %h, expected zero from the pixel side", i,
+                       ahb_out[i].rdata, address[i]));
+    end
+  endtask
+
   // resets
 
   task automatic fabric_reset(int cycles = 3);
@@ -1309,6 +1346,7 @@ module cfe_tb;
     reg_write(K, 32'h1111_1111);
     #(30 - fab_drive);
     fabric_reset();
+    check_status_held();
     for (int address = 4; address <= 12'h038; address += 4)
       if (address != COMMIT && address != STATUS)
         reg_read(12'(address), value);
@@ -1317,11 +1355,13 @@ module cfe_tb;
     reg_write(COMMIT, 32'h1);
     #(30 - fab_drive + 7);
     fabric_reset();
+    check_status_held();
     pix_cycles(1200);
     write_config(cfg);
     reg_write(COMMIT, 32'h1);
     #(50 - fab_drive + 3);
-    fabric_reset(5);
+    fabric_reset(13);
+    check_status_held();
     wait_quiet();
     wait_snapshot();
     send_tile(CELL, 130, 1700, 32'hC10, 16'h5010);
@@ -1345,6 +1385,25 @@ module cfe_tb;
     #1;
     fab_rst_n = 1;
     wait_quiet();
+    wait_snapshot();
+    check_counters();
+
+    // The fabric reset now ends while the first request after the pixel reset is up. The fabric side
+    // serves no request until it has seen req low, and req rises at edge 20 at the earliest and stays
+    // up for 256 cycles, so of_ready stays low at the first 276 edges after the pixel release.
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    pix_cycles(20);
+    ready_quiet_edges = 276;
+    pixel_reset(6, 0.45);
+    send_tile(CELL, 130, 1700, 32'hC13, 16'h5013);
+    pix_cycles(150);
+    @(posedge fab_clk);
+    #1;
+    fab_rst_n = 1;
+    wait_quiet();
+    ready_quiet_edges = READY_QUIET_EDGES;
     wait_snapshot();
     check_counters();
   endtask
@@ -1662,6 +1721,7 @@ module cfe_tb;
 
   task automatic test_texture();
     config_t cfg;
+    longint value;
     cfg = '0;
     cfg.bg_shift = 3;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -1687,6 +1747,16 @@ module cfe_tb;
     typed(16'h8002, 1024, 1_937_408, 0, 2148, 64'd3_732_684_800, 1984, 1984, 3_936_256, 253_952);
     send_tile(CHECKER, 1636, 2148, 0, 16'h8002);
     wait_quiet();
+
+    // uniform tile in each level that shift 9 reaches, so every diagonal bin counts to 1,984
+    for (int level = 0; level < LEVELS && level < 8; level++) begin
+      value = 512 * level + 300;
+      commit_now(1);
+      wait_snapshot();
+      typed(16'h8010 + 16'(level), 1024, 1024 * value, 0, value, 1024 * value * value, 1984, 0, 7_872_512, 507_904);
+      send_tile(UNIFORM, int'(value), 0, 0, 16'h8010 + 16'(level));
+      wait_quiet();
+    end
 
     check_counters();
   endtask
