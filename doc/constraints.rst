@@ -157,13 +157,13 @@ each factor of fast at least that of typical, which the set-up script checks.
 Several corners in one session
 ------------------------------
 
-In OpenSTA 3.1 (``sta``, and ``openroad`` and ``laypnr`` of 26Q2),
+In OpenSTA 3.1 (``sta`` and ``openroad`` of 26Q2, and the layout tool),
 ``set_timing_derate`` has no corner option. Its derates belong to the SDC of a
 mode, and every scene of that mode shares them. ``define_corners``, which the
 layout flow uses for ``CORNERS = slow fast``, makes both scenes in one mode, so
 both corners get one set of derates. A derate on library cells does not separate
 the corners either: it is looked up on the linked library's cell, which is the
-slow one, and so applies at every corner. ``laypnr`` also applies a derate on the
+slow one, and so applies at every corner. The layout tool also applies a derate on the
 fast library's cells at the fast corner, but the slow library's still reach both.
 The layout flow therefore passes ``SIGNOFF_ROLE="slow fast"`` and times both of
 its corners with the slow factors. At the fast corner that puts 1.134 in place of
@@ -217,14 +217,10 @@ path and ``SIGNOFF_ROLE="slow fast"``. After clock tree synthesis it sets
 ``::clock_tree_built 1`` and sources ``constraints/cfe_func.sdc`` again.
 
 Synthesis reads the SDC in a confined interpreter, which may read only in the
-folders that it is given. It times setup at one corner with late data derates
-alone::
-
-    SIGNOFF_ROLE=slow gatesyn ... --sdc constraints/cfe_func.sdc --sdc-dir /opt/signoff --sdc-dir build/grade
-
-In a synthesis script the same is ``read_sdc -read_dir /opt/signoff -read_dir
-build/grade constraints/cfe_func.sdc``. Without the second folder synthesis warns
-that it cannot read ``grade.tcl`` and goes on without the derates.
+folders that it is given, so the synthesis script (see ``tools/README.rst``)
+passes it ``/opt/signoff`` and the grade folder. It times setup at one corner,
+with ``SIGNOFF_ROLE=slow`` and late data derates alone. Without the grade
+folder it would go on without the derates.
 
 The grade check
 ===============
