@@ -1,0 +1,193 @@
+.DEFAULT_GOAL := place
+.DELETE_ON_ERROR:
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+
+BUILD ?= build/cfe
+GRADE_DIR ?= build/grade
+GRADE_TCL ?= $(GRADE_DIR)/grade.tcl
+DESIGN ?= design.json
+SDC_FUNC ?= constraints/cfe_func.sdc
+
+REPORTS = $(BUILD)/reports
+STAMPS = $(BUILD)/stamps
+NETLIST = $(BUILD)/synth/cfe.v
+RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/base
+SCAN_CHAINS = $(BUILD)/scan_chains.txt
+PLACED_DEF = $(BUILD)/cfe_placed.def
+
+include tools/tools.mk
+
+RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+SRAM_LEF = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+FLOW_FILES = flow/config.mk flow/stage_setup.tcl tools/tools.mk $(GRADE_TCL)
+
+# A stage reruns when the content of one of its inputs changes. Each key lists
+# the inputs' hashes and is rewritten only when that list differs.
+define content_key
+	@mkdir -p $(@D)
+	@sha256sum $(1) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs changed: $(@F)"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# grade set-up
+$(STAMPS)/grade.key: FORCE
+	$(call content_key,flow/grade_setup.tcl)
+
+$(GRADE_DIR)/done: $(STAMPS)/grade.key
+	mkdir -p $(GRADE_DIR)
+	tclsh flow/grade_setup.tcl $(GRADE_DIR)
+	touch $@
+
+# synthesis
+SYNTH_ENV = env SYNTH_OUT_DIR=$(abspath $(@D)) SYNTH_TOP=cfe SYNTH_FILES="$(abspath $(RTL_FILES))" \
+    SYNTH_SDC=$(abspath $(SDC_FUNC)) SYNTH_SDC_DIR=/opt/signoff \
+    SYNTH_SLOW_LIB=$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib SYNTH_MACRO_LIB=$(abspath $(SRAM_LIB)) \
+    SYNTH_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+    SYNTH_CELL_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    SYNTH_MACRO_LEF=$(abspath $(SRAM_LEF)) SYNTH_DONT_USE="$(SYNTH_DONT_USE)"
+SYNTH_DONT_USE = sky130_fd_sc_hd__probe* sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__edf* \
+    sky130_fd_sc_hd__sedf* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__dfbb*
+
+$(STAMPS)/synth.key: $(GRADE_DIR)/done FORCE
+	$(call content_key,$(RTL_FILES) $(SDC_FUNC) tools/synth.tcl $(SRAM_LIB) $(SRAM_LEF) $(GRADE_TCL))
+
+$(NETLIST): $(STAMPS)/synth.key
+	mkdir -p $(@D) $(REPORTS)
+	/usr/bin/time -f "synth %e s" -o $(REPORTS)/synth.time $(SYNTH_ENV) SYNTH_UNITS="" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+	grep -h "FLOW-04" $(@D)/synth.log || true
+
+$(BUILD)/units/unit_cells.txt: $(STAMPS)/synth.key
+	mkdir -p $(@D)
+	$(SYNTH_ENV) SYNTH_UNITS="$(RTL_UNITS)" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	tclsh tools/unit_cells.tcl $(@D)/synth_cells.txt cfe > $@
+	cat $@
+
+# layout stages, each from the database of the one before
+define stage
+$(STAMPS)/$(1).key: $(2) FORCE
+	$$(call content_key,$(2) $(3) $(FLOW_FILES))
+
+$(RESULTS)/$(1).odb: $(STAMPS)/$(1).key
+	mkdir -p $(REPORTS)
+	/usr/bin/time -f "$(1) %e s" -o $(REPORTS)/$(1).time $(ORFS_RUN) do-$(1) $(4)
+endef
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FUNC)
+	mkdir -p $(@D)
+	cp $(NETLIST) $@
+	cp $(SDC_FUNC) $(@D)/1_2_yosys.sdc
+
+$(eval $(call stage,1_synth,$(RESULTS)/1_2_yosys.v,$(SDC_FUNC)))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb,$(RESULTS)/1_synth.sdc flow/outline.tcl flow/scan_swap.tcl $(SDC_FUNC)))
+$(eval $(call stage,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/2_1_floorplan.sdc flow/macros.tcl flow/channels.tcl))
+$(eval $(call stage,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,$(RESULTS)/2_1_floorplan.sdc flow/tapcell.tcl))
+$(eval $(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,$(RESULTS)/2_1_floorplan.sdc flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
+$(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,$(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl))
+$(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,$(RESULTS)/2_floorplan.sdc flow/pins.tcl))
+$(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,$(RESULTS)/2_floorplan.sdc))
+$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc))
+$(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/2_floorplan.sdc flow/tie_padding.tcl flow/placed_report.tcl,do-3_place do-3_place.sdc))
+
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl,do-4_cts))
+$(eval $(call stage,5_1_grt,$(RESULTS)/4_1_cts.odb,$(RESULTS)/4_cts.sdc flow/route_setup.tcl flow/antennas.tcl))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc))
+$(eval $(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_1_grt.sdc,do-5_route do-5_route.sdc))
+$(eval $(call stage,6_1_fill,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_route.sdc,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+
+# views for sign-off, the checks and the picture
+$(PLACED_DEF): $(RESULTS)/3_5_place_dp.odb
+	DB_IN=$(abspath $<) DEF_OUT=$(abspath $@) $(PNR_SCRIPT) flow/write_def.tcl
+
+$(BUILD)/cfe_gp.def: $(RESULTS)/3_3_place_gp.odb
+	DB_IN=$(abspath $<) DEF_OUT=$(abspath $@) $(PNR_SCRIPT) flow/write_def.tcl
+
+$(BUILD)/final/cfe.def: $(RESULTS)/6_1_fill.odb
+	mkdir -p $(@D)
+	cp $(RESULTS)/6_final.def $@
+
+$(BUILD)/final/cfe.gds: $(RESULTS)/6_1_fill.odb flow/gds_finish.py
+	mkdir -p $(@D)
+	python3 flow/gds_finish.py $(RESULTS)/6_final.gds $(RESULTS)/6_final.def $@
+
+$(BUILD)/cfe_placed.png: $(PLACED_DEF)
+	DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath $@) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
+
+.PHONY: synth units floorplan place cts route gds ci-flow def image check-floorplan
+synth: $(NETLIST)
+units: $(BUILD)/units/unit_cells.txt
+floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
+place: $(RESULTS)/3_5_place_dp.odb
+cts: $(RESULTS)/4_1_cts.odb
+route: $(RESULTS)/5_3_fillcell.odb
+gds: $(BUILD)/final/cfe.def $(BUILD)/final/cfe.gds
+def: $(PLACED_DEF)
+image: $(BUILD)/cfe_placed.png
+
+CHECK_LAYOUT ?= $(PLACED_DEF)
+check-floorplan: $(CHECK_LAYOUT)
+	CHECK_DEF=$(abspath $(CHECK_LAYOUT)) CHECK_CHAINS=$(abspath $(SCAN_CHAINS)) CHECK_OUTLINE=$(abspath $(REPORTS)/outline.txt) \
+	    CHECK_CONFIG=$(abspath flow/config.mk) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
+	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
+
+# the flow through global placement with the checks that CI holds it to
+ci-flow: $(BUILD)/cfe_gp.def
+	DB_IN=$(abspath $(RESULTS)/3_3_place_gp.odb) SDC_IN=$(abspath $(SDC_FUNC)) PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    SLOW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    FAST_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB))" \
+	    $(PNR_SCRIPT) flow/ci_checks.tcl
+
+# the project's own checks beside sign-off
+.PHONY: check-grade xcheck scan-shift
+check-grade: $(NETLIST)
+	CHECK_NETLIST=$(NETLIST) GRADE_DIR=$(GRADE_DIR) $(STA) -no_init -exit scripts/check_grade.tcl
+
+xcheck: $(NETLIST)
+	SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
+
+scan-shift: $(BUILD)/final/cfe.def
+	SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) SRAM_LEF=$(abspath $(SRAM_LEF)) scripts/scan_shift.sh $(BUILD)/final/cfe.def $(SCAN_CHAINS)
+
+# continuous integration
+.PHONY: ci
+ci:
+	$(SIGNOFF) run signoff/cfe.toml --only lock,design,bench
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) check-grade
+	$(MAKE) def
+	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
+	$(MAKE) check-floorplan
+
+# pixel clock insertion, skew and macro clock offsets after the tree
+.PHONY: clock-report
+clock-report: PNR_ROLE = slow
+clock-report: $(RESULTS)/4_1_cts.odb
+	DB_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) PARASITICS=-placement PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
+	    SLOW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    REPORT_OUT=$(abspath $(REPORTS))/clock_arrivals.txt INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 MACRO_OFFSET_LIMIT=0.15 \
+	    $(PNR_SCRIPT) scripts/clock_report.tcl
+
+# clock trunk nets on met3 and met4 at twice the minimum width
+.PHONY: trunk-report
+trunk-report: $(BUILD)/final/cfe.def
+	CHECK_DEF=$(abspath $<) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
+	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk.txt $(OPENROAD_SCRIPT) scripts/clock_trunk_report.tcl
+
+# the whole sign-off and the project's own checks on a build from the sources;
+# every check runs, and the target fails if any of them fails
+.PHONY: signoff
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run signoff/cfe.toml || status=1; \
+	for check in check-floorplan clock-report trunk-report scan-shift xcheck check-grade; do \
+	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def || status=1; \
+	done; \
+	exit $$status

@@ -1,0 +1,75 @@
+export DESIGN_NAME = cfe
+export DESIGN_NICKNAME = cfe
+export PLATFORM = sky130hd
+
+# inputs from the project's make
+export CFE_FLOW_DIR ?= $(abspath $(dir $(DESIGN_CONFIG)))
+export SDC_FILE = $(CFE_SDC)
+export SYNTH_NETLIST_FILES = $(CFE_NETLIST)
+
+# corners and the grade's SRAM views
+KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
+export ADDITIONAL_LEFS = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8.lef
+export ADDITIONAL_GDS = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/sky130_sram_2kbyte_1rw1r_32x512_8.gds
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LIB)
+export LAYER_PARASITICS_FILE = $(CFE_FLOW_DIR)/stage_setup.tcl
+export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
+    sky130_fd_sc_hd__sedfxtp_1 sky130_fd_sc_hd__sedfxtp_2 sky130_fd_sc_hd__sedfxtp_4 \
+    sky130_fd_sc_hd__sedfxbp_1 sky130_fd_sc_hd__sedfxbp_2
+
+# floorplan
+export UTILIZATION_TARGET = 0.46
+export ASPECT_WIDTH_PER_HEIGHT = 1.6
+export TAP_DISTANCE = 14
+export MACRO_ROW_HALO = 6
+export OUTER_STRIP = 50
+export MIN_CHANNEL = 50
+export MACRO_TOP_GRID = 6.9
+export MACRO_TOP_OFFSET = 0.8
+export PRE_FLOORPLAN_TCL = $(CFE_FLOW_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(CFE_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(CFE_FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(CFE_FLOW_DIR)/channels.tcl
+export TAPCELL_TCL = $(CFE_FLOW_DIR)/tapcell.tcl
+export PDN_TCL = $(CFE_FLOW_DIR)/pdn.tcl
+
+# placement
+export MACRO_PLACE_HALO = 6 6
+export PLACE_DENSITY = 0.50
+export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_KEEP_OVERFLOW = 0
+export PIX_SCAN_CHAINS = 7
+export FAB_SCAN_CHAINS = 1
+export SYNC_STAGE_PATTERN = *stage_q*
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFE_FLOW_DIR)/scan_stitch.tcl
+export PRE_IO_PLACEMENT_TCL = $(CFE_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = met3
+export IO_PLACER_V = met2
+export PRE_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/tie_padding.tcl
+export POST_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/placed_report.tcl
+export BIN_REGISTER_PATTERN = *u_cooc_c*count_q*
+
+# repair
+# The flow's wire estimate reads below sign-off's extraction, so slew is
+# repaired 40% under its limit.
+export SLEW_MARGIN = 40
+export CAP_MARGIN = 20
+
+# clock tree
+# 0.28 ns of slew at ss keeps the registers' clock pins under 150 ps at tt.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.28
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(CFE_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.15
+
+# routing
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met4
+export MIN_CLK_ROUTING_LAYER = met3
+export PRE_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/antennas.tcl
+export USE_FILL = 1
