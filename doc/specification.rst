@@ -346,8 +346,21 @@ Floorplan
 The core is the area of standard cells, taps and macros divided by 0.46, with
 width 1.6 times the height. With 2,276,308 um2 of macros (eight of 683.1 x
 416.54 um) and about 480,000 um2 of cells, that is 5,992,000 um2, or about
-3,096 x 1,935 um. The trial placement gives the real figure, which is recorded
-in *Floorplan and power grid*.
+3,096 x 1,935 um. At RTL freeze, with ``COOC_LEVELS`` = 6, the figures are:
+
+==========================================  ==================
+figure                                      value
+==========================================  ==================
+standard cells, flip-flops at scan size     413,971 um2
+tap cells, estimated                        60,858 um2
+macros                                      2,276,308 um2
+utilization                                 0.46
+core                                        3,094.42 x 1,933.92 um, 5,984,361 um2
+die (pin margin of 4.6 um and 5.44 um)      3,103.62 x 1,944.80 um, 6,035,920 um2
+==========================================  ==================
+
+The core's width is 1.6001 times its height, rounded to whole rows and sites.
+*Floorplan and power grid* gives the derivation.
 
 The macros stand in two rows of four, column ``c`` holding channel ``c`` from
 west to east. The north row is bank 0 and the south row bank 1, and both turn
