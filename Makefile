@@ -158,7 +158,8 @@ scan-shift: $(BUILD)/final/cfe.def
 # continuous integration
 .PHONY: ci
 ci:
-	$(SIGNOFF) run signoff/cfe.toml --only lock,design,bench
+	$(SIGNOFF) run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) xcheck
 	$(MAKE) ci-flow
 	$(MAKE) equiv
 	$(MAKE) check-grade
