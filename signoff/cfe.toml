@@ -38,6 +38,23 @@ from = ["pix_rst_n"]
 modes = ["shift"]
 reason = "in test mode the tester drives the pixel reset directly through the bypass of cfe_reset_sync"
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_cdc.ack_q", "u_cfg_cdc.change_q", "u_cfg_cdc.req_q", "u_cfg_cdc.stat_ack_q", "u_cfg_cdc.stat_req_q"]
+reason = "handshake flags of the configuration and status crossings, each into a two-stage cfe_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.cfg_hold_q"]
+to = ["u_cfg_cdc.cfg_snap_q"]
+reason = "held configuration word, captured by the pixel side only once the acknowledge has passed its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_cdc.stat_hold_q"]
+to = ["u_cfg_cdc.stat_q"]
+reason = "held status word, captured by the fabric side only once the acknowledge has passed its synchronizer"
+
 [[timing.macro_pin]]
 name = ["u_sram_b*c*.u_macro/addr0*", "u_sram_b*c*.u_macro/addr1*", "u_sram_b*c*.u_macro/wmask0*"]
 reason = "the macro's 0.04 ns transition limit on address and mask pins is met by no cell; the pins are held to the data limit of 0.75 ns"
