@@ -112,3 +112,13 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
+
+[[allow]]
+what = "constant_output"
+names = ["ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]"]
+reason = "no record beat uses bits 63 to 60, which the record layout defines as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave acts on NONSEQ and SEQ alike and ignores IDLE and BUSY alike, so htrans[1] alone decides"
