@@ -167,6 +167,11 @@ ci:
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
 
+# the README's picture of the routed layout
+.PHONY: picture
+picture: $(BUILD)/final/cfe.def
+	IMAGE_RESOLUTION=4.0 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/layout.png) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
+
 # pixel clock insertion, skew and macro clock offsets after the tree
 .PHONY: clock-report
 clock-report: PNR_ROLE = slow
