@@ -68,3 +68,8 @@ SR-4   serious   Clock nets between the trunk taps and the last   The double-wid
 SR-5   serious   After a short pixel reset an old acknowledge     ``req`` low for 16 cycles after the reset and    bench ``test=resets``: 3 ns pixel reset
                  passed a pre-reset snapshot off as new.          until the synchronized ``ack`` is low.           after a commit
 =====  ========  ===============================================  ===============================================  ==========================================
+
+DR-08 and SR-4 are not yet met by the layout: the clock report finds 12 of
+16 macro clock pins outside their window, and the trunk report finds met1
+and met2 wiring on every trunk net. Both stand as open items of the
+sign-off.

@@ -107,6 +107,32 @@ met4, and every met5 strap that crosses a side is joined to it by vias, so
 each SRAM (``vccd1``, ``vssd1``) is fed at every crossing.
 The static drop is judged by the sign-off run with each macro at 5 mW.
 
+Clock tree
+----------
+
+Both clocks enter on met4 at the middle of their edges, ``pix_clk`` on the
+north and ``fab_clk`` on the south. The tree builder makes both trees from
+the pins, with a sink slew target of 0.28 ns, which keeps register clock
+pins under 150 ps at the typical corner and the insertion delay under its
+cap. After the tree, ``flow/post_cts.tcl`` walks each tree from its port and
+puts the grade's trunk rule (twice the minimum width and spacing on met3 and
+met4) on every net that drives a clock buffer, inverter or gate. Nets that
+reach only registers and macros keep the default rule.
+
+The plan's scripted trunk, a root buffer at the north middle, a centre
+buffer in the band and taps at the ingest, each column and the east end, was
+built in five variants. None met both the 3.5 ns insertion cap and the
+0.6 ns skew cap, because the tree builder balances neither the taps against
+one another nor gated branches against free ones (figures in the run
+record of the trunk trials). The tree from the pin runs its upper levels
+down the middle gap into the band, much as the plan's trunk does.
+
+Two rules remain unmet and are listed as open items. Each net under the
+trunk rule also has met1 and met2 wiring where it reaches cell pins, so the
+strict reading of the rule (no wire off met3 and met4) fails on all of
+them. Macro clock pins are not balanced against their own capture
+registers, and 12 of the 16 arrive outside 0 to 0.15 ns after them.
+
 Scan
 ----
 

@@ -5,7 +5,8 @@ One row per run that reached a stage worth recording. WNS and TNS are the
 pixel clock's setup figures at ss with the grade's derates, hold is the worst
 hold slack over both modes and all corners, overflow is global-route
 overflow, DRC is the router's count, area is the standard-cell area without
-taps and fill. Figures rest on estimated wires before routing and on
+taps and fill. n/r marks a figure that the run did not record, n/a one that
+the stage has not reached. Figures rest on estimated wires before routing and on
 extracted parasitics after it. Every SRAM path figure is an estimate, since
 the macro has only a typical view.
 
@@ -13,4 +14,10 @@ the macro has only a typical view.
 run    commit    stage reached    WNS ns    TNS ns    hold ns    overflow  DRC    area um2     record
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
 r01    44b2850   clock tree x3    n/a       n/a       n/a        n/a       n/a    488,398      ``r01_trial_levels.rst``
+r02a   44b2850   routed, G = 8    +0.725    0         +0.137     n/r       0      n/r          ``r02_first_route.rst``
+r02b   44b2850   routed, G = 8    +0.683    0         +0.138     n/r       0      n/r          ``r02_first_route.rst``
+r03    44b2850   clock tree x5    n/a       n/a       n/a        n/a       n/a    n/a          ``r03_clock_trunk.rst``
+r04    a98ff77   routed, G = 6    +0.477    0         +0.101     145       0      489,835      ``r04_levels_six.rst``
+r05    44b2850   GDS, G = 8       n/a       n/a       n/a        n/a       0      n/r          ``r05_gds_fill.rst``
+r06    3588860   sign-off         +0.477    0         +0.101     145       0      489,835      ``r06_signoff.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
