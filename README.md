@@ -47,6 +47,19 @@ plan's scripted clock trunk was tried and not kept (`runs/r03_clock_trunk.rst`).
 Every SRAM path figure is an estimate, because the macro has only a typical
 25 C view, timed here with the grade's derate of 1.188.
 
+## RTL freeze
+
+The RTL is frozen at commit a98ff77 (`COOC_LEVELS` = 6). A later change to
+`rtl/` needs a reason from a report, a review finding or a failing test, and
+is recorded in `runs/`. The outline that 46% utilization and 1.6:1 give for
+this RTL, from 413,971 um2 of cells at scan size, 60,858 um2 of taps and
+2,276,308 um2 of macros:
+
+| figure | value |
+|---|---|
+| core | 3,094.42 x 1,933.92 um, 5,984,361 um2 |
+| die | 3,103.62 x 1,944.80 um, 6,035,920 um2 |
+
 ## Documents
 
 | document | content |
