@@ -29,9 +29,16 @@ The failures and their fixes:
   qualified words.
 - record: no ``runs/signoff.csv`` existed yet.
 
-After these entries, sign-off ran again on the same layout with every group
-but the decks and with ``--record``, which wrote ``runs/signoff.csv``. The
-decks were not run again, since the GDS is unchanged.
+After these entries, sign-off ran again on the same layout at commit
+582b48b with every group but the decks and with ``--record``, which wrote
+``runs/signoff.csv``. The decks were not run again, since the GDS is
+unchanged::
+
+    PASS  structure    7 of 7 items passed, 60 s
+    PASS  crossings    7 of 7 items passed, 212 s
+    PASS  slack        48 of 48 items passed, 440 s
+    N/A   record       15 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PARTIAL cfe (not signed off): 27 passed; not applicable: frozen, rebuilt, levels, faults, record; not run: drc, lvs
 
 The project's own checks in ``make signoff`` on the same layout::
 
