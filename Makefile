@@ -167,6 +167,27 @@ ci:
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
 
+# hand-off views: GDS, abstract, timing views per corner, netlist, parasitics, constraints
+HANDOFF = $(BUILD)/handoff
+HANDOFF_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SPEF_IN=$(abspath $(RESULTS)/6_final.spef) \
+    SDC_IN=$(abspath $(HANDOFF))/cfe_views.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) GRADE_DIR=$(abspath $(GRADE_DIR))
+
+.PHONY: handoff
+handoff: $(BUILD)/final/cfe.gds
+	mkdir -p $(HANDOFF)
+	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/cfe_views.sdc
+	$(HANDOFF_ENV) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 SIGNOFF_ROLE=slow \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_FIRST=0 SIGNOFF_ROLE=typical \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
+	$(HANDOFF_ENV) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 SIGNOFF_ROLE=fast \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
+	cp $(BUILD)/final/cfe.gds $(RESULTS)/6_final.spef $(HANDOFF)/
+	cp constraints/cfe_func.sdc constraints/cfe_shift.sdc $(HANDOFF)/
+	cp flow/grade_setup.tcl $(HANDOFF)/
+	cp $(REPORTS)/clock_arrivals.txt $(HANDOFF)/ 2>/dev/null || true
+	ls -l $(HANDOFF)
+
 # the README's picture of the routed layout
 .PHONY: picture
 picture: $(BUILD)/final/cfe.def

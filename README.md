@@ -70,6 +70,7 @@ this RTL, from 413,971 um2 of cells at scan size, 60,858 um2 of taps and
 | `doc/verification.rst` | bench runs and what each checks |
 | `doc/constraints.rst` | constraints by clock and interface, the grade set-up |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree |
+| `doc/integration.rst` | hand-off views, measured insertion delay, supplies |
 | `doc/test_scripts.rst` | the four-state and scan shift checks |
 | `runs/runs.rst` | table of runs and the record of each deciding run |
 | `tools/README.rst` | the tools each step uses and their versions |
@@ -89,6 +90,7 @@ named in `tools/README.rst`, and only `tools/` refers to them.
 | `make ci` | the test command: bench, mutants and coverage, flow through global placement with its checks, equivalence, derate check, early sign-off, floorplan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, restarting from the stage whose inputs changed |
 | `make signoff` | a rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make handoff` | GDS, abstract, timing views per corner, netlist, parasitics, constraints and the grade set-up in `build/cfe/handoff` |
 | `make clock-report`, `make trunk-report`, `make scan-shift`, `make xcheck`, `make check-grade`, `make check-floorplan` | the project's own checks |
 
 `build/` holds every result. It can be a link to a folder elsewhere.
