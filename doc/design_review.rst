@@ -2,74 +2,348 @@
 Design review
 =============
 
-The plan of ``cfe`` was reviewed before design work by readers who had only
-the requirements and the plan, and who worked concrete cases through it. A
-second review of the plan added the cases SR-1 to SR-5. Each row gives the
-failing case, the fix now in the specification, and the test or run that
-covers it. Test names are the bench runs of *cfe verification*.
+Before design work, the plan of ``cfe`` was reviewed by readers who had only
+the requirements and the plan. They worked concrete cases through it and
+reported only faults that they could show with a failing case. A second
+review of the plan added the cases SR-1 to SR-5. When the first layout showed
+that two rules of the plan could not be met as written and that one item of
+the plan did not work, the plan was amended (A-1 to A-3). A reader who had no
+part in the amendments then reviewed them in the same way (R-1 to R-3), and
+the amendments as given here include those findings.
+
+Each row gives the failing case, its severity, the fix or the reason for none,
+the test or run that covers it, and the result. Bench runs (``test=NAME``) are
+those of *cfe verification*. Runs r01 to r06 are the runs in the table of
+*Runs*, and a result names the run that showed it. A result is open where no
+run has shown it yet.
 
 First review
 ============
 
-=====  ========  ===============================================  ===============================================  ==========================================
-id     severity  failing case                                     fix                                              covered by
-=====  ========  ===============================================  ===============================================  ==========================================
-DR-01  serious   A toggle per snapshot left the pixel side        Four-phase handshake requested by the pixel      bench ``test=resets``: pixel reset after
-                 without a snapshot after a pixel reset that      side after its reset and on every change; the    an even and an odd number of commits,
-                 followed an even number of writes. A fabric      hold register has no reset.                      fabric reset 30 ns after a write
-                 reset 30 ns after a write cleared the held
-                 word while it was sampled.
-DR-02  serious   A reset synchronizer on the AHB side lost a      ``fab_rst_n`` used without a synchronizer, its   bench ``test=ahb``: read and write at each
-                 transfer at the first edges after the release    recovery and removal timed with the 9 ns input   of the first three edges after the
-                 and still answered OKAY.                         delay.                                           release; sign-off recovery and removal
-DR-03  serious   A pixel reset in mid-record followed by a full   ``ev_first`` on the first beat; a cut record is  bench ``test=resets``: pixel reset at
-                 record looked like one long record.              never resumed.                                   every beat position of a record
-DR-04  moderate  A snapshot applied at tile start landed in       Configuration copy taken at ``of_first`` and     bench ``test=config``: commits at several
-                 another tile's life, mixing two                  kept with the bank; the record carries its       points of a tile's life
-                 configurations.                                  sequence number.
-DR-05  moderate  Mean and deviation of 0 after reset masked       Initial values from ``BG0`` to ``BG3`` after     bench ``test=threshold``: first tile after
-                 every pixel; mean 3,900, deviation 120, k 2.5    reset and restart; threshold formed in 17 bits   reset, saturating case; model unit test
-                 wrapped to 104 in 12 bits.                       and saturated at 4,095.
-DR-06  serious   Energy over the folded bins gave 1.0 for a 3/4   Energy sum 2 C(i,i)^2 + C(i,j)^2; contrast and   bench ``test=texture``: uniform and
-                 checkerboard.                                    homogeneity sums of the symmetric matrix.        checkerboard tiles; model unit test
-DR-07  serious   A record taken at pass end carried the previous  A record is complete only with the last          bench ``test=workload``: every field of
-                 tile's texture.                                  products and the whole reduction in.             every record, back to back
-DR-08  moderate  An early macro clock starts the next precharge   Macro clocks 0 to 0.15 ns after their capture    own clock report after the tree
-                 before the capture edge, unseen by timing.       registers' clock.
-DR-09  serious   ``dout1`` nets from the outer edge break the     Tapped rows in the outer strips, first buffer    placed electrical check of every ``dout``
-                 27.56 fF pin limit.                              within 100 um of the pin.                        net; half-cycle slack per macro
-DR-10  serious   The cell ceiling of 74,000 lets a runaway        None: the limit is a ceiling. ``COOC_LEVELS``    trial synthesis count per unit in runs/;
-                 synthesis pass.                                  holds the planned size.                          placed cells in the README
-DR-11  serious   Insertion, skew and the aging derates bind       Own insertion and skew report over every         own derate check in CI; own clock report
-                 nowhere in sign-off.                             pixel-clock sink; own derate check.
-DR-12  moderate  Pair decode, bin select and the add in one       Registered 2-bit increment per bin.              placed timing of the bin loop
-                 cycle exceed the period.
-DR-13  note      The 512x32 macro has only a 25 C typical view.   None possible; every SRAM figure is an           documents and README
-                                                                  estimate.
-DR-14  note      The 2% drop holds only with met4 straps across   met4 straps across the band, strips and          sign-off ``ir``
-                 the band.                                        channels.
-=====  ========  ===============================================  ===============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 26 24 20 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - DR-01
+     - serious
+     - The fabric side toggled a request flag for each snapshot. A pixel
+       reset after an even number of configuration writes left the
+       synchronized flag at its reset value, so no snapshot was sent and
+       ``of_ready`` stayed low until the next write. A fabric reset 30 ns
+       after a write cleared the held word while the pixel side sampled it.
+     - The pixel side requests every snapshot with a four-phase handshake,
+       after its own reset and on every change that the fabric side signals.
+       The hold register has no reset.
+     - ``test=resets``: pixel reset after an even and after an odd number of
+       commits, fabric reset 30 ns after a write.
+     - passes, r06
+   * - DR-02
+     - serious
+     - With a reset synchronizer on the bus side, a transfer whose address
+       phase fell on the first two edges after the release of ``fab_rst_n``
+       was lost and still answered OKAY.
+     - ``fab_rst_n`` is the bus reset, released synchronously by the system
+       and used without a synchronizer. Its recovery and removal are timed
+       with the bus input delay.
+     - ``test=ahb``: a read and a write at each of the first three edges after
+       the release. Sign-off recovery and removal slack.
+     - passes, r06
+   * - DR-03
+     - serious
+     - A pixel reset in the middle of a record, followed by a whole record,
+       looked to the event processor like one long record under one tag,
+       because a pause and a cut looked alike.
+     - ``ev_first`` marks the first beat of every record. A cut record is
+       never resumed.
+     - ``test=resets``: pixel reset at every beat position of a record, with
+       the first and last beats paired by the receiver.
+     - passes, r06
+   * - DR-04
+     - moderate
+     - A snapshot applied at a tile start took effect in the life of another
+       tile, because ingest and the pass handle one tile about 1,100 cycles
+       apart. That tile was masked with the old ``k`` and counted with the new
+       spot threshold and levels.
+     - Ingest copies the configuration at ``of_first`` and keeps the copy with
+       the bank and tag. The pass uses its bank's copy, and the record carries
+       the copy's sequence number.
+     - ``test=config``: commits at eight points of a tile's life, each record
+       checked against the configuration whose sequence number it carries.
+     - passes, r06
+   * - DR-05
+     - moderate
+     - After a pixel reset the mean and deviation were 0, so every pixel above
+       0 was masked. Mean 3,900, deviation 120 and ``k`` = 2.5 gave 4,200,
+       which wrapped to 104 in 12 bits.
+     - Mean and deviation are loaded from ``BG0`` to ``BG3`` after a pixel
+       reset and on a restart. The threshold is formed in 17 bits and
+       saturated at 4,095.
+     - ``test=threshold``: first tile after a reset with programmed initial
+       values, and saturating cases.
+     - passes, r06
+   * - DR-06
+     - serious
+     - Energy taken over the folded bins gave 1.0 for a 3/4 checkerboard, the
+       same as a uniform tile, where the symmetric matrix gives 0.5.
+     - The energy sum is ``2 C(i,i)^2`` plus ``C(i,j)^2`` over i < j, and
+       contrast and homogeneity are defined on the symmetric matrix too.
+     - ``test=texture``: uniform and checkerboard tiles against values typed
+       from the specification.
+     - passes, r06
+   * - DR-07
+     - serious
+     - A record taken when the pass ended still held the previous tile's
+       texture, since at ``G`` = 8 the reduction ends about 40 cycles later. The last sum of
+       squares also lands two cycles after the last pixel.
+     - A record is complete only when the last products and the whole
+       reduction are in. The hold at the tile boundary counts a record still
+       being assembled.
+     - ``test=workload``: every field of every record against the model, tiles
+       back to back.
+     - passes, r06
+   * - DR-08
+     - moderate
+     - The SRAM's model drives ``dout`` unknown just after every rising edge,
+       and its Liberty has no arc from that edge. A macro clock earlier than
+       its capture registers' clock starts the next precharge before the
+       capture, and no timing check sees it.
+     - Amended by A-1. The first fix, a window of 0 to 0.15 ns between each
+       macro clock and its capture registers, is replaced by the hold check
+       of A-1.
+     - ``make clock-report`` as A-1 gives.
+     - open (A-1)
+   * - DR-09
+     - serious
+     - The ``dout1`` pins, which allow 27.56 fF (about 120 um of met3), lie on
+       the outer macro edge, 179 to 375 um from a channel, so every ``dout1``
+       net would break the pin's capacitance limit.
+     - The outer strips get tapped rows, and every ``dout1`` net has its first
+       buffer within 100 um of the pin. The route to the band is budgeted at
+       about 1 mm with two or three buffers in the half cycle.
+     - Placed and routed electrical check of every ``dout`` net. Half-cycle
+       read slack per macro at placement.
+     - worst ``dout`` net 21.11 fF, half-cycle slack 2.50 ns or more
+       (estimates), r04. Electrical 19 of 19, r06
+   * - DR-10
+     - serious
+     - The size limit of 74,000 cells lets a synthesis three times the planned
+       size pass.
+     - None. The limit is a ceiling against a runaway synthesis. The planned
+       size is held by ``COOC_LEVELS``, set from the trial count, and placed
+       cells are reported against 37,000.
+     - Trial synthesis count per unit. Placed cells in the README.
+     - 29,643 synthesized, 37,909 placed, r04
+   * - DR-11
+     - serious
+     - The insertion and skew caps and the aging derates bind nowhere, since
+       sign-off's latency and skew count registers alone and its constraint
+       check asks only for 5% derates.
+     - The project's clock report measures insertion and skew over every
+       pixel-clock sink, the 16 macro clock pins included. The grade check
+       confirms the derates of every mode and corner.
+     - ``make clock-report``, ``make check-grade`` (in CI).
+     - grade check passes, r06. Insertion and skew on the routed layout open
+       (A-3)
+   * - DR-12
+     - moderate
+     - Pair decode, bin select and an 11-bit ripple add in one cycle come to
+       12.95 ns at ss with the derate, setup and uncertainty, against 12.5 ns.
+     - Pair decode and bin select are registered as an increment of 0, 1 or 2
+       per bin, so the loop holds only the add and the clear.
+     - Placed timing of the bin loop at ss with the aging derate. Sign-off
+       setup slack.
+     - bin loop +6.248 ns placed, r04. Setup +0.477 ns, r06
+   * - DR-13
+     - note
+     - The only 100 C view in the kit, that of the older 32x256 macro, gives
+       5.9 to 7.8 ns of read delay, which would break the half cycle. The
+       512x32 macro has only a typical view at 25 C.
+     - None possible with the kit's views. Every SRAM path figure is reported
+       as an estimate.
+     - Documents and README.
+     - every SRAM figure marked as an estimate
+   * - DR-14
+     - note
+     - The 2% static drop per rail holds only with met4 straps across the
+       band, not in the channels alone.
+     - met4 straps across the band, the strips and the channels.
+     - Sign-off ``ir``.
+     - 0.047%, r06
 
 Second review
 =============
 
-=====  ========  ===============================================  ===============================================  ==========================================
-id     severity  failing case                                     fix                                              covered by
-=====  ========  ===============================================  ===============================================  ==========================================
-SR-1   serious   A configuration written in two bus transfers     Staged registers and ``COMMIT``, which copies    bench ``test=config``: second write
-                 can reach a tile half written.                   the whole set in one cycle.                      delayed 1 us with a tile landing
-SR-2   serious   An asynchronous pixel reset changes handshake    Reset assertion synchronized too; the port       bench ``test=resets``: outputs change
-                 outputs between the neighbours' clock edges.     registers are cleared through D first.           only at clock edges
-SR-3   moderate  The threshold was formed with the old ``k``      Copy taken at ``of_first`` before the threshold  bench ``test=threshold``: ``k`` changed
-                 before ``of_first`` took the new copy.           is formed.                                       between the update and ``of_first``
-SR-4   serious   Clock nets between the trunk taps and the last   The double-width rule applies to every clock     own trunk report traced from the clock
-                 buffers escaped the double-width rule.           net that drives a clock buffer or gate, in       ports
-                                                                  both trees.
-SR-5   serious   After a short pixel reset an old acknowledge     ``req`` low for 16 cycles after the reset and    bench ``test=resets``: 3 ns pixel reset
-                 passed a pre-reset snapshot off as new.          until the synchronized ``ack`` is low.           after a commit
-=====  ========  ===============================================  ===============================================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 26 24 20 16
 
-DR-08 and SR-4 are not yet met by the layout: the clock report finds 12 of
-16 macro clock pins outside their window, and the trunk report finds met1
-and met2 wiring on every trunk net. Both stand as open items of the
-sign-off.
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - SR-1
+     - serious
+     - A configuration written in two bus transfers can reach a tile half
+       written.
+     - Configuration registers are staged, and a write to ``COMMIT`` copies
+       the whole set in one fabric-clock cycle.
+     - ``test=config``: the second half of a configuration written more than
+       a microsecond after the first, while a tile lands.
+     - passes, r06
+   * - SR-2
+     - serious
+     - An asynchronous pixel reset changes the handshake outputs between the
+       neighbours' clock edges.
+     - The assertion of the pixel reset is synchronized too, and the port
+       registers are cleared through their D inputs.
+     - Every bench run: ``of_ready``, ``is_start``, ``is_valid`` and
+       ``ev_valid`` change only at a rising edge of ``pix_clk``.
+     - passes, r06
+   * - SR-3
+     - moderate
+     - The threshold was formed with the old ``k`` before ``of_first`` took the
+       new copy.
+     - The copy is taken at ``of_first``, before the threshold is formed.
+     - ``test=threshold``: ``k`` changed between the background update and
+       the next ``of_first``.
+     - passes, r06
+   * - SR-4
+     - serious
+     - The clock nets between the trunk taps and the last buffers escaped the
+       double-width rule.
+     - Amended by A-3. The rule covers every net of either tree whose loads
+       are not all register or macro clock pins, found by connectivity.
+     - ``make trunk-report`` as A-2 and A-3 give.
+     - open (A-2, A-3)
+   * - SR-5
+     - serious
+     - After a short pixel reset, an acknowledge from before the reset passed
+       an old snapshot off as a new one.
+     - The request stays low for 16 pixel-clock cycles after the reset and
+       until the synchronized acknowledge is low.
+     - ``test=resets``: 3 ns pixel resets just after a commit, over the phase
+       of the two clocks.
+     - passes, r06
+
+Amendments
+==========
+
+The first full pass, a layout at ``COOC_LEVELS`` = 6 taken through sign-off
+(r04 and r06), found that the window of DR-08 and the strict reading of exit
+criterion 2 could not be met, and that the scripted clock trunk of the plan
+broke a cap in every variant (r03). The amendments keep every requirement and
+name what now covers each hazard.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - finding from the layout
+     - amendment
+     - covered by
+     - result
+   * - A-1 (amends DR-08)
+     - 12 of 16 macro clock pins arrive 0.063 to 0.304 ns before their capture
+       registers. The capture registers alone spread over 0.04 to 0.11 ns, so
+       the 0.15 ns window left about 0.04 ns, less than one delay cell adds
+       (0.2 to 0.35 ns at ss). The window's upper edge repeats checks that
+       sign-off makes already.
+     - The lower edge becomes a hold check on every register that captures a
+       ``dout`` bit, taken as if ``dout`` changed at the rising edge of the
+       macro clock. The relation, with its corners, is given in the
+       specification's *Clock tree*. The upper edge is dropped, because the
+       setup of the half-cycle read paths and the hold checks on the macro's
+       inputs, which sign-off makes with the derated typical view, bound how
+       late a macro clock can be.
+     - ``make clock-report`` on the routed layout at ss with the aging derate
+       and at ff with the aged capture clock, seen to fail once on a macro
+       clock pin made early (``tests/cases/clock/early_macro_pin.tcl``).
+       Sign-off setup and hold slack.
+     - open. Sign-off slack 48 of 48 on the layout before the amendment, r06
+   * - A-2 (amends exit criterion 2)
+     - All 194 trunk nets carried the double-width rule on met3 and met4, but
+       every one also had met1 and met2 wire: pin access of 0.3 to 10 um, and
+       longer met2 runs between clock gates and the buffers beside them. A via
+       stack down to a cell pin cannot avoid met1 and met2, so "none off met3
+       and met4" needs a measure.
+     - On a trunk net, met1 and met2 are allowed only as the access to each
+       cell pin, the via stack and a landing no longer than the kit's pitch
+       and via rules need to reach the net's own met3. The landing allowance
+       is derived in *Floorplan and power grid*, *Clock tree*. A trunk net
+       fails if it has no met3 or met4 wire, any longer met1 or met2 wire,
+       met3 or met4 narrower than twice the minimum width, or a clearance on
+       met3 or met4 to another net below twice the minimum spacing.
+     - ``make trunk-report``: every trunk net with its layers, lengths,
+       narrowest width and smallest clearance, with pin access listed apart.
+     - open. The strict reading failed on 194 of 194 nets, r06
+   * - A-3
+     - The scripted root, centre buffer and taps broke the 3.5 ns insertion
+       cap or the 0.6 ns skew cap in all five variants, because the tree
+       builder balances neither the taps against one another nor gated
+       branches against free ones.
+     - The tree is built from the pin at the north middle. The trunk set is
+       taken from the final netlist by connectivity: every net of either tree
+       but those whose loads are all register or macro clock pins. The rule of
+       A-2 is attached to that set after the last change to the trees and
+       before routing. Insertion and skew are measured over every pixel-clock
+       sink on the routed layout with extracted parasitics.
+     - ``make clock-report`` and ``make trunk-report`` on the routed layout.
+     - open. Insertion 2.963 ns and skew 0.395 ns with placement wires, r06
+
+Review of the amendments
+========================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 14 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R-1
+     - serious
+     - A-1 as first drafted compared plain arrivals with no margin. A macro
+       pin made 0.046 ns late by a 0.35 ns delay cell passed it, yet with
+       on-chip variation on the launch side, the aged capture clock and the
+       0.05 ns hold uncertainty the relation is 0.07 to 0.12 ns short at ss
+       and 0.07 ns short at ff, as large as the block's worst hold slack.
+     - A-1 is a hold check with the grade's derates, credit for the common
+       clock path, the register's hold time and the hold uncertainty, and it
+       counts the delay from ``dout`` to the register.
+     - as A-1
+     - open
+   * - R-2
+     - moderate
+     - A-2 as first drafted checked width and length alone. On met4 (0.92 um
+       pitch) a signal on the next track leaves 0.47 um and two trunks on
+       adjacent tracks 0.32 um, both legal in the kit and both below the
+       0.60 um of the rule. A gate and a buffer 1.5 um apart could be joined on
+       met2 alone, every piece within the landing allowance.
+     - The trunk report gives the clearance on met3 and met4 and holds it to
+       twice the minimum spacing. Each landing must reach the net's own met3,
+       so a trunk net with no met3 or met4 wire fails.
+     - as A-2
+     - open
+   * - R-3
+     - moderate
+     - The trunk set was taken by cell type when the tree was built. A delay
+       cell added later for A-1 is of another cell family, so the 0.4 to
+       0.8 mm net that feeds it from the band would get no rule and would not
+       be reported.
+     - The trunk set is taken from the final netlist by connectivity, in one
+       query that both the flow and the trunk report use, and the rule is
+       attached after the last change to the trees.
+     - as A-3
+     - open

@@ -2,92 +2,216 @@
 cfe interface
 ===============
 
-This document gives what is seen at the ports and registers of ``cfe``. The
-function behind them is in *cfe: per-cell feature extractor*.
+``cfe`` is seen through four interfaces. The object finder sends tiles on a
+valid/ready stream at the west edge. The image store and the event processor
+take pixels and feature records at the east edge. All three run on
+``pix_clk``. An AHB-Lite slave on ``fab_clk`` at the south edge holds the
+registers. The test ports select the scan shift mode. The function behind the
+ports is in *cfe: per-cell feature extractor*.
 
 Ports
 =====
 
-All ports of one interface are on one clock and one die edge.
+The budget of a port is the external delay that the neighbour may take of the
+clock period, counted from the mean arrival of the block's clock at its
+registers. Every minimum delay is 0. Every input is timed as driven by
+``sky130_fd_sc_hd__buf_4`` and every output with a load of 10 fF. The
+neighbours balance their clocks to the insertion delay given in *cfe
+integration*. The functional ports keep their budgets in the shift mode.
 
-=================  ===  ======  ========  ==============================================
-port               dir  width   clock     meaning
-=================  ===  ======  ========  ==============================================
-``pix_clk``        in   1       (clock)   pixel clock, 80 MHz
-``pix_rst_n``      in   1       async     pixel reset, active low
-``fab_clk``        in   1       (clock)   fabric clock, 50 MHz
-``fab_rst_n``      in   1       fab_clk   AHB-Lite bus reset, active low, released synchronously
-``of_valid``       in   1       pix_clk   object finder beat valid
-``of_ready``       out  1       pix_clk   beat taken when ``of_valid`` and ``of_ready`` are high
-``of_first``       in   1       pix_clk   first beat of a tile
-``of_last``        in   1       pix_clk   512th beat of a tile
-``of_tag``         in   16      pix_clk   tile tag, read on the first beat
-``of_data``        in   96      pix_clk   ``of_data[24c + 12p +: 12]`` is pixel ``p`` of channel ``c``
-``is_start``       out  1       pix_clk   one cycle when the pass starts, books the write slot
-``is_tag``         out  16      pix_clk   tag of the tile, valid with ``is_start``
-``is_valid``       out  1       pix_clk   image-store beat valid
-``is_data``        out  52      pix_clk   ``is_data[13c +: 13]`` is {dilated mask, pixel} of channel ``c``
-``ev_valid``       out  1       pix_clk   record beat valid
-``ev_ready``       in   1       pix_clk   record beat taken when ``ev_valid`` and ``ev_ready`` are high
-``ev_first``       out  1       pix_clk   first beat of a record
-``ev_last``        out  1       pix_clk   last beat of a record
-``ev_data``        out  64      pix_clk   record beat
-``ahb_hsel``       in   1       fab_clk   AHB-Lite slave select
-``ahb_haddr``      in   12      fab_clk   byte address
-``ahb_htrans``     in   2       fab_clk   IDLE, BUSY, NONSEQ, SEQ
-``ahb_hwrite``     in   1       fab_clk   write
-``ahb_hsize``      in   3       fab_clk   byte, halfword, word
-``ahb_hwdata``     in   32      fab_clk   write data, in the data phase
-``ahb_hready``     in   1       fab_clk   previous transfer complete on the bus
-``ahb_hrdata``     out  32      fab_clk   read data
-``ahb_hreadyout``  out  1       fab_clk   this slave's transfer complete
-``ahb_hresp``      out  1       fab_clk   0 OKAY, 1 ERROR
-``scan_en``        in   1       (static)  scan enable, 0 in function
-``test_mode``      in   1       (static)  test mode, 0 in function
-``scan_in``        in   8       (shift)   chain inputs, 0 to 6 on ``pix_clk``, 7 on ``fab_clk``
-``scan_out``       out  8       (shift)   chain outputs
-=================  ===  ======  ========  ==============================================
+Pixel-clock outputs take their reset value at the third rising edge of
+``pix_clk`` after ``pix_rst_n`` asserts, and fabric-clock outputs as soon as
+``fab_rst_n`` asserts. A dash marks an input, or an output that keeps its value
+through a reset.
+
+=================  ===  =====  =========  ===========  ====================
+port               dir  width  clock      reset value  budget
+=================  ===  =====  =========  ===========  ====================
+``pix_clk``        in   1      (clock)    \-           12.5 ns period, 40 ns
+                                                       in shift
+``pix_rst_n``      in   1      async      \-           12.5 ns to the first
+                                                       synchronizer stage
+``fab_clk``        in   1      (clock)    \-           20 ns period, 40 ns in
+                                                       shift
+``fab_rst_n``      in   1      fab_clk    \-           input 9.0 ns
+``of_valid``       in   1      pix_clk    \-           input 5.0 ns
+``of_first``       in   1      pix_clk    \-           input 5.0 ns
+``of_last``        in   1      pix_clk    \-           input 5.0 ns
+``of_tag``         in   16     pix_clk    \-           input 5.0 ns
+``of_data``        in   96     pix_clk    \-           input 5.0 ns
+``of_ready``       out  1      pix_clk    0            output 5.0 ns
+``is_start``       out  1      pix_clk    0            output 5.6 ns
+``is_tag``         out  16     pix_clk    \-           output 5.6 ns
+``is_valid``       out  1      pix_clk    0            output 5.6 ns
+``is_data``        out  52     pix_clk    0            output 5.6 ns
+``ev_valid``       out  1      pix_clk    0            output 6.8 ns
+``ev_first``       out  1      pix_clk    0            output 6.8 ns
+``ev_last``        out  1      pix_clk    0            output 6.8 ns
+``ev_data``        out  64     pix_clk    \-           output 6.8 ns
+``ev_ready``       in   1      pix_clk    \-           input 6.8 ns
+``ahb_hsel``       in   1      fab_clk    \-           input 9.0 ns
+``ahb_haddr``      in   12     fab_clk    \-           input 9.0 ns
+``ahb_htrans``     in   2      fab_clk    \-           input 9.0 ns
+``ahb_hwrite``     in   1      fab_clk    \-           input 9.0 ns
+``ahb_hsize``      in   3      fab_clk    \-           input 9.0 ns
+``ahb_hwdata``     in   32     fab_clk    \-           input 9.0 ns
+``ahb_hready``     in   1      fab_clk    \-           input 9.0 ns
+``ahb_hrdata``     out  32     fab_clk    0            output 9.0 ns
+``ahb_hreadyout``  out  1      fab_clk    1            output 9.0 ns
+``ahb_hresp``      out  1      fab_clk    0            output 9.0 ns
+``scan_en``        in   1      (static)   \-           held for the mode
+``test_mode``      in   1      (static)   \-           held for the mode
+``scan_in[6:0]``   in   7      pix_clk    \-           input 5.0 ns, 16 ns
+                                                       in shift
+``scan_in[7]``     in   1      fab_clk    \-           input 8.0 ns, 16 ns
+                                                       in shift
+``scan_out[6:0]``  out  7      pix_clk    \-           output 5.0 ns, 16 ns
+                                                       in shift
+``scan_out[7]``    out  1      fab_clk    \-           output 8.0 ns, 16 ns
+                                                       in shift
+=================  ===  =====  =========  ===========  ====================
+
+``pix_rst_n`` is asynchronous to both clocks, so its path to the first stage of
+its synchronizer is bounded rather than timed to an edge.
 
 Object finder
 -------------
 
 A beat is taken at a rising edge of ``pix_clk`` where ``of_valid`` and
-``of_ready`` are both high. The object finder may hold ``of_valid`` low
-between any two beats, and may change ``of_data`` while ``of_ready`` is low.
-``of_ready`` does not depend on ``of_valid`` in the same cycle.
-``of_ready`` is low while the pixel side has no snapshot, while no bank is
-free, for a few cycles after ``of_first`` while the threshold is formed, and
-for a few cycles after ``of_last`` while the background is updated. Framing
-rules for malformed tiles are in the specification's *Tile transfer*.
+``of_ready`` are both high. ``of_first``, ``of_last``, ``of_tag`` and
+``of_data`` are read only with a beat that is taken, and ``of_tag`` only with
+``of_first``. The object finder may hold ``of_valid`` low between any two
+beats and may change the other inputs while no beat is taken. ``of_ready`` is
+a register output and does not depend on ``of_valid`` or any other input in the
+same cycle.
+
+A tile is 512 beats in raster order. Beat ``n`` carries pixels ``2n`` and
+``2n+1`` of the tile, that is row ``n / 16`` and columns ``2 (n mod 16)`` and
+``2 (n mod 16) + 1``, of all four channels. ``of_data[24c + 12p +: 12]`` is
+pixel ``p`` (0 or 1) of channel ``c``. ``of_first`` marks beat 0 and
+``of_last`` beat 511. The framing of malformed tiles is in the
+specification's *Tile transfer*.
+
+``of_ready`` is low while the pixel side holds no snapshot taken since its last
+reset, while no bank is free, for a few cycles after a taken ``of_first``
+while the threshold is formed, and for a few cycles after a taken ``of_last``
+while the background is updated. The object finder must not rely on a count
+of these cycles.
 
 Image store
 -----------
 
-``is_start`` is high for one cycle per accepted tile, with ``is_tag``. The
-image store has no ready. Exactly 5 cycles after ``is_start`` the first of
-1,024 beats comes with ``is_valid`` high, and the rest follow on consecutive
-cycles in raster order, one pixel of each channel per beat. ``is_valid`` is
-low between tiles. ``is_data`` is zero when ``is_valid`` is low.
+``is_start`` is high for one cycle for every tile accepted, in the order in
+which the tiles were accepted. ``is_tag`` carries the tile's tag in that cycle
+and keeps it until the next ``is_start``. The image store has no ready.
+Exactly 5 cycles after ``is_start`` the first of 1,024 beats comes with
+``is_valid`` high, and the rest follow on consecutive cycles. Beat ``k`` is
+pixel ``k`` of the tile in raster order (row ``k / 32``, column ``k mod 32``).
+
+====================  ==========================================
+bits of ``is_data``   content
+====================  ==========================================
+``13c + 11 : 13c``    pixel of channel ``c``
+``13c + 12``          dilated mask of that pixel
+====================  ==========================================
+
+``is_valid`` is low between tiles, and ``is_data`` is zero whenever
+``is_valid`` is low. A pixel reset cuts a transfer in progress, and the image
+store drops a tile whose 1,024 beats are cut.
 
 Event processor
 ---------------
 
-A record is 13 beats. ``ev_first`` is high on beat 0 and ``ev_last`` on beat
-12. ``ev_valid`` stays high until its beat is taken, and ``ev_data``,
+Each accepted tile gives one record of 13 beats, in the order in which the
+tiles were accepted. ``ev_first`` is high on beat 0 and ``ev_last`` on beat
+12. A beat is taken at a rising edge where ``ev_valid`` and ``ev_ready`` are
+both high. ``ev_valid`` stays high until its beat is taken, and ``ev_data``,
 ``ev_first`` and ``ev_last`` do not change while a beat waits. The port
 register is loaded only when it is empty, so ``ev_valid`` is low for one cycle
 after every beat taken, and a record takes 26 cycles with ``ev_ready`` held
-high. This keeps the path from ``ev_ready`` to one register. A record is
-offered only when it is complete. A pixel reset cuts a record, which is never
-resumed, so the event processor drops a record that has no ``ev_last`` before
-the next ``ev_first``. From the third rising edge after a pixel reset asserts
-until the first beat of the next record, ``ev_first`` and ``ev_last`` are low.
+high. This keeps the path from ``ev_ready`` to one register. While
+``ev_valid`` is low, ``ev_first``, ``ev_last`` and ``ev_data`` keep the values
+of the last beat offered.
+
+A record is offered only when it is complete. Its first beat comes after the
+last image-store beat of the same tile. The pass of a tile starts only once the
+record of the tile before it has moved into the record buffer, which holds one
+record, so ``is_start`` runs at most two tiles ahead of the records taken.
+
+A pixel reset cuts a record, which is never resumed, so the event processor
+drops a record that has no ``ev_last`` before the next ``ev_first``. From just
+after the third rising edge after a pixel reset asserts until the first beat of
+the next record, ``ev_first`` and ``ev_last`` are low.
+
+AHB-Lite
+--------
+
+The slave samples an address phase at a rising edge where ``ahb_hsel``,
+``ahb_hready`` and ``ahb_htrans[1]`` are high, that is NONSEQ or SEQ, which it
+treats alike. IDLE and BUSY, and transfers with ``ahb_hsel`` low, get a
+zero-wait OKAY and change nothing. ``ahb_htrans[0]`` is not read.
+
+A transfer to a mapped address completes with zero wait states and OKAY. A
+write takes ``ahb_hwdata`` in its data phase, and the register changes at the
+rising edge that ends that phase. A read returns its data in its data phase,
+from the registers as they are in that phase. ``ahb_hrdata`` is zero outside
+the data phase of a read. A byte transfer uses the lane that
+``ahb_haddr[1:0]`` gives, a halfword the lanes that ``ahb_haddr[1]`` gives,
+and a word ignores ``ahb_haddr[1:0]``. AHB-Lite forbids unaligned transfers,
+and the slave does not check for them.
+
+A transfer to an unmapped address (0x03C, and 0x048 to 0xFFF) or with
+``ahb_hsize`` above a word gets the two-cycle ERROR response: ``ahb_hresp``
+high with ``ahb_hreadyout`` low, then ``ahb_hresp`` and ``ahb_hreadyout`` high.
+It changes nothing, and a read returns zero.
+
+Resets
+------
+
+``pix_rst_n`` is asserted and released asynchronously. Both edges pass three
+stages of ``cfe_reset_sync``, so ``pix_clk`` must run for at least four cycles
+while ``pix_rst_n`` is low. A shorter pulse may or may not reset the pixel
+side. From the third rising edge after the assertion, ``of_ready``,
+``is_start``, ``is_valid``, ``is_data`` and ``ev_valid`` are 0, and just after
+that edge the rest of the pixel logic is reset. ``of_ready`` stays low after
+the release until a snapshot requested after the release has arrived, which
+takes at least 26 cycles of ``pix_clk``. The registers keep their values.
+
+``fab_rst_n`` is the AHB-Lite bus reset. It may assert at any time and must be
+released synchronously to ``fab_clk``. While it is low, ``ahb_hreadyout`` is 1,
+``ahb_hresp`` and ``ahb_hrdata`` are 0, and no transfer is taken. A transfer
+whose data phase is in progress when the reset asserts is lost. The slave
+takes a transfer at the first rising edge with ``fab_rst_n`` high.
+
+What each reset does to the rest of the block is in the specification's
+*Each reset alone*.
+
+Test
+----
+
+``scan_en`` and ``test_mode`` are held for the whole of a mode. Only the two
+combinations below are defined.
+
+========  ===========  =============  ========================================
+mode      ``scan_en``  ``test_mode``  use
+========  ===========  =============  ========================================
+func      0            0              normal operation
+shift     1            1              scan shift at 25 MHz on both clocks,
+                                      ``pix_rst_n`` bypasses its synchronizer
+========  ===========  =============  ========================================
+
+Chains 0 to 6 run from ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``pix_clk``
+and chain 7 from ``scan_in[7]`` to ``scan_out[7]`` on ``fab_clk``. In the RTL
+``scan_out`` is tied to 0. In the stitched netlist each ``scan_out`` is the
+output of the last flip-flop of its chain, which in the functional mode is an
+ordinary register, so ``scan_out`` has no meaning there.
 
 Record layout
 =============
 
-Bits that the tables do not name are zero. Beat ``1 + 3c``, ``2 + 3c`` and
-``3 + 3c`` belong to channel ``c``.
+Beats ``1 + 3c``, ``2 + 3c`` and ``3 + 3c`` belong to channel ``c``. Bits that
+the tables do not name are zero, ``ev_data[63:60]`` included. The fields are
+defined in the specification's *Accumulators* and *Co-occurrence*.
 
 Beat 0, header:
 
@@ -95,9 +219,10 @@ Beat 0, header:
 bits     field
 =======  ======================================================
 15:0     tag
-23:16    configuration sequence number of the tile's copy
+23:16    sequence number of the tile's configuration copy
 27:24    ``COOC_LEVELS``
-43:28    record index, counting records since the pixel reset, from 0
+43:28    record index, counting records sent since the pixel reset, from 0,
+         modulo 65,536
 =======  ======================================================
 
 Beat ``1 + 3c``, intensity:
@@ -134,108 +259,263 @@ Registers
 =========
 
 The registers are 32 bits wide at word addresses. Byte and halfword writes
-change only their lanes. Reads of bits that the table does not name return
-zero. Configuration registers are staged: a read returns the staged value, and
-only ``COMMIT`` passes them to the pixel side.
+change only their lanes. Bits that the tables do not name read as zero and
+ignore writes. No read has a side effect. The configuration registers (RW) are
+staged: a read returns the staged value, and only a commit passes them to the
+pixel side. A write to a read-only register is ignored with OKAY.
 
-=======  ==========  ====  ===========  =========================================
-address  name        type  reset        fields
-=======  ==========  ====  ===========  =========================================
-0x000    ``ID``      RO    0xCFE1_00G0  ``[7:4]`` ``COOC_LEVELS``, block identifier
-0x004    ``CTRL``    RW    0x0000_0003  ``[2:0]`` ``bg_shift``
-0x008    ``COMMIT``  WO    0            ``[0]`` commit, ``[1]`` restart (with commit)
-0x00C    ``STATUS``  RO    0x0001_0000  ``[7:0]`` committed sequence, ``[15:8]``
-                                        sequence of the pixel side's snapshot,
-                                        ``[16]`` commit not yet taken by the pixel
-                                        side, ``[17]`` pixel side holds a snapshot
-0x010    ``K``       RW    0x3030_3030  ``[8c+7:8c]`` ``k`` of channel ``c``, unsigned 4.4
-0x014    ``BG0``     RW    0x0020_0100  ``[11:0]`` initial mean, ``[27:16]``
-                                        initial deviation, channel 0
-0x018    ``BG1``     RW    0x0020_0100  channel 1, as ``BG0``
-0x01C    ``BG2``     RW    0x0020_0100  channel 2, as ``BG0``
-0x020    ``BG3``     RW    0x0020_0100  channel 3, as ``BG0``
-0x024    ``SPOT01``  RW    0x0800_0800  ``[11:0]`` spot threshold of channel 0,
-                                        ``[27:16]`` of channel 1
-0x028    ``SPOT23``  RW    0x0800_0800  channels 2 and 3, as ``SPOT01``
-0x02C    ``QUANT0``  RW    0x0009_0000  ``[11:0]`` offset, ``[19:16]`` shift, channel 0
-0x030    ``QUANT1``  RW    0x0009_0000  channel 1, as ``QUANT0``
-0x034    ``QUANT2``  RW    0x0009_0000  channel 2, as ``QUANT0``
-0x038    ``QUANT3``  RW    0x0009_0000  channel 3, as ``QUANT0``
-0x040    ``TILES``   RO    0            ``[15:0]`` tiles accepted, ``[31:16]``
-                                        records sent, since the pixel reset
-0x044    ``DROPS``   RO    0            ``[15:0]`` tiles dropped since the pixel reset
-=======  ==========  ====  ===========  =========================================
+=======  ==========  ======  ===============  ===========================================
+address  name        access  reset            content
+=======  ==========  ======  ===============  ===========================================
+0x000    ``ID``      RO      0xCFE1_00G0      block identifier, ``COOC_LEVELS`` (G)
+0x004    ``CTRL``    RW      0x0000_0003      background update shift
+0x008    ``COMMIT``  WO      0x0000_0000      commit and restart
+0x00C    ``STATUS``  RO      0x0001_0000      sequence numbers and snapshot state
+0x010    ``K``       RW      0x3030_3030      threshold multiplier of each channel
+0x014    ``BG0``     RW      0x0020_0100      initial mean and deviation, channel 0
+0x018    ``BG1``     RW      0x0020_0100      the same, channel 1
+0x01C    ``BG2``     RW      0x0020_0100      the same, channel 2
+0x020    ``BG3``     RW      0x0020_0100      the same, channel 3
+0x024    ``SPOT01``  RW      0x0800_0800      spot thresholds, channels 0 and 1
+0x028    ``SPOT23``  RW      0x0800_0800      spot thresholds, channels 2 and 3
+0x02C    ``QUANT0``  RW      0x0009_0000      quantizer offset and shift, channel 0
+0x030    ``QUANT1``  RW      0x0009_0000      the same, channel 1
+0x034    ``QUANT2``  RW      0x0009_0000      the same, channel 2
+0x038    ``QUANT3``  RW      0x0009_0000      the same, channel 3
+0x040    ``TILES``   RO      0x0000_0000      tiles accepted and records sent
+0x044    ``DROPS``   RO      0x0000_0000      tiles dropped
+=======  ==========  ======  ===============  ===========================================
 
-``G`` in the ``ID`` reset value is ``COOC_LEVELS``. ``TILES`` and ``DROPS``
-wrap at 16 bits. ``STATUS[15:8]``, ``[17]``, ``TILES`` and ``DROPS`` come from
-the pixel side through the status snapshot and lag it by about ten
-fabric-clock cycles. A pixel reset cuts the status handshake, which the fabric
-side abandons and restarts after 256 of its cycles, so after a pixel reset
-these fields can hold their old values for up to 300 fabric-clock cycles
-before they read zero. After a fabric reset the fabric side waits 16 of its
+Fields
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 10 18 8 10 44
+
+   * - register
+     - bits
+     - field
+     - access
+     - reset
+     - meaning
+   * - ``ID``
+     - 31:16
+     - identifier
+     - RO
+     - 0xCFE1
+     - constant
+   * - ``ID``
+     - 7:4
+     - levels
+     - RO
+     - G
+     - ``COOC_LEVELS`` of the build, 6 to 10
+   * - ``CTRL``
+     - 2:0
+     - ``bg_shift``
+     - RW
+     - 3
+     - shift ``s`` of the running background update
+   * - ``COMMIT``
+     - 0
+     - commit
+     - WO
+     - 0
+     - 1 commits the staged set and 0 does nothing. Reads 0.
+   * - ``COMMIT``
+     - 1
+     - restart
+     - WO
+     - 0
+     - with commit = 1, toggles the committed restart flag. Reads 0.
+   * - ``STATUS``
+     - 7:0
+     - committed sequence
+     - RO
+     - 0
+     - sequence number of the committed set, from the fabric side
+   * - ``STATUS``
+     - 15:8
+     - snapshot sequence
+     - RO
+     - 0
+     - sequence number of the pixel side's snapshot, 0 while it holds none
+   * - ``STATUS``
+     - 16
+     - pending
+     - RO
+     - 1
+     - set by a commit and by a fabric reset, cleared when the fabric side
+       loads the hold register for the pixel side
+   * - ``STATUS``
+     - 17
+     - snapshot held
+     - RO
+     - 0
+     - the pixel side holds a snapshot taken since its last reset
+   * - ``K``
+     - 8c+7:8c
+     - ``k`` of channel ``c``
+     - RW
+     - 0x30
+     - unsigned 4.4 multiplier of the deviation (0x30 is 3.0)
+   * - ``BGc``
+     - 11:0
+     - initial mean
+     - RW
+     - 0x100
+     - ``M`` loaded after a pixel reset and on a restart
+   * - ``BGc``
+     - 27:16
+     - initial deviation
+     - RW
+     - 0x020
+     - ``D`` loaded after a pixel reset and on a restart
+   * - ``SPOT01``
+     - 11:0
+     - spot threshold, channel 0
+     - RW
+     - 0x800
+     - a spot is strictly above it
+   * - ``SPOT01``
+     - 27:16
+     - spot threshold, channel 1
+     - RW
+     - 0x800
+     - as channel 0
+   * - ``SPOT23``
+     - 11:0, 27:16
+     - spot thresholds, channels 2 and 3
+     - RW
+     - 0x800
+     - as ``SPOT01``
+   * - ``QUANTc``
+     - 11:0
+     - offset
+     - RW
+     - 0
+     - subtracted before the shift, with a floor at 0
+   * - ``QUANTc``
+     - 19:16
+     - shift
+     - RW
+     - 9
+     - right shift of the quantizer, 0 to 15
+   * - ``TILES``
+     - 15:0
+     - tiles
+     - RO
+     - 0
+     - tiles accepted since the pixel reset, modulo 65,536
+   * - ``TILES``
+     - 31:16
+     - records
+     - RO
+     - 0
+     - records whose last beat was taken since the pixel reset, modulo 65,536
+   * - ``DROPS``
+     - 15:0
+     - drops
+     - RO
+     - 0
+     - tiles dropped by the framing since the pixel reset, modulo 65,536
+
+A write of 1 to ``COMMIT[0]`` in byte lane 0 copies ``CTRL``, ``K``, ``BG0``
+to ``BG3``, ``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the
+committed set, adds one to the committed sequence number modulo 256 and sets
+``STATUS[16]``, all at the rising edge that ends the write's data phase. With
+``COMMIT[1]`` also 1 the committed restart flag toggles, and the background is
+reloaded from ``BG0`` to ``BG3`` when the first tile that uses the new
+configuration starts. The pixel side then requests the new set, and it applies
+from the first tile whose ``of_first`` is taken after the snapshot has arrived.
+
+``STATUS[15:8]``, ``STATUS[17]``, ``TILES`` and ``DROPS`` come from the pixel
+side through the status snapshot and lag it by about ten fabric-clock cycles.
+A pixel reset cuts the status handshake, which the fabric side abandons and
+restarts after 256 of its cycles, so after a pixel reset these fields can keep
+their old values for up to 300 fabric-clock cycles before they read the pixel
+side's reset values. After a fabric reset the fabric side waits 16 of its
 cycles before it requests status, so these fields read zero in every transfer
-whose address phase is taken at one of the first 20 rising edges of
-``fab_clk`` after the release. ``STATUS[16]`` is set by a commit and by a fabric
-reset, and cleared when the fabric side loads the hold register for the pixel
-side, a few pixel-clock cycles before the snapshot is taken.
+whose address phase is taken at one of the first 20 rising edges of ``fab_clk``
+after the release. ``STATUS[16]`` falls a few pixel-clock cycles before the
+snapshot is taken, and ``STATUS[15:8]`` equal to ``STATUS[7:0]`` with
+``STATUS[17]`` set and ``STATUS[16]`` clear shows that the pixel side holds the
+committed set.
 
-A write of 1 to ``COMMIT[0]`` copies ``CTRL``, ``K``, ``BG0`` to ``BG3``,
-``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the committed set and
-adds one to the committed sequence number, modulo 256. With ``COMMIT[1]`` also
-1, the committed restart flag toggles, and the background is reloaded from
-``BG`` at the next tile that uses the new configuration. A write with
-``COMMIT[0]`` = 0 does nothing.
-
-AHB-Lite transfers
-------------------
-
-The slave samples the address phase when ``ahb_hsel``, ``ahb_hready`` and
-``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers, and
-transfers with ``ahb_hsel`` low, get a zero-wait OKAY and change nothing.
-A transfer to a mapped address completes with zero wait states and OKAY. A
-write takes ``ahb_hwdata`` in its data phase and the register changes at the
-end of that phase. Read data comes in the data phase, and ``ahb_hrdata`` is zero outside a read
-data phase. A write to a read-only register, or to ``COMMIT`` with bit 0
-clear, is ignored with OKAY. AHB-Lite forbids unaligned transfers. The slave
-takes the lanes of a halfword from ``ahb_haddr[1]`` alone and ignores
-``ahb_haddr[1:0]`` for a word.
-
-A transfer to an unmapped address (0x03C, 0x048 and above) or with
-``ahb_hsize`` above word gets the two-cycle ERROR response: ``ahb_hresp`` high
-with ``ahb_hreadyout`` low, then ``ahb_hresp`` and ``ahb_hreadyout`` high. It
-changes nothing, and a read returns zero.
+A fabric reset returns every register and the committed set to the reset
+values of the table, the committed sequence number to 0 and the restart flag
+to 0, and sets ``STATUS[16]``. The pixel side then requests the defaults as a
+new snapshot.
 
 Where requests meet
 ===================
 
-=====================================================  ================================================
-case                                                   outcome
-=====================================================  ================================================
-write then read of one register in consecutive         the read returns the written value
-transfers
-two writes of one register in consecutive transfers    the second value stands
-write of a configuration register while a snapshot     the snapshot carries the committed set as it
-is in flight                                           was at the last commit, never the staged write
-``COMMIT`` while a snapshot is in flight               the snapshot in flight carries the old set, the
-                                                       change flag is set again, and the next snapshot
-                                                       carries the new set
-two commits before the pixel side requests             the pixel side gets the later set only, and the
-                                                       sequence number skips by two
-commit while a tile is landing                         the tile keeps its copy from ``of_first``; the
-                                                       new set applies from the next ``of_first`` that
-                                                       comes after the snapshot arrives
-``ev_ready`` low at a tile boundary                    the record waits in the record buffer; the next
-                                                       record completes and waits in its units; the
-                                                       pass after it does not start; ingest goes on
-                                                       until both banks are full
-``ev_ready`` low inside a record                       the beat waits; nothing else changes until the
-                                                       record buffer must take the next record
-pixel reset in mid-traffic                             as the specification's *Each reset alone*
-fabric reset in mid-traffic                            as the specification's *Each reset alone*; an
-                                                       AHB transfer in flight is lost
-first cycle after the pixel reset ends                 ``of_ready`` stays low until the snapshot
-                                                       arrives; a beat offered is not taken
-first cycle after the fabric reset ends                the slave takes a transfer at the first rising
-                                                       edge with ``fab_rst_n`` high, and completes it
-                                                       as any other
-=====================================================  ================================================
+Bus transfers reach the registers one at a time, in bus order, so only the
+cases below can meet on one register or resource. Each row gives the outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - outcome
+   * - write, then read of the same register in the next transfer
+     - the read returns the written value
+   * - two writes to one register in consecutive transfers
+     - the second value stands
+   * - write to a configuration register in the transfer just before a
+       ``COMMIT``
+     - the commit takes the written value
+   * - write to a configuration register while a snapshot is in flight
+     - the snapshot carries the committed set as it was at the last commit,
+       never the staged write
+   * - ``COMMIT`` in the cycle in which the fabric side loads the hold
+       register, or while a snapshot is in flight
+     - the snapshot in flight carries the set from before the commit,
+       ``STATUS[16]`` stays or becomes set, and the next snapshot carries
+       the new set
+   * - two commits before the pixel side requests
+     - the pixel side gets the later set only, and the sequence number that
+       the records carry skips by two
+   * - snapshot arriving in the cycle in which an ``of_first`` is taken
+     - the tile keeps the snapshot from before, and the new one applies from
+       the next ``of_first``
+   * - commit while a tile is landing or is in the pass
+     - the tile keeps its copy from its ``of_first``, and the new set applies
+       from the first ``of_first`` taken after the snapshot arrives
+   * - read of ``TILES``, ``DROPS`` or ``STATUS[17:8]`` while a tile lands or
+       a record is sent
+     - the order is free: the read returns the pixel side as the last status
+       snapshot found it
+   * - ``ev_ready`` low at a tile boundary
+     - the record waits in the record buffer, the next record completes and
+       waits in its units, the pass after it does not start, and ingest goes
+       on until both banks are full, when ``of_ready`` falls
+   * - ``ev_ready`` low inside a record
+     - the beat waits, and nothing else changes until the record buffer must
+       take the next record
+   * - a beat taken at the third rising edge after ``pix_rst_n`` asserts (on
+       ``of_*``, ``is_*`` or ``ev_*``)
+     - the transfer completes at the port, and the tile, image-store transfer
+       or record that it belongs to is cut by the reset
+   * - pixel reset in mid-traffic
+     - as the specification's *Each reset alone*
+   * - fabric reset in mid-traffic
+     - as the specification's *Each reset alone*, and the bus transfer in
+       progress is lost
+   * - both resets, overlapping in any order
+     - each side as its reset alone. The pixel side's first snapshot after its
+       release carries the defaults or a set committed after the fabric
+       release. If the fabric side is still in reset when the pixel side
+       requests, the request is abandoned after 256 cycles and repeated, and
+       ``of_ready`` stays low until the fabric side has answered
+   * - first cycle after the pixel reset ends
+     - ``of_ready`` stays low until the snapshot arrives, and a beat offered
+       is not taken
+   * - first cycle after the fabric reset ends
+     - the slave takes a transfer at the first rising edge with ``fab_rst_n``
+       high, and completes it as any other
+   * - port 0 of a macro, wanted by ingest and by the pass
+     - cannot meet: ingest writes only a free bank and the pass reads only a
+       full one, and a bank is freed when the pass has read its last word

@@ -34,14 +34,17 @@ Ingest accepts a tile only when it is well formed: ``of_first`` on beat 0,
 beat 0. Every other case drops the tile, counts it in ``DROPS`` and leaves the
 background unchanged:
 
-=========================================  =======================================
-case                                       outcome
-=========================================  =======================================
-``of_first`` before beat 511 is reached    open tile dropped, new tile starts
-``of_last`` on beat 0 to 510               tile dropped, ingest waits for ``of_first``
-beat 511 without ``of_last``               tile dropped, beats discarded until ``of_first``
-beat without ``of_first`` and no open tile discarded, not counted
-=========================================  =======================================
+==========================================  ==========================================
+case                                        outcome
+==========================================  ==========================================
+``of_first`` on beat 1 to 511               open tile dropped, that beat is beat 0 of
+                                            a new tile
+``of_last`` on beat 0 to 510                tile dropped, beats discarded until
+                                            ``of_first``
+beat 511 without ``of_last``                tile dropped, beats discarded until
+                                            ``of_first``
+beat without ``of_first``, no tile open     discarded, not counted
+==========================================  ==========================================
 
 A dropped tile produces no record and no image-store beats. Its bank is
 written again by the next tile.
@@ -71,12 +74,12 @@ is thresholded. When a tile is accepted the running values are updated:
   where ``s`` is ``bg_shift`` of the tile's configuration copy (0 to 7) and
   the division floors toward minus infinity.
 
-``M`` and ``D`` are loaded from the configuration's initial values
-(``BG_INIT``) at the ``of_first`` of the first tile after a pixel reset, and
-at the ``of_first`` of the first tile whose configuration copy carries a
-restart that the previous tile's copy did not carry (the restart flag toggles
-on every restart command). A first tile is therefore never thresholded at
-zero.
+``M`` and ``D`` are loaded from the initial values of the configuration
+(``BG0`` to ``BG3``) when the ``of_first`` of the first tile after a pixel
+reset is taken, and when a tile starts whose configuration copy carries a
+restart flag other than that of the tile started before it (the flag toggles
+on every restart command). A tile that is later dropped counts as started. A
+first tile is therefore never thresholded at zero.
 
 The tile's configuration copy is taken at ``of_first``, before the threshold
 is formed. Ingest holds ``of_ready`` low for the cycles in which it reloads
@@ -343,34 +346,75 @@ tied low until stitching.
 Floorplan
 =========
 
-The core is the area of standard cells, taps and macros divided by 0.46, with
-width 1.6 times the height. With 2,276,308 um2 of macros (eight of 683.1 x
-416.54 um) and about 480,000 um2 of cells, that is 5,992,000 um2, or about
-3,096 x 1,935 um. At RTL freeze, with ``COOC_LEVELS`` = 6, the figures are:
+The core is the area of the standard cells, the tap cells and the macros
+divided by the utilization target of 0.46, with a width of 1.6 times the
+height. The outline step counts each flip-flop at the size of its scan twin,
+because the scan swap follows in the same step, and counts the tap cells as
+the share of the row area that one tap per two tap distances takes. The height
+is rounded to whole rows and the width to whole sites. The die adds a margin of
+ten sites (4.6 um) on the west and east and two rows (5.44 um) on the north
+and south for the pins. At RTL freeze, with ``COOC_LEVELS`` = 6:
 
 ==========================================  ==================
 figure                                      value
 ==========================================  ==================
 standard cells, flip-flops at scan size     413,971 um2
 tap cells, estimated                        60,858 um2
-macros                                      2,276,308 um2
+macros (eight of 683.1 x 416.54 um)         2,276,308 um2
 utilization                                 0.46
 core                                        3,094.42 x 1,933.92 um, 5,984,361 um2
-die (pin margin of 4.6 um and 5.44 um)      3,103.62 x 1,944.80 um, 6,035,920 um2
+die                                         3,103.62 x 1,944.80 um, 6,035,920 um2
 ==========================================  ==================
 
-The core's width is 1.6001 times its height, rounded to whole rows and sites.
-*Floorplan and power grid* gives the derivation.
+The core's width is 1.6001 times its height. *Floorplan and power grid* gives
+the derivation and the figures of the placed layout.
+
+Macros and channels
+-------------------
 
 The macros stand in two rows of four, column ``c`` holding channel ``c`` from
-west to east. The north row is bank 0 and the south row bank 1, and both turn
-their port-0 edge (address, control, ``din0``, ``dout0``) toward the central
-band between them. The opposite edge carries ``dout1``, ``addr1[1:0]`` and
-``clk1``, and faces a strip of about 50 um along the die edge with tapped
-rows. Two macro rows of 416.54 um and two strips of 50 um leave a band of about
-1,000 um. Four macro columns of 683.1 um leave about 360 um across for the
-channels, at least 50 um beside every macro and wider at the middle gap, which
-carries the clock and the AHB and test pins.
+west to east. The north row is bank 0 in orientation R0 and the south row is
+bank 1 in MX, so both rows turn their port-0 edge (address, control, ``din0``,
+``dout0``) toward the central band. The opposite edge carries ``dout1``,
+``addr1[1:0]`` and ``clk1`` and faces an outer strip with tapped rows. In both
+orientations the port-0 control pins are on the west side of a macro and the
+port-1 address pins on the east side.
+
+The width that the four macro columns leave, about 362 um, is shared out as
+four channels of equal width and a middle gap of twice that width between
+columns 1 and 2. One channel lies at each end of a row and one between the two
+columns of each half. A channel narrower than 50 um stops the floorplan step.
+The middle gap carries the pixel clock from the north, and the bus and test
+pins.
+
+The top edge of every macro lies 0.8 um above a multiple of 6.9 um from the die
+origin, a grid on which SRAM columns route cleanly on this kit. The north row
+takes the highest such line at least 50 um below the core edge, and the south
+row the lowest that leaves at least 50 um below its lower edge. Two macro rows
+of 416.54 um and two strips of 50 to 57 um leave a band of about 990 um between
+the rows.
+
+Rows are cut 6 um from each macro. Every gap beside a macro carries a soft
+placement blockage over the height of its row, so that global placement leaves
+the channels to the ``dout1`` routes and the port-0 control pins, while repair
+can still put buffers there.
+
+The ``dout`` pins allow 27.56 fF, about 120 um of met3, so every ``dout1`` net
+needs its first buffer in the strip, within about 100 um of its pin. Its route
+to the capture register in the band is budgeted at about 1 mm with two or three
+buffers. The flow places no buffer by script. Repair buffers every ``dout``
+net against the pin's limit, with 20% margin, and the placed timing report
+lists the capacitance of every ``dout`` net and the half-cycle read slack of
+every macro port. If that slack fell below 1 ns, the capture registers would
+move into the strip and port 1 would read one cycle ahead of port 0, at no
+cost in latency at the image store. The layout of run r04 has a worst ``dout``
+net of 21.11 fF and at least 2.50 ns of read slack at every macro (estimates,
+see *Budgets*), so the capture registers stay in the band.
+
+Logic and pins
+--------------
+
+The plan arranges the logic in the band by data flow:
 
 ============================  ==============================================
 region                        content
@@ -381,36 +425,116 @@ band, east end                ``cfe_record``, ``cfe_image_out``, image store and
 band, south middle            ``cfe_ahb_regs``, fabric side of ``cfe_cfg_cdc``, AHB pins
 ============================  ==============================================
 
-Soft blockages keep other logic out of the channels where it would block the
-``dout1`` routes. Signal pins are on met2 to met4, signals route on met1 to
-met4, and met5 carries power only.
+The flow sets the pins, macros and blockages but no placement region for a
+unit. Global placement places each unit from its connections and its timing,
+so the table describes the intent, and the layout is not held to it. The
+timing and electrical checks judge the result.
+
+Pins lie on met3 at the west and east edges and on met2 at the north and south
+edges, within the height of the band at the west and east. The two clock pins
+are on met4, so that each clock tree starts on a trunk layer.
+
+=======================================================  ======  ======================
+ports                                                    edge    span
+=======================================================  ======  ======================
+``of_*``                                                 west    the band
+``is_*``, ``ev_*``                                       east    the band
+``ahb_*``, ``fab_rst_n``                                 south   the middle gap
+``fab_clk``                                              south   the middle, on met4
+``pix_clk``                                              north   the middle, on met4
+``pix_rst_n``, ``scan_en``, ``test_mode``, ``scan_*``    north   the middle gap
+=======================================================  ======  ======================
+
+Signals route on met1 to met4, and met5 carries power only.
 
 Clock tree
 ==========
 
-The pixel clock enters at the middle of the north edge. A root buffer drives a
-trunk down the north middle gap to the centre of the band, where a trunk runs
-east and west with taps at the ingest, at each channel column and at the east
-end. Every clock net that drives a clock buffer or a clock gate, in both trees,
-is routed on met3 and met4 at twice the minimum width and spacing. The tree
-builder makes the leaves below the taps.
+The pixel clock enters on met4 at the middle of the north edge. Its tree is
+built from that pin by the tree builder, with a slew target of 0.28 ns at the
+sinks, and runs its upper levels down the middle gap into the band. The
+fabric clock enters on met4 at the middle of the south edge and has its own
+small tree. The plan first had a scripted trunk for the pixel clock, with a
+root buffer at the north middle, a centre buffer in the band and taps at the
+ingest, at each channel column and at the east end. It was built in five
+variants (run r03), and each broke the insertion or the skew cap, because the
+tree builder balances neither the taps against one another nor the gated
+branches against the free ones. It was dropped (*Design review*, A-3).
+
+Trunk nets
+----------
+
+A gate or buffer of a tree that drives registers alone is the last buffer
+level, and its output net is a leaf net. Every other net of either tree, from
+the clock port down to the last buffer level, is a trunk net. The set is taken
+from the final netlist by connectivity: both trees are traced from their ports
+through every cell that passes the clock, and every net is kept except those
+whose loads are all register or macro clock pins. A delay cell added late is
+therefore covered. One query, ``flow/clock_trunk_nets.tcl``, gives the set to
+the flow and to the trunk report.
+
+The set receives the grade's trunk rule, twice the minimum width and spacing
+on met3 and met4 (0.6 um wide at 0.6 um spacing), when global routing is set
+up, after the last change to the trees. Every clock net routes on met3 and
+met4, and the trunk nets are routed first and held to those layers.
+
+A trunk net meets the rule when all of the following hold:
+
+- it has wire on met3 or met4;
+- every met3 and met4 piece is at least twice the minimum width;
+- on met3 and met4 its clearance to every shape of another net (signal and
+  supply wires, pins and obstructions) is at least twice the minimum spacing;
+- its only met1 and met2 wire is the access to each cell pin that it reaches,
+  the via stack and a landing to its own met3 no longer than the allowance
+  derived in *Floorplan and power grid*, *Clock tree*.
+
+``make trunk-report`` checks every trunk net against these rules on the routed
+layout.
+
+Insertion delay and skew
+------------------------
 
 Insertion delay must stay within 3.5 ns and skew within 0.6 ns over every
-pixel-clock sink, the 16 macro clock pins included, at the slow corner with
-the aging derate. Each macro's ``clk0`` and ``clk1`` must arrive 0 to 0.15 ns
-after the clock of its capture registers. An early macro clock would start the
-next precharge before the capture edge, and the macro's Liberty has no
-rising-edge arc on ``dout`` that a timing check could see. The fabric clock
-enters at the middle of the south edge and has its own small tree.
+pixel-clock sink, the register clock pins and the 16 macro clock pins, at ss
+with the aging derate in the functional mode. They are measured on the routed
+layout with extracted parasitics by ``make clock-report``, because sign-off's
+own latency and skew figures count registers only. The measured figures for
+the chip's clock balancing are in *cfe integration*.
+
+Macro clock against its capture registers
+-----------------------------------------
+
+The SRAM drives ``dout`` unknown just after each rising edge of its clock, and
+its Liberty has no arc from that edge. A macro clock that arrives early would
+start the next precharge before the capture edge, which no timing check of
+sign-off sees. For every register ``R`` that captures a bit of a macro's
+``dout`` (``dout0`` with ``clk0``, ``dout1`` with ``clk1``), a hold check is
+therefore made as if ``dout`` changed at the macro clock's rising edge:
+
+``A_early(clk) + D_min(dout -> R/D) - A_late(R/CLK) - t_hold(R) - 0.05 ns >= 0``
+
+``A_early(clk)`` is the early arrival at the macro clock pin, ``D_min`` the
+minimum delay from the ``dout`` pin to the register's D pin, ``A_late(R/CLK)``
+the late arrival at the register's clock pin with the common clock path
+credited, ``t_hold(R)`` the register's hold time and 0.05 ns the hold
+uncertainty. The macro's own clock-to-``dout`` delay is left out. The check is
+made at ss with the aging derate and at ff with the aged capture clock, on the
+routed layout with extracted parasitics, by ``make clock-report``.
+
+How late a macro clock may be is held by sign-off timing, through the setup of
+the half-cycle read paths and the hold checks on the macro's input pins.
 
 Power
 =====
 
-The grid has met1 rails, met4 straps across the band, the strips and the
-channels, and met5 straps across the whole core, which are the block's supply
-pins. Each macro's ring is joined to it. Static drop must stay within 2% per
-rail, with each macro counted at 5 mW. Because this block is one level, the
-whole 2% belongs to it.
+The standard cells take their supply from met1 rails along every row. Vertical
+met4 straps 1.6 um wide at a pitch of 27.14 um cross every area with rows: the
+band, both outer strips and every channel. They stop short of the macros.
+Horizontal met5 straps 1.6 um wide at a pitch of 27.2 um run across the whole
+core, over the macros too, and are the block's supply pins. Each macro ring
+has its vertical sides on met4 and is joined by vias to every met5 strap that
+crosses it. Static drop must stay within 2% per rail, with each macro counted
+at 5 mW. Because this block is one level, the whole 2% belongs to it.
 
 Budgets
 =======
@@ -426,22 +550,19 @@ path                      budget
 ========================  =================================================
 register to register      12.5 - 0.375 - setup - clock-to-output, about
                           10 ns of derated cell and wire delay
-SRAM read, half cycle     6.25 - 0.375 - 0.63 (macro) - 0.15 (macro clock
-                          late) - setup, about 4.8 ns for up to 1 mm of wire
+SRAM read, half cycle     6.25 - 0.375 - 0.63 (macro) - macro clock
+                          lateness - setup, about 4.8 ns at 0.15 ns of
+                          lateness, for up to 1 mm of wire
 SRAM address and data     a full cycle from a register, up to 3.1 mm
 co-occurrence bin loop    11-bit add and clear, about 9 ns derated
 object finder input       12.5 - 5.0 - 0.375 = 7.1 ns to the first register
 image store output        12.5 - 5.6 - 0.375 = 6.5 ns from the last register
 event processor           12.5 - 6.8 - 0.375 = 5.3 ns each way
 AHB-Lite                  20 - 9 - 0.6 = 10.4 ns each way
-pixel-clock insertion     3.5 ns, skew 0.6 ns
 ========================  =================================================
 
-The ``dout`` pins allow 27.56 fF, about 120 um of met3, so every ``dout1`` net
-gets its first buffer in the strip within 100 um of its pin. If the half-cycle
-slack at placement falls below 1 ns, the capture registers move into the strip
-and port 1 reads one cycle ahead of port 0, which costs no latency at the
-image store.
+Sign-off times the actual lateness of each macro clock on the half-cycle
+paths.
 
 Transition limits are 0.75 ns on data nets and 0.40 ns on clock nets. The
 SRAM address and mask pins' own limit of 0.04 ns is met by no cell, so those
@@ -455,3 +576,4 @@ Sizing
 levels, 6 to 10. Bins scale as ``G (G+1) / 2``, so ``G`` = 6, 8 and 10 give
 84, 144 and 220 counters over the four channels. The trial synthesis counts
 cells per unit and sets ``G`` to come nearest the planned 37,000 placed cells.
+The trial placements of run r01 set ``G`` = 6.
