@@ -193,20 +193,37 @@ handoff: $(BUILD)/final/cfe.gds
 picture: $(BUILD)/final/cfe.def
 	IMAGE_RESOLUTION=4.0 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/layout.png) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
 
-# pixel clock insertion, skew and macro clock offsets after the tree
-.PHONY: clock-report
-clock-report: PNR_ROLE = slow
-clock-report: $(RESULTS)/4_1_cts.odb
-	DB_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) PARASITICS=-placement PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd \
-	    SLOW_LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
-	    REPORT_OUT=$(abspath $(REPORTS))/clock_arrivals.txt INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 MACRO_OFFSET_LIMIT=0.15 \
-	    $(PNR_SCRIPT) scripts/clock_report.tcl
+# pixel-clock insertion and skew over every sink, and the hold of the macro read
+# ports at the rising clock edge, on the routed layout at each corner
+CLOCK_REPORT_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) \
+    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    REPORT_DIR=$(abspath $(REPORTS)) REPORT_COMMAND="make clock-report $(MAKEOVERRIDES)" CHECK_EDITS=$(CHECK_EDITS) \
+    INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 HOLD_UNCERTAINTY=0.05
 
-# clock trunk nets on met3 and met4 at twice the minimum width
+.PHONY: clock-report
+clock-report: PNR_ROLE = $$role
+clock-report: $(RESULTS)/6_final.odb
+	mkdir -p $(REPORTS)
+	rm -f $(REPORTS)/clock_insertion.txt $(REPORTS)/clock_arrivals_*.txt
+	status=0; \
+	for corner in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
+	    role=$${corner#*:}; corner=$${corner%:*}; \
+	    $(CLOCK_REPORT_ENV) CLOCK_CORNER=$$corner \
+	        LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB))" \
+	        $(PNR_SCRIPT) scripts/clock_report.tcl || status=1; \
+	done; \
+	exit $$status
+
+# clock trunk nets on met3 and met4 at twice the minimum width and spacing, with
+# pin access up to the landing derived in "Floorplan and power grid", section
+# "Clock tree". It reads the final database rather than the DEF, in the layout
+# tool with the slow corner's timing views, which trace the trees.
 .PHONY: trunk-report
-trunk-report: $(BUILD)/final/cfe.def
-	CHECK_DEF=$(abspath $<) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
-	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk.txt $(OPENROAD_SCRIPT) scripts/clock_trunk_report.tcl
+trunk-report: $(RESULTS)/6_1_fill.odb
+	mkdir -p $(REPORTS)
+	DB_IN=$(abspath $(RESULTS)/6_final.odb) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    TRUNK_LANDING=0.97 CHECK_EDITS=$(CHECK_EDITS) REPORT_OUT=$(abspath $(REPORTS))/clock_trunk.txt \
+	    $(PNR_SCRIPT) scripts/clock_trunk_report.tcl
 
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails

@@ -114,10 +114,7 @@ Both clocks enter on met4 at the middle of their edges, ``pix_clk`` on the
 north and ``fab_clk`` on the south. The tree builder makes both trees from
 the pins, with a sink slew target of 0.28 ns, which keeps register clock
 pins under 150 ps at the typical corner and the insertion delay under its
-cap. After the tree, ``flow/post_cts.tcl`` walks each tree from its port and
-puts the grade's trunk rule (twice the minimum width and spacing on met3 and
-met4) on every net that drives a clock buffer, inverter or gate. Nets that
-reach only registers and macros keep the default rule.
+cap.
 
 The plan's scripted trunk, a root buffer at the north middle, a centre
 buffer in the band and taps at the ingest, each column and the east end, was
@@ -127,11 +124,73 @@ one another nor gated branches against free ones (figures in the run
 record of the trunk trials). The tree from the pin runs its upper levels
 down the middle gap into the band, much as the plan's trunk does.
 
-Two rules remain unmet and are listed as open items. Each net under the
-trunk rule also has met1 and met2 wiring where it reaches cell pins, so the
-strict reading of the rule (no wire off met3 and met4) fails on all of
-them. Macro clock pins are not balanced against their own capture
-registers, and 12 of the 16 arrive outside 0 to 0.15 ns after them.
+Two rules remain open items. The routed layout misses the trunk rule below
+on most trunk nets, and the trunk report lists each miss. Macro clock pins
+are not balanced against their own capture registers, and 12 of the 16
+arrive outside 0 to 0.15 ns after them.
+
+Trunk nets
+~~~~~~~~~~
+
+The trunk set is found by connectivity in ``flow/clock_trunk_nets.tcl``,
+which the flow and the trunk report both use. From each clock port the walk
+passes every cell whose timing view has a combinational arc from the pin
+that the clock reaches (buffers, inverters, delay cells, clock gates and any
+other combinational cell) and stops at register and macro clock pins. Every
+net it meets is a trunk net, except a net whose loads are all register or
+macro clock pins, which is a leaf net. The two port nets are always trunk
+nets. A delay cell added late is therefore found without any change to the
+scripts. After the last change to the trees and before detailed routing the
+flow puts the grade's trunk rule on the set. The rule is 0.60 um wide with
+0.60 um spacing on met3 and met4, twice the kit's minimum on both layers.
+
+A trunk net meets the rule when all of the following hold:
+
+- It has met3 or met4 wire.
+- Its met1 and met2 wire is pin access alone, one landing per cell pin, as
+  derived below.
+- None of its met3 or met4 wire is narrower than 0.60 um.
+- Every met3 or met4 shape of the net (wire, via pad or patch) keeps at
+  least 0.60 um from every shape of another net on the same layer. Signal
+  and supply wires, pins and obstructions of cells and macros, and fill all
+  count.
+
+Landing at a cell pin
+~~~~~~~~~~~~~~~~~~~~~
+
+The cells of the kit have their pins on li1, so a trunk net reaches each cell
+pin through a via stack. A contact (mcon) joins the pin to met1, via joins
+met1 to met2, and via2 joins met2 to the net's own met3. The kit allows
+these cuts to stack. The met1 and met2 wire of a landing is measured along
+its centre line from via centre to via centre, and its longest length follows
+from the track pitches of the technology LEF.
+
+================  ==========  =========  ========  =============================
+Layer             Direction   Pitch      Offset    Role in the landing
+================  ==========  =========  ========  =============================
+met1              horizontal  0.34 um    0.17 um   the contact's track
+met2              vertical    0.46 um    0.23 um   the track of via and via2
+met3              horizontal  0.68 um    0.34 um   the track of via2 and the net
+================  ==========  =========  ========  =============================
+
+Met2 runs vertically from via to via2. The contact stands on a met1 track at
+0.17 + 0.34 j um, and via2 must stand on a met3 track at 0.34 + 0.68 k um.
+Every met1 track therefore lies 0.17 um from one of the two met3 tracks
+around it and 0.51 um from the other. The net's met3 is routed on either of
+them, since its track is chosen for the whole run and not for one pin, so the
+met2 landing can need 0.51 um.
+
+Met1 runs horizontally from the contact to via. Via stands on a met2 track,
+whose grid is also the li1 grid of the cell pins, so it can stand over the
+contact and need no met1. Where the stack of a neighbouring pin holds that
+track, via moves to the next met2 track, one met2 pitch (0.46 um) away.
+
+Every pad of the stack already meets the minimum area of its layer (the met1
+pad of via is 0.32 x 0.26 um against 0.083 um2, the met2 pads at least
+0.26 x 0.32 um against 0.0676 um2), so no landing grows for area. The
+longest landing at a cell pin is thus 0.46 + 0.51 = 0.97 um of met1 and met2
+together. Any longer piece, a piece without via2 to met3, and any met1 or met2
+that joins two pins or none is wire off the trunk layers.
 
 Scan
 ----

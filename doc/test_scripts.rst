@@ -152,6 +152,159 @@ SRAM_LEF      SRAM LEF for ``read_def``                            the kit's LEF
 The netlist, the list check (``list.txt``), the logs and the broken copy are
 in ``build/checks/scan/``.
 
+Clock report
+============
+
+``scripts/clock_report.tcl`` measures the pixel clock's insertion delay and
+skew over every sink and makes the hold check of the macro read ports that
+*cfe: per-cell feature extractor*, *Clock tree*, gives. ``make clock-report``
+runs it on the routed database ``6_final.odb`` once for each corner, each in a
+timing session of its own so that no delay of another corner enters. A
+session reads the functional constraints with the grade's derates for its
+role, extracts parasitics from the layout with the kit's nominal rules
+(``rules.openrcx.sky130A.nom.calibre``) and propagates the clocks.
+
+================  ========  ================================================
+corner            role      checks
+================  ========  ================================================
+``ss_100C_1v60``  slow      insertion and skew against their limits, macro
+                            read hold
+``tt_025C_1v80``  typical   figures only
+``ff_n40C_1v95``  fast      macro read hold, insertion and skew as figures
+================  ========  ================================================
+
+The sinks of ``pix_clk`` are the clock pins of its registers and the 16 macro
+clock pins (``clk0``, ``clk1``), and those of ``fab_clk`` its registers. At each
+sink the early and late arrival of the rising edge is taken from the clock
+port. Insertion delay is the latest late arrival, and skew is the latest less
+the earliest late arrival over all sinks of the clock.
+
+The capture registers of a macro port are the registers in the fan-out of its
+``dout`` pins. Antenna diodes on those nets are not counted. For each of them
+the timer's hold paths through the ``dout`` pins, rising and falling, give the
+delay from ``dout`` to D and the capture side of the check: the late register
+clock arrival, the common-path credit, the hold time and the hold uncertainty.
+The macro launches ``dout`` on the falling edge, so the report puts the early
+rising arrival at the macro clock pin in place of the path's launch and its
+clock-to-``dout`` arc. The timer's slack less half a period and that arc would
+use the falling edge's arrival instead, which comes later through the
+inverting levels of the tree. The common-path credit is the same for either
+launch edge, because the timer takes it at the common pin on the capture
+edge's transition. The functional constraints set the 0.05 ns hold
+uncertainty, so it is already in every path and is not counted again. A path
+that carries less is raised to 0.05 ns. The report states which case it found,
+and the check fails when common-path pessimism removal is off.
+
+Each check prints one line with ``pass`` or ``FAIL``, and figures without a
+limit print as ``info``. The hold check prints one line for each macro clock
+pin, with its count of capture registers and the worst figure and register.
+The target fails when a limit is missed, when a sink has no rising arrival,
+when a macro port has no capture register or one of them has no hold path,
+when a clock reaches no register, or when a session stops.
+
+===============================================  ==================================================
+file                                             content
+===============================================  ==================================================
+``build/cfe/reports/clock_arrivals_CORNER.txt``  early and late arrival at every sink of both
+                                                 clocks, and at ss and ff every capture register
+                                                 with the terms of its hold figure and its verdict
+``build/cfe/reports/clock_insertion.txt``        for each corner the minimum, mean and maximum late
+                                                 arrival over the registers, the macro clock pins
+                                                 and all sinks of each clock, with insertion and
+                                                 skew, and the command that made the file
+===============================================  ==================================================
+
+=============  ===========================================================  =============
+variable       meaning                                                      default
+=============  ===========================================================  =============
+SPEF_IN        parasitics to read in place of the extraction                none
+CHECK_EDITS    Tcl file of database edits, sourced after the parasitics     none
+=============  ===========================================================  =============
+
+The bad case ``tests/cases/clock/early_macro_pin.tcl`` moves
+``u_sram_b0c0.u_macro/clk0`` from its leaf buffer to the net of the
+``pix_clk`` port, so that the pin arrives about two nanoseconds early. The
+hold line of that pin must then fail at ss and at ff. The edits are sourced
+after the parasitics are read, because the extraction refuses a net that the
+edit leaves open. The pin's new connection therefore has no extracted wire.
+
+.. code-block:: sh
+
+   make clock-report
+   make clock-report CHECK_EDITS=$PWD/tests/cases/clock/early_macro_pin.tcl
+
+The SRAM has only a typical view, so the load of its clock pins, and with it
+the arrival there, is an estimate at ss and ff. How late a macro clock may be
+is left to sign-off timing. The parasitics are nominal at every corner, where
+sign-off takes the maximum rules at the slow corner and the minimum rules at
+the fast one. The typical corner gets no hold check.
+
+Clock trunk report
+==================
+
+``scripts/clock_trunk_report.tcl`` holds every clock trunk net of the routed
+layout to the trunk rule and its landing at cell pins, both given in
+*Floorplan and power grid*, section *Clock tree*. It reads the final database
+(``6_final.odb``) in the layout tool with the slow corner's timing views,
+because the trunk set comes from ``flow/clock_trunk_nets.tcl``, the same walk
+that the flow uses, and that walk follows the views' combinational arcs.
+``make trunk-report`` runs it and passes the landing (``TRUNK_LANDING``, in
+um). The minimum width and spacing of met3 and met4 are read from the
+technology in the database.
+
+For each trunk net the report takes every wire segment, patch and via of the
+net. A segment's length is its centre line and its width the narrower side of
+its shape. Via pads and patches are not wire, but they count for clearance.
+Met1 and met2 shapes that touch on one layer, with the vias between them,
+form pieces. A piece is a landing when it touches exactly one pin, holds a
+via2 up to met3 and has no more met1 and met2 wire than the landing. Every
+other piece is listed as other met1 or met2 wire, with its length, place and
+the reason (beyond the landing, no via to met3, joins several pins, on no
+pin). A pin that no shape of the net touches makes the net unmeasured.
+
+Clearance is the smallest edge distance, at corners the straight distance,
+from any met3 or met4 shape of the net to a shape of another net on the same
+layer. Other trunk nets, signal wires and their vias, supply wires and their
+vias, block pins, the pins and obstructions of cells and macros, and fill
+count. Shapes of the net itself do not. The net's shapes are held in a grid
+of 5 um cells and searched to 2 um, so a clearance of 2 um or more prints as
+``>2.00``.
+
+``build/cfe/reports/clock_trunk.txt`` begins with a line that names the
+script, then has one line per net and an indented line for each miss:
+
+===========  ===========================================================
+column       content
+===========  ===========================================================
+landings     pins reached by a landing
+access1, 2   met1 and met2 wire in the landings
+other1, 2    met1 and met2 wire outside the landings
+met3, met4   wire length on each trunk layer
+width3, 4    narrowest wire on each trunk layer
+clear3, 4    smallest clearance on each trunk layer
+===========  ===========================================================
+
+Lengths, widths and clearances are in um, and ``-`` marks a layer without
+wire. The summary line counts the nets that pass and fail and each cause. The
+script exits non-zero when a net fails, when a net or pin cannot be measured,
+when the walk meets a cell without a timing view, or when the technology lacks
+a width or spacing.
+
+The broken input is ``tests/cases/trunk/bad_trunk_edits.tcl``, sourced when
+``CHECK_EDITS`` names it. It adds 5 um of met2 to a landing of the net after
+the first cell of ``pix_clk`` and a 2 um met3 piece at the default width to
+the net after the first cell of ``fab_clk``. Both nets must then fail, the
+first with met2 beyond the landing and the second with met3 at 0.30 um.
+
+.. code-block:: sh
+
+   make trunk-report
+   make trunk-report CHECK_EDITS=tests/cases/trunk/bad_trunk_edits.tcl
+
+The report judges shapes as rectangles. It applies no parallel-run or
+end-of-line spacing rule of the kit and no width to via pads, and it checks
+the routed database only, not whether the rule was attached before routing.
+
 What the checks do not cover
 ============================
 
