@@ -167,26 +167,90 @@ ci:
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
 
-# hand-off views: GDS, abstract, timing views per corner, netlist, parasitics, constraints
+# hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF = $(BUILD)/handoff
-HANDOFF_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SPEF_IN=$(abspath $(RESULTS)/6_final.spef) \
-    SDC_IN=$(abspath $(HANDOFF))/cfe_views.sdc HANDOFF_DIR=$(abspath $(HANDOFF)) GRADE_DIR=$(abspath $(GRADE_DIR))
+HANDOFF_DB = $(RESULTS)/6_final.odb
+HANDOFF_INPUTS = $(HANDOFF_DB) $(BUILD)/final/cfe.gds $(SCAN_CHAINS) $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl
+# corner, its grade role and the extraction rules of its parasitics
+HANDOFF_CORNERS = ss_100C_1v60:slow:max tt_025C_1v80:typical:nom ff_n40C_1v95:fast:min
+KIT_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
 
-.PHONY: handoff
-handoff: $(BUILD)/final/cfe.gds
-	mkdir -p $(HANDOFF)
-	grep -v set_driving_cell $(SDC_FUNC) > $(HANDOFF)/cfe_views.sdc
-	$(HANDOFF_ENV) HANDOFF_CORNER=ss_100C_1v60 HANDOFF_FIRST=1 SIGNOFF_ROLE=slow \
-	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=tt_025C_1v80 HANDOFF_FIRST=0 SIGNOFF_ROLE=typical \
-	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
-	$(HANDOFF_ENV) HANDOFF_CORNER=ff_n40C_1v95 HANDOFF_FIRST=0 SIGNOFF_ROLE=fast \
-	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(abspath $(SRAM_LIB))" $(PNR_SCRIPT) flow/handoff.tcl
-	cp $(BUILD)/final/cfe.gds $(RESULTS)/6_final.spef $(HANDOFF)/
-	cp constraints/cfe_func.sdc constraints/cfe_shift.sdc $(HANDOFF)/
-	cp flow/grade_setup.tcl $(HANDOFF)/
-	cp $(REPORTS)/clock_arrivals.txt $(HANDOFF)/ 2>/dev/null || true
+# The inputs are checked rather than named as prerequisites, so that the hand-off
+# never starts a rebuild of the stages behind them.
+.PHONY: handoff handoff-check integration-tables
+handoff:
+	for input in $(HANDOFF_INPUTS); do test -s $$input || { echo "handoff: $$input is missing"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs $(HANDOFF)/grade
+	HANDOFF_DIR=$(abspath $(HANDOFF)) DB_IN=$(abspath $(HANDOFF_DB)) $(PNR_SCRIPT) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log
+	layout="the routed database $(notdir $(HANDOFF_DB)), sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-16)"; \
+	jobs=""; \
+	for entry in $(HANDOFF_CORNERS); do \
+	    IFS=: read corner role rules <<< "$$entry"; \
+	    for mode in func shift; do \
+	        GRADE_DIR=$(abspath $(GRADE_DIR)) HANDOFF_MODE=$$mode HANDOFF_CORNER=$$corner SIGNOFF_ROLE=$$role \
+	        HANDOFF_LAYOUT="cfe.$$rules.spef of $$layout" SDC_IN=constraints/cfe_$$mode.sdc NETLIST=$(abspath $(HANDOFF))/cfe.v \
+	        LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" SPEF_IN=$(abspath $(HANDOFF))/cfe.$$rules.spef \
+	        SDC_OUT=$(abspath $(HANDOFF))/cfe_$${mode}_$$corner.sdc TIMING_OUT=$(abspath $(HANDOFF))/cfe_$${mode}_$$corner.timing \
+	        $(STA) -no_init -exit flow/write_constraints.tcl > $(HANDOFF)/logs/constraints_$${mode}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!:$${mode}_$$corner"; \
+	    done; \
+	done; \
+	status=0; \
+	for job in $$jobs; do wait $${job%%:*} || { echo "handoff: constraints $${job#*:} failed"; status=1; }; done; \
+	exit $$status
+	for entry in $(HANDOFF_CORNERS); do \
+	    IFS=: read corner role rules <<< "$$entry"; \
+	    HANDOFF_DIR=$(abspath $(HANDOFF)) DB_IN=$(abspath $(HANDOFF_DB)) HANDOFF_CORNER=$$corner \
+	    SPEF_IN=$(abspath $(HANDOFF))/cfe.$$rules.spef SDC_IN=$(abspath $(HANDOFF))/cfe_func_$$corner.sdc \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
+	    $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF)/logs/view_$$corner.log; \
+	done
+	cp $(BUILD)/final/cfe.gds $(SCAN_CHAINS) $(HANDOFF)/
+	cp flow/grade_setup.tcl $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl $(HANDOFF)/grade/
+	test -s $(REPORTS)/clock_insertion.txt || { echo "handoff: $(REPORTS)/clock_insertion.txt is missing"; exit 1; }
+	cp $(REPORTS)/clock_insertion.txt $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
+
+# the hand-off read back as the chip's integrator reads it; HANDOFF_LEF_EDIT and
+# HANDOFF_SDC_EDIT name sed scripts that spoil copies of the abstract and of the
+# constraints first, for the bad cases
+HANDOFF_LEF_EDIT ?=
+HANDOFF_SDC_EDIT ?=
+HANDOFF_WRAPPER = tests/cases/handoff/cfe_wrapper.v
+handoff-check:
+	cd $(HANDOFF) && rm -rf edited && mkdir edited && lef=cfe.lef; \
+	if [ -n "$(HANDOFF_LEF_EDIT)" ]; then lef=edited/cfe.lef; sed -f $(abspath $(HANDOFF_LEF_EDIT)) cfe.lef > $$lef; fi; \
+	status=0; \
+	python3 $(abspath scripts/handoff_check_gds.py) cfe.gds $$lef cfe || status=1; \
+	for entry in $(HANDOFF_CORNERS); do \
+	    IFS=: read corner role rules <<< "$$entry"; \
+	    CHECK_CORNER=$$corner CHECK_LEF=$$lef CHECK_WRAPPER=$(abspath $(HANDOFF_WRAPPER)) \
+	        $(OPENROAD_SCRIPT) $(abspath scripts/handoff_check_views.tcl) > logs/check_views_$$corner.log 2>&1 || status=1; \
+	    grep -E "^(pass|FAIL|into|out of) " logs/check_views_$$corner.log || { echo "FAIL  views $$corner: no verdict"; status=1; }; \
+	done; \
+	jobs=""; \
+	for entry in $(HANDOFF_CORNERS); do \
+	    IFS=: read corner role rules <<< "$$entry"; \
+	    for mode in func shift; do \
+	        sdc=cfe_$${mode}_$$corner.sdc; \
+	        if [ -n "$(HANDOFF_SDC_EDIT)" ]; then sed -f $(abspath $(HANDOFF_SDC_EDIT)) $$sdc > edited/$$sdc; sdc=edited/$$sdc; fi; \
+	        env -u GRADE_DIR -u SIGNOFF_ROLE CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=cfe.$$rules.spef CHECK_SDC=$$sdc \
+	            $(STA) -no_init -exit $(abspath scripts/handoff_check_sdc.tcl) > logs/check_sdc_$${mode}_$$corner.log 2>&1 & \
+	        jobs="$$jobs $$!:$${mode}_$$corner"; \
+	    done; \
+	done; \
+	for job in $$jobs; do \
+	    wait $${job%%:*} || status=1; \
+	    grep -E "^(pass|FAIL) " logs/check_sdc_$${job#*:}.log || { echo "FAIL  sdc $${job#*:}: no verdict"; status=1; }; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "handoff check: FAIL"; else echo "handoff check: pass"; fi; \
+	exit $$status
+
+# the integration notes' tables of pins, chains and port references
+integration-tables:
+	tclsh scripts/integration_tables.tcl $(HANDOFF) doc/integration_tables.inc
 
 # the README's picture of the routed layout
 .PHONY: picture

@@ -2,63 +2,322 @@
 cfe integration
 =================
 
-The block is delivered as one hard macro for the acquisition ASIC. ``make
-handoff`` writes its views into ``build/cfe/handoff`` from the routed layout.
+``cfe`` is delivered to the acquisition ASIC as one hard macro of 3,103.62 x
+1,944.80 um on sky130hd, with two clocks, two resets and eight SRAM macros
+inside. ``make handoff`` writes its views from the routed database into
+``build/cfe/handoff`` without rebuilding any stage, and then reads them back
+as the chip's integrator reads them (``make handoff-check``). It fails when
+an input is missing, the measured clock insertion delay included.
 
 Views
 =====
 
-=============================  ==============================================
-file                           content
-=============================  ==============================================
-``cfe.gds``                    layout with metal fill and pin shapes
-``cfe.lef``                    abstract, pins on met2 to met4, supply pins on met5
-``cfe_ss_100C_1v60.lib``       timing view at ss, grade derates applied
-``cfe_tt_025C_1v80.lib``       timing view at tt
-``cfe_ff_n40C_1v95.lib``       timing view at ff, aged capture clock for hold
-``cfe.v``                      routed netlist with scan stitched
-``6_final.spef``               parasitics of the routed layout
-``cfe_func.sdc``               constraints of the functional mode
-``cfe_shift.sdc``              constraints of the scan shift mode
-``grade_setup.tcl``            the grade set-up script
-``clock_arrivals.txt``         pixel-clock arrival at every sink
-=============================  ==============================================
+================================  ==============================================================
+file                              content
+================================  ==============================================================
+``cfe.gds``                       layout with metal fill, pin shapes on the pin and drawing
+                                  datatypes of their layer
+``cfe.lef``                       abstract: signal pins on met2 to met4, supply pins on met5,
+                                  an obstruction over the whole die on every layer
+``cfe_ss_100C_1v60.lib``          timing view at ss, 1.60 V, 100 C, setup aging derate,
+                                  parasitics ``cfe.max.spef``
+``cfe_tt_025C_1v80.lib``          timing view at tt, 1.80 V, 25 C, parasitics ``cfe.nom.spef``
+``cfe_ff_n40C_1v95.lib``          timing view at ff, 1.95 V, -40 C, capture clock aged for hold,
+                                  parasitics ``cfe.min.spef``
+``cfe.v``                         routed netlist with the scan chains stitched, without fill,
+                                  tap and decap cells
+``cfe.pg.v``                      the same netlist with supply pins and every physical cell,
+                                  for the chip's LVS
+``cfe.{min,nom,max}.spef``        parasitics extracted with the kit's minimum, nominal and
+                                  maximum rules
+``cfe_func_<corner>.sdc``         stand-alone constraints of the functional mode at each corner
+``cfe_shift_<corner>.sdc``        stand-alone constraints of the scan shift mode at each corner
+``cfe_<mode>_<corner>.timing``    worst slack through every port in the session that read the
+                                  project's own constraints, for the read-back
+``grade/``                        the grade set-up script and the two files that it made
+``scan_chains.txt``               every chain with its clock, length and flops in shift order
+``clock_insertion.txt``           measured pixel-clock and fabric-clock arrival per corner
+================================  ==============================================================
 
-Each timing view is written in a session of its own corner, from the
-functional constraints without the driving cells, so that the port driver is
-not counted into the arcs. The views leave out exceptions that name inner
-pins, which makes them slightly pessimistic. All three views use the
-parasitics that the flow extracted at the nominal rules, so the views at ss
-and ff do not carry the corner's own wire spread. Every arc that passes an
-SRAM rests on the macro's typical view with the grade's derate, and is an
-estimate.
+Each timing view is written by the layout tool in a session that loads only
+its own corner, since with several corners loaded the fast view would take
+the slow corner's clock-to-output and hide hold misses at the chip level. The
+view is made from the stand-alone functional constraints of its corner with
+the ``set_driving_cell`` lines removed, so that the port driver is not
+counted into every arc. The model writer leaves out exceptions given with
+``-to`` or ``-through`` (the bounds on the synchronizer inputs), which makes
+the views slightly pessimistic on those paths.
+
+Sign-off times every corner with one extraction at the nominal rules. The
+hand-off gives the ss view the maximum rules and the ff view the minimum ones,
+so its slack at those corners differs from sign-off's (setup at ss +0.364 ns
+here against +0.477 ns in sign-off, hold at ff +0.109 ns against +0.101 ns).
+
+Every arc that passes an SRAM rests on the macro's only view, typical at
+25 C, timed with the grade's derate of 1.188, and is an estimate. So is every
+slack figure below that an SRAM path sets. The port arcs of the views reach
+no SRAM.
+
+Pins
+====
+
+Signal pins are on met3 at the west and east edges and on met2 at the north
+and south edges. The two clock pins are on met4 at the middle of the north
+(``pix_clk``) and south (``fab_clk``) edges. Positions are the centres of the
+pin shapes, from the abstract's origin at the die's lower left corner.
+
+.. include:: integration_tables.inc
+   :start-after: .. pin-table-start
+   :end-before: .. chain-table-start
+
+The GDS carries every pin shape on its layer's pin datatype (16) and again on
+the drawing datatype (20), so that a chip wire that ends on a pin is joined to
+it in the chip's layout.
+
+Keep-outs and supplies
+======================
+
+The abstract obstructs li1 and met1 to met5 over the whole die. The chip
+places nothing over the block and routes nothing across it, and every
+connection is made at a pin.
+
+The block's supply pins are the met5 straps of its grid, 72 on ``VDD`` and 72
+on ``VSS``. Each is 1.6 um wide and runs east to west across the core, from x
+= 4.6 um to 3,099.36 um (``VSS`` to 3,099.02 um), at a pitch of 27.2 um, with
+the ``VSS`` strap 13.6 um below each ``VDD`` strap. The SRAMs take
+``vccd1`` and ``vssd1`` from these nets inside the block. Because met5 is the
+top metal of the kit, the chip's grid joins the straps at their west and east
+ends, in line with them on met5.
+
+The static drop is 2% per rail over the whole chip. The block's part was
+measured by sign-off with every macro counted at 5 mW and the grid fed along
+the whole length of every met5 strap:
+
+.. figures of the layout of the run record "First whole sign-off run"
+
+======  ==========  ============  ===================
+rail    drop        of 1.80 V     left to the chip
+======  ==========  ============  ===================
+VDD     0.841 mV    0.047%        1.953%
+VSS     0.731 mV    0.041%        1.959%
+======  ==========  ============  ===================
+
+A chip on this kit cannot feed the straps along their length, only at their
+ends. The chip's own analysis must therefore take in the block's met5 straps
+from the points where it joins them, and the 1.95% left to the chip is spent
+partly inside the block's outline.
 
 Clocks and insertion delay
 ==========================
 
-``pix_clk`` enters on met4 at the middle of the north edge, ``fab_clk`` at the
-middle of the south edge. The measured insertion delay of ``pix_clk``, from
-the port to every sink including the 16 macro clock pins, at ss with the
-aging derate and placement wires, is 2.568 ns to 2.963 ns. Sign-off's figure
-over the registers alone, with extracted parasitics, is a mean arrival of
-2.580 ns at ss, 1.400 ns at tt and 0.971 ns at ff. ``fab_clk`` arrives at
-1.109 ns at ss. The object finder and the image store should balance their
-clocks to these figures.
+===========  =====  =======  =====  ===============================================
+clock        edge   func     shift  target
+===========  =====  =======  =====  ===============================================
+``pix_clk``  north  12.5 ns  40 ns  insertion at most 3.5 ns and skew at most
+                                    0.6 ns over every sink, at ss with the aging
+                                    derate
+``fab_clk``  south  20 ns    40 ns  no cap, a small tree of its own
+===========  =====  =======  =====  ===============================================
 
-Supplies
-========
+The two clocks are asynchronous to each other. Every crossing inside the block
+is bounded by 12.5 ns, so the chip needs no exception between them for the
+block's sake.
 
-The block's supply pins are the met5 straps across the whole core, at a
-pitch of 27.2 um, on the nets ``VDD`` and ``VSS``, which the macros take
-as ``vccd1`` and ``vssd1``. The chip's grid must connect to them from above.
-The static drop inside the block was 0.047% with the grid fed over every
-met5 strap, so nearly all of the grade's 2% is left to the levels above, as
-long as the straps are fed along their length.
+``clock_insertion.txt`` gives the minimum, mean and maximum arrival of both
+clocks at every corner, over the registers alone and with the 16 macro clock
+pins included. The chip's object finder, image store and event processor
+should clock their port registers at the block's mean register arrival of
+``pix_clk``, because the block's port budgets count from it. The figures of
+the layout of the run record *First whole sign-off run* are:
 
-Resets and test
-===============
+.. figures of the layout of the run record "First whole sign-off run"
 
-``pix_clk`` must run for at least four cycles while ``pix_rst_n`` is low.
-``fab_rst_n`` must be released synchronously to ``fab_clk``. In test mode the
-pixel reset drives the logic directly. The scan chains, their lengths and
-their clocks are listed in ``build/cfe/scan_chains.txt``.
+=================================================================  =================
+figure                                                             value
+=================================================================  =================
+``pix_clk`` arrival over every sink, ss aged, placement wires      2.568 to 2.963 ns
+``pix_clk`` skew over every sink, ss aged, placement wires         0.395 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.580 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.400 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.971 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.109 ns
+=================================================================  =================
+
+Read back with a chip clock of zero insertion, as in the frame below, the
+hold check of ``of_valid`` fails at every corner by about the block's early
+register arrival. A neighbour clocked near the block's mean arrival has that
+margin back.
+
+Constraints
+===========
+
+The project's constraints count every port budget from a reference register,
+the register whose ``pix_clk`` or ``fab_clk`` arrival lies nearest the mean
+arrival at the registers. They find that register with a helper of the
+sign-off installation and take the grade's derates from the build folder, so
+they do not load elsewhere. ``flow/write_constraints.tcl`` therefore reads
+``constraints/cfe_func.sdc`` and ``constraints/cfe_shift.sdc`` on the routed
+netlist at each corner, measures the reference register's arrivals, and runs
+each file again with every constraint command writing its resolved line. The
+result is plain SDC with the grade's derates of the corner written out and the
+budgets as numbers:
+
+========================  ===============================
+constraint                value written
+========================  ===============================
+input, ``-max``           budget + late arrival
+input, ``-min``           early arrival
+output, ``-max``          budget - late arrival
+output, ``-min``          minus the early arrival
+========================  ===============================
+
+The timer counts a budget with a reference pin from that pin's late arrival
+for setup and its early arrival for hold, so the numbers give the same slack.
+The first
+lines of each file name the reference register, its arrivals, the parasitics
+and the routed database (by the start of its SHA-256) that gave them. The
+figures of the current layout:
+
+.. include:: integration_tables.inc
+   :start-after: .. reference-table-start
+   :end-before: .. slack-table-start
+
+Worst slack in ns, in the sessions that wrote the files:
+
+.. include:: integration_tables.inc
+   :start-after: .. slack-table-start
+   :end-before: .. frame-table-start
+
+The grade
+=========
+
+The long-life grade only tightens the kit. ``grade/grade_setup.tcl`` makes it
+at build time from the installed kit: it reads the default transition limit
+of each corner's cell library and the SRAM's views under ``$PDK_ROOT/sky130A``,
+the width and spacing of met3 and met4 from the sky130hd technology LEF, and
+the corners from the project's locked limits, so it runs in the project's
+checkout. It writes ``grade.tcl``, which the constraints source, and
+``clock_trunk.tcl``, which the layout flow sources. ``grade.tcl`` takes the
+corner role (slow, typical or fast) from ``SIGNOFF_ROLE``. The stand-alone
+constraints already hold the factors of their corner.
+
+=============================  ============================================================
+rule                           as applied
+=============================  ============================================================
+setup aging at ss              late cell delays x 1.05 x 1.08 = 1.134 on data and clock,
+                               SRAM late x 1.10 x 1.08 = 1.188
+hold aging at ff               late cell delays on the clock x 1.05 x 1.04 = 1.092, which
+                               ages the capture clock of every hold check
+variation at every corner      early cell delays x 0.95, nets x 1.05 late and 0.95 early,
+                               SRAM early x 0.90 and late x 1.10 where no aging applies
+transition limits              0.75 ns on data nets, 0.40 ns on clock paths (the kit's
+                               libraries allow 1.5 ns)
+clock trunk rule               non-default rule ``clock_trunk``: met3 and met4 at 0.6 um
+                               width and 0.6 um spacing, twice the technology LEF's 0.3 um
+=============================  ============================================================
+
+Resets
+======
+
+Each domain can be reset alone while the other runs.
+
+==============  ==============================================  ===============================================
+aspect          ``pix_rst_n``                                   ``fab_rst_n``
+==============  ==============================================  ===============================================
+kind            asynchronous, active low, through a two-stage   AHB-Lite bus reset, active low, released
+                synchronizer and a third register inside        synchronously to ``fab_clk`` by the system, no
+                                                                synchronizer inside
+clock           ``pix_clk`` must run for at least four cycles   ``fab_clk`` runs at the release, which the
+                while the reset is low                          system times to it; recovery and removal are
+                                                                timed with the 9 ns AHB input delay
+during reset    ``of_ready``, ``is_start``, ``is_valid`` and    registers at their defaults, the committed
+                ``ev_valid`` low from the third rising edge     configuration too, sequence number 0
+                after assertion; tile, record and image-store
+                transfer in flight cut; registers untouched
+after release   the pixel side requests a configuration         the slave takes a transfer at the first rising
+                snapshot, and ``of_ready`` stays low until it   edge with ``fab_rst_n`` high; status fields
+                has crossed, which needs ``fab_clk``; a beat    from the pixel side read zero in transfers
+                offered in the first cycle is not taken         taken at the first 20 rising edges
+the other side  the event processor drops a record without      tiles, records and image-store beats go on;
+                ``ev_last``, the image store a cut tile         the defaults apply from the next tile whose
+                                                                ``of_first`` comes after the new snapshot
+==============  ==============================================  ===============================================
+
+In test mode the synchronizer is bypassed and ``pix_rst_n`` drives the reset
+pins directly.
+
+Test
+====
+
+========  ===========  =============
+mode      ``scan_en``  ``test_mode``
+========  ===========  =============
+func      0            0
+shift     1            1
+========  ===========  =============
+
+Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
+location. In the layout of the run record *First whole sign-off run*:
+
+.. include:: integration_tables.inc
+   :start-after: .. chain-table-start
+   :end-before: .. reference-table-start
+
+Both clocks run at 25 MHz in shift. ``test_mode`` stays high for the whole
+test, so that the tester drives the pixel reset directly, and ``scan_en`` is
+high while the chains shift. The clock gates take their test enable from
+``scan_en``, so every gated register shifts. The tester has 16 ns of the
+40 ns period on each side of ``scan_in`` and ``scan_out``. Only the functional
+and shift modes are constrained, so a capture cycle (``scan_en`` low,
+``test_mode`` high) is not timed as a mode of its own. The project's scan
+shift simulation shifts a pattern through every chain of the routed netlist.
+
+Read-back
+=========
+
+``make handoff-check`` runs three reads in ``build/cfe/handoff``:
+
+- The GDS has the one top cell ``cfe``, and every pin of the abstract has a
+  label of its own name on its own shape, on the layer's pin datatype. No
+  label names anything else.
+- For each corner, OpenROAD reads the technology and cell LEF of the sky130hd
+  platform, the abstract, the kit's Liberty and the block's view, checks that the abstract
+  and the view have the same 362 signal pins, links a chip-side frame
+  (``tests/cases/handoff/cfe_wrapper.v``) and times a path into and out of the
+  block on each clock.
+- For each mode and corner, ``sta`` reads only the kit's Liberty files, the
+  netlist, the corner's parasitics and the stand-alone SDC, with no grade
+  folder and no sign-off helper. The worst setup and hold slack through each
+  of the 362 ports and over the whole design (726 figures) must equal that of
+  the session that read the project's constraints, within 0.5 ps.
+
+In the hand-off of the layout of the run record *First whole sign-off run*
+every read passed, and all 726 figures agreed to 0.1 ps in every mode and
+corner. The frame's paths:
+
+.. include:: integration_tables.inc
+   :start-after: .. frame-table-start
+
+Two bad cases show each read failing. ``HANDOFF_LEF_EDIT`` names a sed script
+that changes a copy of the abstract first, and ``HANDOFF_SDC_EDIT`` one for
+copies of the constraints::
+
+    make handoff-check HANDOFF_LEF_EDIT=tests/cases/handoff/renamed_pin.sed
+    make handoff-check HANDOFF_SDC_EDIT=tests/cases/handoff/late_budget.sed
+
+The first renames ``of_valid`` in the abstract. The GDS read then finds a
+label without a pin and a pin without a label, and each view read finds the
+pin only in the abstract. The second moves the object finder's input budget,
+and about 115 of the 726 figures differ in every mode and corner.
+
+Not read back: ``cfe.pg.v`` against the GDS in an LVS (sign-off's LVS
+compares the block's own GDS and netlist), the SPEF files in another
+extractor, the antenna figures of the abstract, the grade set-up run from the
+hand-off folder (it needs the project's checkout), and the views' arcs
+against flat timing of the netlist.
+
+After a new layout, ``make handoff`` and then ``make integration-tables``
+rewrite the views and ``doc/integration_tables.inc``, which holds the pin,
+chain, reference, slack and frame tables above. The figures typed into the
+two tables marked with the run record come from that run and are replaced by
+hand.
