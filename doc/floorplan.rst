@@ -76,6 +76,28 @@ placement blockage over the height of its row, so that global placement
 leaves the channels to the routes of ``dout1`` and the port-0 control pins,
 while repair can still put buffers there.
 
+The bus pins enter through the south end of the middle gap, and their wires
+fan out into the band there. A partial blockage of 30% covers the band from
+the gap's mouth, 45 um to 250 um above the south row and 60 um beyond the
+gap on each side, during global placement, so that the bus registers and
+their logic do not pack the mouth. It is removed before legalization, since
+the legalizer would read it as a full blockage over the tap cells.
+
+Read-data capture
+~~~~~~~~~~~~~~~~~
+
+The registers that capture a macro port's ``dout`` (26 per port) are kept
+in a box 80 um wide and 30 um deep beside the port's clock pin, 8 um clear of
+the macro: below the north row and above the south row for port 0, in the
+outer strips for port 1. ``flow/capture_regions.tcl`` finds them as the
+fanout of the ``dout`` pins and gives each port one inclusive region before
+the first global placement, so that the scan chains are stitched on these
+places. The tree then drives each clock pin and its capture registers from
+one leaf buffer or from neighbouring ones, and the read-port hold check of
+the specification (amendment A-1) gets nearly the whole clock path as common
+path. The ``dout`` nets stay under 10 fF, and the registers' outputs carry
+the data on to the window logic in a whole cycle.
+
 Pins
 ----
 
@@ -111,10 +133,15 @@ Clock tree
 ----------
 
 Both clocks enter on met4 at the middle of their edges, ``pix_clk`` on the
-north and ``fab_clk`` on the south. The tree builder makes both trees from
-the pins, with a sink slew target of 0.28 ns, which keeps register clock
-pins under 150 ps at the typical corner and the insertion delay under its
-cap.
+north and ``fab_clk`` on the south, through pins 0.60 um wide, the width of
+the trunk rule, so that the router does not narrow a trunk to reach them. The
+tree builder makes both trees from the pins, with a sink slew target of
+0.28 ns, which keeps register clock pins under 150 ps at the typical corner.
+It also bounds the skew at 0.3 ns and may copy clock gates, so that each
+copy drives a cluster of its registers and the gate is the last buffer level
+of a gated branch. Unbounded, the builder delayed the whole tree to its
+latest gated branch, and the insertion ranged from 2.3 ns to 3.4 ns between
+placements that differed little.
 
 The plan's scripted trunk, a root buffer at the north middle, a centre
 buffer in the band and taps at the ingest, each column and the east end, was
@@ -124,10 +151,15 @@ one another nor gated branches against free ones (figures in the run
 record of the trunk trials). The tree from the pin runs its upper levels
 down the middle gap into the band, much as the plan's trunk does.
 
-Two rules remain open items. The routed layout misses the trunk rule below
-on most trunk nets, and the trunk report lists each miss. Macro clock pins
-are not balanced against their own capture registers, and 12 of the 16
-arrive outside 0 to 0.15 ns after them.
+After the tree, ``flow/macro_clock.tcl`` puts each macro clock pin and all
+the capture registers of its port on one leaf net, the one that already
+drives most of them. The registers stand in the box beside the pin (see
+Read-data capture), so the leaf net stays short, and the read-port hold check
+gets the whole clock path as common path but that net. Where the placement
+estimate of that check still leaves less than 0.05 ns, a delay cell
+(``dlygate4sd1_1``) goes in front of the register's data pin, where the
+half-cycle read path has several nanoseconds to spare. The clock itself is
+not delayed, so the macro pins stay within the skew of the registers.
 
 Trunk nets
 ~~~~~~~~~~

@@ -24,3 +24,27 @@ foreach y_min [dict keys $rows] {
     $blockage setSoft
 }
 puts "soft blockages: [llength [$block getBlockages]]"
+
+# The bus pins enter through the south end of the middle gap, and their
+# wires fan out into the band there; cells packed at the mouth of the gap
+# leave met2 short by a track or two. A partial blockage thins them out in
+# global placement. It starts above the capture registers of the macros
+# beside the gap, which need their own boxes full.
+set south_top 0
+set gap_left 0
+set gap_right 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || [$inst getOrient] ne "MX"} continue
+    set box [$inst getBBox]
+    set south_top [expr {max($south_top, [$box yMax])}]
+    if {[string match *c1* [$inst getName]]} {
+        set gap_left [$box xMax]
+    } elseif {[string match *c2* [$inst getName]]} {
+        set gap_right [$box xMin]
+    }
+}
+set units [$block getDbUnitsPerMicron]
+set blockage [odb::dbBlockage_create $block [expr {$gap_left - 60 * $units}] [expr {$south_top + 45 * $units}] \
+    [expr {$gap_right + 60 * $units}] [expr {$south_top + 250 * $units}]]
+$blockage setMaxDensity 30
+puts "partial blockage at the bus pins: [expr {($gap_right - $gap_left) / $units + 120}] x 205 um, 30%"

@@ -39,12 +39,16 @@ export PDN_TCL = $(CFE_FLOW_DIR)/pdn.tcl
 
 # placement
 export MACRO_PLACE_HALO = 6 6
-export PLACE_DENSITY = 0.50
+# Cells fill about a seventh of the rows. At 0.40 global routing ends without
+# overflow; at 0.45 and 0.50 a few edges beside the bus registers and the
+# record unit stayed a track short.
+export PLACE_DENSITY = 0.40
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_KEEP_OVERFLOW = 0
 export PIX_SCAN_CHAINS = 7
 export FAB_SCAN_CHAINS = 1
 export SYNC_STAGE_PATTERN = *stage_q*
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(CFE_FLOW_DIR)/capture_regions.tcl
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFE_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = met3
@@ -61,7 +65,10 @@ export CAP_MARGIN = 20
 
 # clock tree
 # 0.28 ns of slew at ss keeps the registers' clock pins under 150 ps at tt.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.28
+# Unbounded, the tree builder delays the whole tree to its latest gated
+# branch, and the insertion then ranged from 2.3 to 3.4 ns between placements;
+# a 0.3 ns skew bound held it near 2.9 ns on each.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.28 -max_skew 0.3 -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFE_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -70,6 +77,8 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 export MIN_CLK_ROUTING_LAYER = met3
+export CLOCK_TRUNK_NETS_TCL ?= $(CFE_FLOW_DIR)/clock_trunk_nets.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/antennas.tcl
+export PRE_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/detail_route_setup.tcl
 export USE_FILL = 1

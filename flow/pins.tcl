@@ -46,7 +46,10 @@ set_io_pin_constraint -pin_names [ports is_* ev_*] -region right:$band_low-$band
 set_io_pin_constraint -pin_names [ports ahb_* fab_rst_n] -region bottom:$gap_left-$gap_right
 
 # The clock pins go on met4 at the middle of their edges, so that the clock
-# trunks start on the trunk layers.
-place_pin -pin_name pix_clk -layer met4 -location [list $middle [expr {double([$die yMax]) / $db_units}]] -force_to_die_boundary
-place_pin -pin_name fab_clk -layer met4 -location [list $middle [expr {double([$die yMin]) / $db_units}]] -force_to_die_boundary
+# trunks start on the trunk layers, and as wide as the trunk rule, so that
+# the router does not narrow the trunk to reach them.
+place_pin -pin_name pix_clk -layer met4 -location [list $middle [expr {double([$die yMax]) / $db_units}]] \
+    -pin_size {0.60 2.00} -force_to_die_boundary
+place_pin -pin_name fab_clk -layer met4 -location [list $middle [expr {double([$die yMin]) / $db_units}]] \
+    -pin_size {0.60 2.00} -force_to_die_boundary
 set_io_pin_constraint -pin_names [ports pix_rst_n scan_en test_mode scan_in* scan_out*] -region top:$gap_left-$gap_right

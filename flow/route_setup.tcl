@@ -1,6 +1,6 @@
 # lighter use of met1 and met2, which the cells' pins crowd
 set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
+set_global_routing_layer_adjustment met2 0.30
 set_global_routing_layer_adjustment met3-met4 0.10
 
 # conb_1 beside some cells breaks npc.2
@@ -8,3 +8,17 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # clock nets on met3 and met4, signals on met1 to met4
 set_routing_layers -signal met1-met4 -clock met3-met4
+
+# The trunk rule goes on after the last change to the trees. The routers keep
+# trunk nets on met3 and met4 but for the ways into pins.
+source $::env(CLOCK_TRUNK_NETS_TCL)
+source $::env(GRADE_DIR)/clock_trunk.tcl
+set block [ord::get_db_block]
+set rule [$block findNonDefaultRule clock_trunk]
+set ::clock_trunk_net_names {}
+foreach net [clock_trunk_nets $block] {
+    $net setNonDefaultRule $rule
+    lappend ::clock_trunk_net_names [$net getName]
+}
+source $::env(ROUTE_HOOK_TCL)
+puts "clock trunk rule on [llength $::clock_trunk_net_names] nets"
