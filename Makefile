@@ -252,6 +252,11 @@ handoff-check:
 integration-tables:
 	tclsh scripts/integration_tables.tcl $(HANDOFF) doc/integration_tables.inc
 
+# feed points of the static drop at the ends of the met5 straps
+.PHONY: power-sources
+power-sources: $(RESULTS)/6_final.odb
+	DB_IN=$(abspath $<) DB_NAME=$(notdir $<) SOURCES_OUT=$(abspath signoff/power_sources.toml) $(PNR_SCRIPT) scripts/power_sources.tcl
+
 # the README's picture of the routed layout
 .PHONY: picture
 picture: $(BUILD)/final/cfe.def

@@ -1,4 +1,4 @@
-include = "signoff/cfe.limits.toml"
+include = ["signoff/cfe.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 
