@@ -454,9 +454,11 @@ The pixel clock enters on met4 at the middle of the north edge. Its tree is
 built from that pin by the tree builder, with a slew target of 0.28 ns at the
 sinks, and runs its upper levels down the middle gap into the band. The
 fabric clock enters on met4 at the middle of the south edge and has its own
-small tree. The plan first had a scripted trunk for the pixel clock, with a
-root buffer at the north middle, a centre buffer in the band and taps at the
-ingest, at each channel column and at the east end. It was built in five
+small tree. The tree builder bounds the skew at 0.3 ns and may copy a clock
+gate, so that each copy drives a cluster of its registers and is the last
+buffer level of its branch. The plan first had a scripted trunk for the pixel
+clock, with a root buffer at the north middle, a centre buffer in the band and
+taps at the ingest, at each channel column and at the east end. It was built in five
 variants (run r03), and each broke the insertion or the skew cap, because the
 tree builder balances neither the taps against one another nor the gated
 branches against the free ones. It was dropped (*Design review*, A-3).
@@ -523,6 +525,15 @@ routed layout with extracted parasitics, by ``make clock-report``.
 
 How late a macro clock may be is held by sign-off timing, through the setup of
 the half-cycle read paths and the hold checks on the macro's input pins.
+
+The layout meets the check by keeping each port's capture registers in a box
+beside its clock pin and, after the tree is built, driving the pin and those
+registers from one leaf buffer of their own, fed from the net that fed most
+of them. The check then has the whole clock path as common path but the last
+net, and the macro pins arrive with the registers. Where the placement
+estimate still leaves less than 0.05 ns, a delay cell goes in front of the
+register's D pin, on the half-cycle read path, which has several nanoseconds
+to spare (*Floorplan and power grid*, *Read-data capture* and *Clock tree*).
 
 Power
 =====

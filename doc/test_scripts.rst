@@ -1,18 +1,24 @@
-====================================
-Four-state and scan shift checks
-====================================
+=====================
+Project check scripts
+=====================
 
-Two checks of the project's own stand beside sign-off. The four-state check
+Four checks of the project's own stand beside sign-off. The four-state check
 shows that no control output of ``cfe`` is unknown after reset, in the RTL and
 in its netlists. The scan shift check shifts a pattern through each of the
 eight chains of the stitched netlist and measures every chain's length against
-the chain list that the layout flow writes. Each script runs its check and then
-a deliberately broken input, and exits non-zero when the check misses or when
-the broken input is not caught. Both use the four-state simulator, whose
-command and options ``SIM_RUN`` gives, as ``tools/tools.mk`` sets it, and the
-kit's functional cell models (``FUNCTIONAL`` defined, ``UNIT_DELAY`` empty,
-with ``primitives.v``), the SRAM's model from ``sky130_sram_macros`` and no
-specify blocks. Every file they write goes to ``build/checks/``.
+the chain list that the layout flow writes. The clock report measures the
+pixel clock's insertion delay and skew over every sink and makes the read-port
+hold check of every macro on the routed layout, and the clock trunk report
+holds every trunk net to the trunk rule. Each check is seen to fail on a
+deliberately broken input, kept in ``tests/cases/``.
+
+The first two run their check and then the broken input, and exit non-zero
+when the check misses or when the broken input is not caught. Both use the
+four-state simulator, whose command and options ``SIM_RUN`` gives, as
+``tools/tools.mk`` sets it, and the kit's functional cell models
+(``FUNCTIONAL`` defined, ``UNIT_DELAY`` empty, with ``primitives.v``), the
+SRAM's model from ``sky130_sram_macros`` and no specify blocks. Every file they
+write goes to ``build/checks/``.
 
 Four-state check
 ================

@@ -7,7 +7,9 @@ hold slack over both modes and all corners, overflow is global-route
 overflow, DRC is the router's count, area is the standard-cell area without
 taps and fill. n/r marks a figure that the run did not record, n/a one that
 the stage has not reached. Figures rest on estimated wires before routing and on
-extracted parasitics after it. Every SRAM path figure is an estimate, since
+extracted parasitics after it. Rows r08 to r10 are scratch builds of the
+working tree on the way to the named commit, whose layout is the last build
+of r10. Every SRAM path figure is an estimate, since
 the macro has only a typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -20,4 +22,8 @@ r03    44b2850   clock tree x5    n/a       n/a       n/a        n/a       n/a  
 r04    a98ff77   routed, G = 6    +0.477    0         +0.101     145       0      489,835      ``r04_levels_six.rst``
 r05    44b2850   GDS, G = 8       n/a       n/a       n/a        n/a       0      n/r          ``r05_gds_fill.rst``
 r06    3588860   sign-off         +0.477    0         +0.101     145       0      489,835      ``r06_signoff.rst``
+r07    bec39a5   placement        -6.122    -92.914   n/a        n/a       n/a    n/r          ``r07_unit_regions.rst``
+r08    131c631   routed           n/r       n/r       n/r        21        0      n/r          ``r08_read_capture.rst``
+r09    131c631   routed x6        n/r       n/r       n/r        0 to 121  0      n/r          ``r09_clock_trunk_rule.rst``
+r10    131c631   routed x9        n/r       n/r       n/r        0 to 21   0      n/r          ``r10_overflow_and_tree.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
