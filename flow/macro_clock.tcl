@@ -9,7 +9,8 @@
 set block [ord::get_db_block]
 set macro_read_margin 0.05
 set macro_read_delay sky130_fd_sc_hd__dlygate4sd1_1
-set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_8
+# a clkbuf_8 left 181 ps of clock slew at tt on these leaves, over the 150 ps limit
+set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_16
 
 # hold figure of each path from a port's dout pins to a capture register, as
 # if dout changed at the rising clock edge, at one corner
