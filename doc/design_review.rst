@@ -117,7 +117,7 @@ First review
        macro clock and its capture registers, is replaced by the hold check
        of A-1.
      - ``make clock-report`` as A-1 gives.
-     - open (A-1)
+     - passes, r11 (as A-1)
    * - DR-09
      - serious
      - The ``dout1`` pins, which allow 27.56 fF (about 120 um of met3), lie on
@@ -222,7 +222,7 @@ Second review
      - Amended by A-3. The rule covers every net of either tree whose loads
        are not all register or macro clock pins, found by connectivity.
      - ``make trunk-report`` as A-2 and A-3 give.
-     - open (A-2, A-3)
+     - open, r11: 42 of 150 trunk nets break the rule (A-2)
    * - SR-5
      - serious
      - After a short pixel reset, an acknowledge from before the reset passed
@@ -268,7 +268,10 @@ name what now covers each hazard.
        and at ff with the aged capture clock, seen to fail once on a macro
        clock pin made early (``tests/cases/clock/early_macro_pin.tcl``).
        Sign-off setup and hold slack.
-     - open. Sign-off slack 48 of 48 on the layout before the amendment, r06
+     - passes, r11: every capture register of the 16 macro ports holds,
+       worst +0.319 ns at ss and +0.074 ns at ff; sign-off slack 48 of 48. The
+       capture registers share a leaf buffer with their macro clock pin
+       (r08).
    * - A-2 (amends exit criterion 2)
      - All 194 trunk nets carried the double-width rule on met3 and met4, but
        every one also had met1 and met2 wire: pin access of 0.3 to 10 um, and
@@ -284,7 +287,8 @@ name what now covers each hazard.
        met3 or met4 to another net below twice the minimum spacing.
      - ``make trunk-report``: every trunk net with its layers, lengths,
        narrowest width and smallest clearance, with pin access listed apart.
-     - open. The strict reading failed on 194 of 194 nets, r06
+     - open, r11: 42 of 150 trunk nets fail, against 174 of 194 before the
+       routers held the trunk layers; three attempts are recorded in r09.
    * - A-3
      - The scripted root, centre buffer and taps broke the 3.5 ns insertion
        cap or the 0.6 ns skew cap in all five variants, because the tree
@@ -297,7 +301,9 @@ name what now covers each hazard.
        before routing. Insertion and skew are measured over every pixel-clock
        sink on the routed layout with extracted parasitics.
      - ``make clock-report`` and ``make trunk-report`` on the routed layout.
-     - open. Insertion 2.963 ns and skew 0.395 ns with placement wires, r06
+     - passes for the tree and the set, r11: insertion 3.012 ns and skew 0.392 ns
+       over every pixel-clock sink at ss, routed and extracted. The rule on
+       the set is open (A-2).
 
 Review of the amendments
 ========================
@@ -323,7 +329,7 @@ Review of the amendments
        clock path, the register's hold time and the hold uncertainty, and it
        counts the delay from ``dout`` to the register.
      - as A-1
-     - open
+     - passes, r11
    * - R-2
      - moderate
      - A-2 as first drafted checked width and length alone. On met4 (0.92 um
@@ -335,7 +341,7 @@ Review of the amendments
        twice the minimum spacing. Each landing must reach the net's own met3,
        so a trunk net with no met3 or met4 wire fails.
      - as A-2
-     - open
+     - open, r11: 7 trunk nets come within 0.42 to 0.56 um of another net
    * - R-3
      - moderate
      - The trunk set was taken by cell type when the tree was built. A delay
@@ -346,4 +352,5 @@ Review of the amendments
        query that both the flow and the trunk report use, and the rule is
        attached after the last change to the trees.
      - as A-3
-     - open
+     - passes, r11: the set of 150 nets includes the leaf buffers that the
+       read capture adds after the tree

@@ -50,8 +50,8 @@ the views slightly pessimistic on those paths.
 
 Sign-off times every corner with one extraction at the nominal rules. The
 hand-off gives the ss view the maximum rules and the ff view the minimum ones,
-so its slack at those corners differs from sign-off's (setup at ss +0.364 ns
-here against +0.477 ns in sign-off, hold at ff +0.109 ns against +0.101 ns).
+so its slack at those corners differs from sign-off's (setup at ss +0.634 ns
+here against +0.763 ns in sign-off, hold at ff +0.116 ns against +0.117 ns).
 
 Every arc that passes an SRAM rests on the macro's only view, typical at
 25 C, timed with the grade's derate of 1.188, and is an estimate. So is every
@@ -90,22 +90,25 @@ top metal of the kit, the chip's grid joins the straps at their west and east
 ends, in line with them on met5.
 
 The static drop is 2% per rail over the whole chip. The block's part was
-measured by sign-off with every macro counted at 5 mW and the grid fed along
-the whole length of every met5 strap:
+measured by sign-off with every macro counted at 5 mW and each met5 strap fed
+only at its two ends, 1 um inside them (``signoff/power_sources.toml``), as
+the chip's grid can reach it:
 
-.. figures of the layout of the run record "First whole sign-off run"
+.. figures of the layout of the run record "Signing run"
 
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
 ======  ==========  ============  ===================
-VDD     0.841 mV    0.047%        1.953%
-VSS     0.731 mV    0.041%        1.959%
+VDD     6.13 mV     0.340%        1.660%
+VSS     5.90 mV     0.328%        1.672%
 ======  ==========  ============  ===================
 
-A chip on this kit cannot feed the straps along their length, only at their
-ends. The chip's own analysis must therefore take in the block's met5 straps
-from the points where it joins them, and the 1.95% left to the chip is spent
-partly inside the block's outline.
+The worst drop lies at ``u_sram_b1c2.u_macro``, in the south row near the
+middle of the straps, the farthest point from both ends. Fed along every
+strap instead, the same grid dropped 0.047% (the layout of the run record
+*First whole sign-off run*). The chip's own analysis should take in the
+block's straps from the points where it joins them; what is left above is
+left to the chip's grid up to those points.
 
 Clocks and insertion delay
 ==========================
@@ -128,19 +131,21 @@ clocks at every corner, over the registers alone and with the 16 macro clock
 pins included. The chip's object finder, image store and event processor
 should clock their port registers at the block's mean register arrival of
 ``pix_clk``, because the block's port budgets count from it. The figures of
-the layout of the run record *First whole sign-off run* are:
+the layout of the run record *Signing run* are:
 
-.. figures of the layout of the run record "First whole sign-off run"
+.. figures of the layout of the run record "Signing run"
 
 =================================================================  =================
 figure                                                             value
 =================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, placement wires      2.568 to 2.963 ns
-``pix_clk`` skew over every sink, ss aged, placement wires         0.395 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.580 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.400 ns
-``pix_clk`` mean register arrival, ff, sign-off                    0.971 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.109 ns
+``pix_clk`` arrival over every sink, ss aged, routed                2.619 to 3.012 ns
+``pix_clk`` skew over every sink, ss aged, routed                   0.392 ns
+``pix_clk`` arrival over every sink, tt, routed                     1.432 to 1.652 ns
+``pix_clk`` arrival over every sink, ff, routed                     1.031 to 1.209 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.652 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.435 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.997 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.224 ns
 =================================================================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
@@ -257,7 +262,7 @@ shift     1            1
 ========  ===========  =============
 
 Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
-location. In the layout of the run record *First whole sign-off run*:
+location. In the layout of the run record *Signing run*:
 
 .. include:: integration_tables.inc
    :start-after: .. chain-table-start
@@ -291,7 +296,7 @@ Read-back
   of the 362 ports and over the whole design (726 figures) must equal that of
   the session that read the project's constraints, within 0.5 ps.
 
-In the hand-off of the layout of the run record *First whole sign-off run*
+In the hand-off of the layout of the run record *Signing run*
 every read passed, and all 726 figures agreed to 0.1 ps in every mode and
 corner. The frame's paths:
 

@@ -7,7 +7,7 @@ or macro clock pins) to met3 and met4 at twice the minimum width and
 spacing, with met1 and met2 only as the landing of each cell pin, at most
 0.97 um (floorplan document, Landing at a cell pin). The trunk report
 measures it on the routed layout. Each row below is a scratch build of the
-working tree at the stated step; the last is the layout of commit 131c631.
+working tree at the stated step, but the last, which is the signing run.
 
 Causes on the layout of ``r04_levels_six.rst``
 ----------------------------------------------
@@ -52,6 +52,7 @@ build                                           nets   fail  no met3  landing  n
 3: as above, routed without timing              180    52    1        35      16     9
 3: as above, wires off the tracks               180    49    1        31      16     8
 2: gate copies, skew bound, density 0.40        150    43    2        25      20     7
+signing run (commit 0aa1b9f)                    150    42    2        24      19     7
 ==============================================  =====  ====  =======  ======  =====  ==========
 
 A net can fail for several reasons, so the columns do not add up. Neither
@@ -63,15 +64,15 @@ What limits it
 The remaining failures are choices of the detailed router that no setting
 of it reaches:
 
-- Near a pin it narrows a trunk to the default width for 0.08 to 1.36 um
-  before the via2 that lands on the pin (20 nets), as a router tapers a wide
-  rule into pin access::
+- Near a pin it narrows a trunk to the default width for 0.08 to 1.84 um
+  before the via that lands on the pin (19 nets in the signing run), as a
+  router tapers a wide rule into pin access::
 
       met3 0.30 um wide over 1.15 um at (1470.70 1311.91)-(1472.15 1312.21)
 
 - Where the nearest met3 track to a pin is taken by the 0.60 um spacing of
   another wide wire, via2 lands one or two tracks away and the met2 landing
-  becomes 1.19, 1.53 or 1.87 um (25 nets).
+  becomes 1.19, 1.53 or 1.87 um, with some met1 at a few pins (24 nets).
 - A few wide wires and their via pads pass 0.42 to 0.56 um from another net
   or a supply via (7 nets).
 

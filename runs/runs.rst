@@ -6,11 +6,11 @@ pixel clock's setup figures at ss with the grade's derates, hold is the worst
 hold slack over both modes and all corners, overflow is global-route
 overflow, DRC is the router's count, area is the standard-cell area without
 taps and fill. n/r marks a figure that the run did not record, n/a one that
-the stage has not reached. Figures rest on estimated wires before routing and on
-extracted parasitics after it. Rows r08 to r10 are scratch builds of the
+the stage has not reached. Figures rest on estimated wires before routing and
+on extracted parasitics after it. Rows r08 to r10 are scratch builds of the
 working tree on the way to the named commit, whose layout is the last build
-of r10. Every SRAM path figure is an estimate, since
-the macro has only a typical view.
+of r10. Every SRAM path figure is an estimate, since the macro has only a
+typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
 run    commit    stage reached    WNS ns    TNS ns    hold ns    overflow  DRC    area um2     record
@@ -26,4 +26,5 @@ r07    bec39a5   placement        -6.122    -92.914   n/a        n/a       n/a  
 r08    131c631   routed           n/r       n/r       n/r        21        0      n/r          ``r08_read_capture.rst``
 r09    131c631   routed x6        n/r       n/r       n/r        0 to 121  0      n/r          ``r09_clock_trunk_rule.rst``
 r10    131c631   routed x9        n/r       n/r       n/r        0 to 21   0      n/r          ``r10_overflow_and_tree.rst``
+r11    0aa1b9f   sign-off         +0.763    0         +0.117     0         0      494,867      ``r11_signing.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
