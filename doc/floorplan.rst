@@ -98,6 +98,18 @@ the specification (amendment A-1) gets nearly the whole clock path as common
 path. The ``dout`` nets stay under 10 fF, and the registers' outputs carry
 the data on to the window logic in a whole cycle.
 
+Placement density and routing reserve
+-------------------------------------
+
+The standard cells fill about a seventh of the rows, so global placement
+spreads them to a target density of 0.40 rather than packing clusters to the
+usual 0.50. Global routing keeps 45% of the met1 tracks, 30% of the met2
+tracks and 10% of the met3 and met4 tracks back for the ways into pins. With
+these figures global routing ends without overflow; at a density of 0.45 or
+0.50, or with 35% of met2 kept back, a few edges beside the bus registers and
+the record unit stayed a track short (run record *Global route overflow and
+the clock tree*).
+
 Pins
 ----
 

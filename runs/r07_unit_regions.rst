@@ -22,17 +22,17 @@ A first try with one region per unit failed in detailed placement (16,332
 cells without a site), since the three channel regions of a column had the
 same box. The second try, with one region per column, placed and legalized.
 
-==============================  ===================  ===================
-figure at detailed placement    free placement       regions
-==============================  ===================  ===================
-pix_clk WNS (est.)              0.000 (+0.354 worst)  -6.122 ns
-pix_clk failing endpoints       0                    70
-fab_clk WNS (est.)              0.000                0.000
-half-cycle read slack, worst    2.499 ns             2.385 ns
-worst dout net                  21.1 fF              194.2 fF
-wire length (HPWL)              2,288,758 um         3,565,784 um
-placed cells without taps       35,528               36,753
-==============================  ===================  ===================
+==============================  ======================  ===================
+figure at detailed placement    free placement          regions
+==============================  ======================  ===================
+pix_clk WNS (est.)              0.000 (+0.354 worst)    -6.122 ns
+pix_clk failing endpoints       0                       70
+fab_clk WNS (est.)              0.000                   0.000
+half-cycle read slack, worst    2.499 ns                2.385 ns
+worst dout net                  21.1 fF                 194.2 fF
+wire length (HPWL)              2,288,758 um            3,565,784 um
+placed cells without taps       35,528                  36,753
+==============================  ======================  ===================
 
 The worst path starts at ``u_pass_ctrl.pass_cfg_q`` in the middle of the die
 and runs through the co-occurrence quantizer's adder chain into

@@ -42,18 +42,18 @@ Attempts
    their guides and shun neighbours, and letting wires leave the tracks,
    were each tried on the same placement.
 
-==============================================  =====  ====  =======  ======  =====  ==========
+==============================================  =====  ====  =======  =======  ======  ==========
 build                                           nets   fail  no met3  landing  narrow  clearance
-==============================================  =====  ====  =======  ======  =====  ==========
-``r04`` layout, rule after the tree             194    174   70       172     26     9
-1: layers held, trunk nets first                194    64    7        46      24     4
-2: capture leaves (density 0.50)                143    32    0        25      11     8
-2: with the bus blockage and wide clock pins    180    52    1        36      16     6
-3: as above, routed without timing              180    52    1        35      16     9
-3: as above, wires off the tracks               180    49    1        31      16     8
-2: gate copies, skew bound, density 0.40        150    43    2        25      20     7
-signing run (commit 0aa1b9f)                    150    42    2        24      19     7
-==============================================  =====  ====  =======  ======  =====  ==========
+==============================================  =====  ====  =======  =======  ======  ==========
+``r04`` layout, rule after the tree             194    174   70       172      26      9
+1: layers held, trunk nets first                194    64    7        46       24      4
+2: capture leaves (density 0.50)                143    32    0        25       11      8
+2: with the bus blockage and wide clock pins    180    52    1        36       16      6
+3: as above, routed without timing              180    52    1        35       16      9
+3: as above, wires off the tracks               180    49    1        31       16      8
+2: gate copies, skew bound, density 0.40        150    43    2        25       20      7
+signing run (commit 0aa1b9f)                    150    42    2        24       19      7
+==============================================  =====  ====  =======  =======  ======  ==========
 
 A net can fail for several reasons, so the columns do not add up. Neither
 router option was kept, since neither removed a class of failure.
