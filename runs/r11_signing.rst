@@ -148,6 +148,22 @@ input into the ingest skid buffer::
                                   -0.0415    1.1142   library hold time
                                              0.1171   slack (MET)
 
+Release run
+-----------
+
+``signoff run signoff/cfe.toml --release`` on the same build, after ``make
+signoff``, with its own output folder::
+
+    PASS  lvs          10 of 10 items passed, 1834 s
+    PASS  drc          3 of 3 items passed, 3081 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed as in the signing run. ``make handoff`` then wrote
+the hand-off views from this build's routed database, and ``make
+handoff-check`` read them back, every read passing (726 of 726 timing
+figures equal in each mode and corner).
+
 Every SRAM path figure is an estimate, since the macro has only a typical
-view. The hand-off views were written from this build's routed database
-(``make handoff``, read back by ``make handoff-check``, every read passing).
+view.

@@ -14,35 +14,53 @@ configures it over AHB-Lite. It is one flat level on sky130hd with eight
 
 ## Status
 
-Not signed off. The last whole sign-off run (commit 3588860, layout of the
-RTL of commit a98ff77 at `COOC_LEVELS` = 6) passed 27 checks and failed
-structure, crossings and record. Structure and crossings pass since commit
-3ecdc14, which lists the record's zero bits, `ahb_htrans[0]` and the
-handshake crossings, and record was then taken with `--record`
-(`runs/signoff.csv`, `runs/r06_signoff.rst`). Two of the project's own
-checks still fail and stand in `signoff/pending`: the macro clock offsets of
-the design review's DR-08 and the strict form of the clock trunk rule. The
-plan's scripted clock trunk was tried and not kept (`runs/r03_clock_trunk.rst`).
+Release 1.0 is the build of commit 0aa1b9f; the commits after it add only
+the records, documents and figures of its runs. The block is not signed off:
+sign-off itself passes, but one of the project's own checks, the clock trunk
+rule, is open.
+
+- Signing run (`make signoff` in a clean clone with `build/` empty, commit
+  0aa1b9f, record `runs/r11_signing.rst`): SIGNOFF PASS, 30 checks passed
+  (`record` 17 of 17 against `runs/signoff.csv`; frozen, rebuilt, levels
+  and faults not applicable). Every project script passed but the trunk
+  report.
+- Release run (`signoff run signoff/cfe.toml --release` on that build):
+  SIGNOFF PASS under the release bars, 30 checks passed (`record` 17 of
+  17; the same four not applicable). `make handoff` then wrote every view
+  from that build's routed database, and `make handoff-check` read them
+  back, every read passing (`doc/integration.rst`).
+- Open (`signoff/pending`): 42 of 150 clock trunk nets break the trunk
+  rule of met3 and met4 at twice the width and spacing. The detailed router
+  narrows a trunk to the default width for up to 1.8 um at a pin, and where
+  the spacing of a wide wire takes the nearest met3 track it lands the via a
+  track or two away, which stretches the met2 landing past the 0.97 um that
+  the rule allows. Three recorded attempts took the count from 174 of 194
+  (`runs/r09_clock_trunk_rule.rst`).
+
+Figures are from the signing run (`runs/r11_signing.rst`), commit 0aa1b9f,
+measured by the check in the last column.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| pixel clock, setup at ss 1.60 V 100 C, aging derate | 12.5 ns | +0.477 ns worst slack, both modes | sign-off, commit 3588860 |
-| hold at ff with the aged capture clock | 0 ns | +0.101 ns worst slack | sign-off, commit 3588860 |
-| fabric clock 20 ns, scan shift 40 ns | met | included in the slack above (shift setup +1.048 ns) | sign-off, commit 3588860 |
-| transition, data / clock | 0.75 / 0.40 ns | no miss (electrical 19 of 19) | sign-off, commit 3588860 |
-| pixel-clock insertion over all sinks, macro pins included | 3.5 ns | 2.963 ns (placement wires) | own clock report, commit 3588860 |
-| pixel-clock skew over all sinks | 0.6 ns | 0.395 ns | own clock report, commit 3588860 |
-| macro clock after its capture registers (DR-08) | 0 to 0.15 ns | 12 of 16 pins outside, worst -0.304 ns | own clock report, open |
-| clock trunk nets on met3/met4 at twice the width | all | 194 of 194 with met1/met2 wiring | own trunk report, open |
+| pixel clock, setup at ss 1.60 V 100 C, aging derate | 12.5 ns | +0.763 ns worst slack (shift mode +1.606 ns) | sign-off |
+| hold at ff with the aged capture clock | 0 ns | +0.117 ns worst slack, both modes | sign-off |
+| transition, data / clock | 0.75 / 0.40 ns | no miss (electrical 19 of 19) | sign-off |
+| clock slew at the registers, tt | 150 ps | 140.7 ps | sign-off |
+| pixel-clock insertion over every sink, macro pins included, ss aged | 3.5 ns | 3.012 ns | own clock report, routed |
+| pixel-clock skew over every sink, ss aged | 0.6 ns | 0.392 ns (2.619 to 3.012 ns) | own clock report, routed |
+| read-port hold at the macro clock (review A-1), ss and ff | 0 ns | +0.074 ns worst at ff, 416 of 416 capture registers | own clock report, routed |
+| clock trunk nets on met3/met4 at twice the width and spacing | all | 42 of 150 fail, open | own trunk report |
+| global route overflow before detailed routing | 0 | 0 | flow |
 | tile period, sustained | 1,100 cycles | 1,055 cycles | bench workload |
 | is_start to first image-store beat | 7 cycles | 5 cycles | bench workload |
-| outline 1.6:1 at 46% | 1.6, 0.46 | core 3,094.42 x 1,933.92 um (1.6001), 0.46 at the floorplan, 47.2% placed | flow and sign-off |
-| placed cells | about 37,000 | 37,909 (synthesized 29,635) | sign-off, commit 3588860 |
-| static IR drop per rail, macros at 5 mW | 2% | 0.047% (fed over every met5 supply pin) | sign-off, commit 3588860 |
+| outline, die area | 6,036,000 um2 | core 3,094.42 x 1,933.92 um, die 6,035,920 um2 | sign-off goals |
+| placed cells | about 37,000 | 37,863 (synthesized 29,635) | sign-off |
+| static IR drop per rail, macros at 5 mW, fed at the strap ends | 2% | 0.340% (6.1 mV) | sign-off |
 | signal layers | met1 to met4 | met1 to met4, met5 power only | sign-off routing |
-| scan chains | 7 pixel within 10%, 1 fabric | 1,229 to 1,230 x 7, 835 | own scan shift check |
-| DRC, LVS, antennas | clean | clean | sign-off, commit 3588860 |
-| power at the workload | | 127.45 mW (macros 75.58 mW) | sign-off, commit 3588860 |
+| scan chains | 7 pixel within 10%, 1 fabric | 1,229 to 1,230 x 7 on pix_clk, 835 on fab_clk | own scan shift check |
+| DRC, LVS, antennas | clean | clean | sign-off |
+| power at the workload | | 128.16 mW (macros 75.56 mW) | sign-off |
+| coverage, mutants | | 99.4% lines, 98.4% branches; 96.7% of mutants, 100% in control | sign-off |
 
 Every SRAM path figure is an estimate, because the macro has only a typical
 25 C view, timed here with the grade's derate of 1.188.
@@ -70,8 +88,8 @@ this RTL, from 413,971 um2 of cells at scan size, 60,858 um2 of taps and
 | `doc/verification.rst` | bench runs and what each checks |
 | `doc/constraints.rst` | constraints by clock and interface, the grade set-up |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree |
-| `doc/integration.rst` | hand-off views, measured insertion delay, supplies |
-| `doc/test_scripts.rst` | the four-state and scan shift checks |
+| `doc/integration.rst` | hand-off views, pins, supplies, clocks and measured insertion delay, resets, test, read-back |
+| `doc/test_scripts.rst` | the project's own checks: four-state, scan shift, clock report, trunk report |
 | `runs/runs.rst` | table of runs and the record of each deciding run |
 | `tools/README.rst` | the tools each step uses and their versions |
 
@@ -90,7 +108,8 @@ named in `tools/README.rst`, and only `tools/` refers to them.
 | `make ci` | the test command: bench, mutants and coverage, flow through global placement with its checks, equivalence, derate check, early sign-off, floorplan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, restarting from the stage whose inputs changed |
 | `make signoff` | a rebuild to GDS, the whole sign-off run and the project's own checks |
-| `make handoff` | GDS, abstract, timing views per corner, netlist, parasitics, constraints and the grade set-up in `build/cfe/handoff` |
+| `make handoff` | GDS, abstract, timing views per corner, netlists, parasitics, stand-alone constraints, the grade set-up and the measured insertion delay in `build/cfe/handoff`, read back by `make handoff-check` |
 | `make clock-report`, `make trunk-report`, `make scan-shift`, `make xcheck`, `make check-grade`, `make check-floorplan` | the project's own checks |
+| `make power-sources`, `make integration-tables` | the static drop's feed points and the integration notes' tables, from a new layout |
 
 `build/` holds every result. It can be a link to a folder elsewhere.
