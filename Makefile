@@ -38,11 +38,11 @@ FORCE:
 
 # grade set-up
 $(STAMPS)/grade.key: FORCE
-	$(call content_key,flow/grade_setup.tcl)
+	$(call content_key,flow/grade_setup.tcl signoff/cfe.limits.toml)
 
 $(GRADE_DIR)/done: $(STAMPS)/grade.key
 	mkdir -p $(GRADE_DIR)
-	tclsh flow/grade_setup.tcl $(GRADE_DIR)
+	tclsh flow/grade_setup.tcl $(GRADE_DIR) signoff/cfe.limits.toml
 	touch $@
 
 # synthesis
@@ -213,16 +213,28 @@ handoff:
 	$(MAKE) --no-print-directory handoff-check
 	ls -l $(HANDOFF)
 
-# the hand-off read back as the chip's integrator reads it; HANDOFF_LEF_EDIT and
-# HANDOFF_SDC_EDIT name sed scripts that spoil copies of the abstract and of the
-# constraints first, for the bad cases
+# the hand-off read back as the chip's integrator reads it; HANDOFF_LEF_EDIT,
+# HANDOFF_SDC_EDIT, HANDOFF_PG_EDIT and HANDOFF_GRADE_EDIT name sed scripts that
+# spoil copies of the abstract, the constraints, the netlist with supplies and the
+# grade set-up script first, for the bad cases
 HANDOFF_LEF_EDIT ?=
 HANDOFF_SDC_EDIT ?=
+HANDOFF_PG_EDIT ?=
+HANDOFF_GRADE_EDIT ?=
 HANDOFF_WRAPPER = tests/cases/handoff/cfe_wrapper.v
 handoff-check:
-	cd $(HANDOFF) && rm -rf edited && mkdir edited && lef=cfe.lef; \
+	cd $(HANDOFF) && rm -rf edited && mkdir edited && lef=cfe.lef && pg=cfe.pg.v; \
 	if [ -n "$(HANDOFF_LEF_EDIT)" ]; then lef=edited/cfe.lef; sed -f $(abspath $(HANDOFF_LEF_EDIT)) cfe.lef > $$lef; fi; \
+	if [ -n "$(HANDOFF_PG_EDIT)" ]; then pg=edited/cfe.pg.v; sed -f $(abspath $(HANDOFF_PG_EDIT)) cfe.pg.v > $$pg; fi; \
 	status=0; \
+	{ CHECK_NETLIST=cfe.v CHECK_LIST_OUT=logs/cfe.v.connections \
+	      $(OPENROAD_SCRIPT) $(abspath scripts/handoff_check_netlist.tcl) > logs/check_netlist.log 2>&1 \
+	  && CHECK_NETLIST=$$pg CHECK_LEF=$$lef CHECK_REFERENCE=logs/cfe.v.connections \
+	      $(OPENROAD_SCRIPT) $(abspath scripts/handoff_check_netlist.tcl) >> logs/check_netlist.log 2>&1; } & \
+	netlist_job=$$!; \
+	PDK_ROOT=$(PDK_ROOT) FLOW_HOME=$(FLOW_HOME) $(abspath scripts/handoff_check_grade.sh) grade \
+	    $(if $(HANDOFF_GRADE_EDIT),$(abspath $(HANDOFF_GRADE_EDIT))) > logs/check_grade.log 2>&1 || status=1; \
+	grep -E "^(pass|FAIL) " logs/check_grade.log || { echo "FAIL  grade: no verdict"; status=1; }; \
 	python3 $(abspath scripts/handoff_check_gds.py) cfe.gds $$lef cfe || status=1; \
 	for entry in $(HANDOFF_CORNERS); do \
 	    IFS=: read corner role rules <<< "$$entry"; \
@@ -234,6 +246,7 @@ handoff-check:
 	for entry in $(HANDOFF_CORNERS); do \
 	    IFS=: read corner role rules <<< "$$entry"; \
 	    for mode in func shift; do \
+	        while [ $$(jobs -pr | wc -l) -ge $(THREADS) ]; do sleep 1; done; \
 	        sdc=cfe_$${mode}_$$corner.sdc; \
 	        if [ -n "$(HANDOFF_SDC_EDIT)" ]; then sed -f $(abspath $(HANDOFF_SDC_EDIT)) $$sdc > edited/$$sdc; sdc=edited/$$sdc; fi; \
 	        env -u GRADE_DIR -u SIGNOFF_ROLE CHECK_MODE=$$mode CHECK_CORNER=$$corner CHECK_SPEF=cfe.$$rules.spef CHECK_SDC=$$sdc \
@@ -245,6 +258,9 @@ handoff-check:
 	    wait $${job%%:*} || status=1; \
 	    grep -E "^(pass|FAIL) " logs/check_sdc_$${job#*:}.log || { echo "FAIL  sdc $${job#*:}: no verdict"; status=1; }; \
 	done; \
+	wait $$netlist_job || status=1; \
+	grep -E "^(listed|pass|FAIL) " logs/check_netlist.log || true; \
+	grep -qE "^(pass|FAIL) " logs/check_netlist.log || { echo "FAIL  netlist: no verdict"; status=1; }; \
 	if [ $$status -ne 0 ]; then echo "handoff check: FAIL"; else echo "handoff check: pass"; fi; \
 	exit $$status
 

@@ -101,13 +101,14 @@ The grade
 ``flow/grade_setup.tcl`` runs in ``tclsh`` and needs neither OpenROAD nor OpenSTA,
 because it reads the kit's files as text::
 
-    tclsh flow/grade_setup.tcl build/grade
+    tclsh flow/grade_setup.tcl build/grade signoff/cfe.limits.toml
 
 It reads ``$PDK_ROOT/sky130A`` and the technology LEF of
-``$FLOW_HOME/platforms/sky130hd``, takes the corners from
-``signoff/cfe.limits.toml``, and stops with an error when the kit differs from
-what the grade assumes. It writes four files, each with a line that names the
-script:
+``$FLOW_HOME/platforms/sky130hd``, and stops with an error when the kit differs
+from what the grade assumes. The three corners and their roles are written in
+the script, because it also runs from the hand-off without the checkout. The
+optional second argument names the locked limits, whose corners must then be
+the same. It writes four files, each with a line that names the script:
 
 =====================================================  ==================================================
 file                                                   content

@@ -199,10 +199,16 @@ The grade
 The long-life grade only tightens the kit. ``grade/grade_setup.tcl`` makes it
 at build time from the installed kit: it reads the default transition limit
 of each corner's cell library and the SRAM's views under ``$PDK_ROOT/sky130A``,
-the width and spacing of met3 and met4 from the sky130hd technology LEF, and
-the corners from the project's locked limits, so it runs in the project's
-checkout. It writes ``grade.tcl``, which the constraints source, and
-``clock_trunk.tcl``, which the layout flow sources. ``grade.tcl`` takes the
+and the width and spacing of met3 and met4 from the technology LEF of the
+flow's sky130hd platform (``$FLOW_HOME/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef``).
+The corners are written in the script, so it needs no other file and runs
+from the hand-off folder in ``tclsh``::
+
+    PDK_ROOT=/opt/pdk FLOW_HOME=/opt/orfs/flow tclsh grade_setup.tcl OUTDIR
+
+It writes ``grade.tcl``, which the constraints source, and
+``clock_trunk.tcl``, which the layout flow sources, with the run-time copies
+of the SRAM's Liberty and LEF beside them. ``grade.tcl`` takes the
 corner role (slow, typical or fast) from ``SIGNOFF_ROLE``. The stand-alone
 constraints already hold the factors of their corner.
 
@@ -280,7 +286,7 @@ shift simulation shifts a pattern through every chain of the routed netlist.
 Read-back
 =========
 
-``make handoff-check`` runs three reads in ``build/cfe/handoff``:
+``make handoff-check`` runs five reads in ``build/cfe/handoff``:
 
 - The GDS has the one top cell ``cfe``, and every pin of the abstract has a
   label of its own name on its own shape, on the layer's pin datatype. No
@@ -295,31 +301,59 @@ Read-back
   folder and no sign-off helper. The worst setup and hold slack through each
   of the 362 ports and over the whole design (726 figures) must equal that of
   the session that read the project's constraints, within 0.5 ps.
+- OpenROAD reads the technology and cell LEF of the platform, the kit's SRAM
+  LEF and the kit's typical Liberty, and links ``cfe.pg.v``. Every supply pin
+  must be on its net (``VPWR`` and ``VPB`` on ``VDD``, ``VGND`` and ``VNB`` on
+  ``VSS``, the SRAMs' ``vccd1`` on ``VDD`` and ``vssd1`` on ``VSS``). The
+  supply ports must be the abstract's ``VDD`` (power) and ``VSS`` (ground),
+  both inout, and the other ports the abstract's signal pins with their
+  directions. ``cfe.v`` is linked the same way in a session of its own, and
+  every cell of ``cfe.pg.v`` that has a signal pin must have the same name,
+  cell type and signal connections there, and the reverse. Cells without a
+  signal pin (fill and tap cells) are only counted.
+- The ``grade/`` folder is copied to an empty temporary folder, and
+  ``grade_setup.tcl`` runs there with only ``PATH``, ``PDK_ROOT`` and
+  ``FLOW_HOME`` in its environment. The ``grade.tcl`` and ``clock_trunk.tcl``
+  that it writes must equal those of the hand-off byte for byte.
 
 In the hand-off of the layout of the run record *Signing run*
 every read passed, and all 726 figures agreed to 0.1 ps in every mode and
-corner. The frame's paths:
+corner. ``cfe.pg.v`` linked 476,497 cells with 1,810,564 supply pins, all on
+their nets, and its 146,393 port and connection lines equalled those of
+``cfe.v``, with 438,626 fill and tap cells besides. The five reads take about
+two and a half minutes with ``THREADS=4``. The frame's paths:
 
 .. include:: integration_tables.inc
    :start-after: .. frame-table-start
 
-Two bad cases show each read failing. ``HANDOFF_LEF_EDIT`` names a sed script
-that changes a copy of the abstract first, and ``HANDOFF_SDC_EDIT`` one for
-copies of the constraints::
+Four bad cases show each read failing. Each variable names a sed script that
+changes a copy of its file first: ``HANDOFF_LEF_EDIT`` the abstract,
+``HANDOFF_SDC_EDIT`` the constraints, ``HANDOFF_PG_EDIT`` the netlist with
+supplies and ``HANDOFF_GRADE_EDIT`` the grade set-up script::
 
     make handoff-check HANDOFF_LEF_EDIT=tests/cases/handoff/renamed_pin.sed
     make handoff-check HANDOFF_SDC_EDIT=tests/cases/handoff/late_budget.sed
+    make handoff-check HANDOFF_PG_EDIT=tests/cases/handoff/spoiled_supplies.sed
+    make handoff-check HANDOFF_GRADE_EDIT=tests/cases/handoff/checkout_limits.sed
 
 The first renames ``of_valid`` in the abstract. The GDS read then finds a
-label without a pin and a pin without a label, and each view read finds the
-pin only in the abstract. The second moves the object finder's input budget,
-and about 115 of the 726 figures differ in every mode and corner.
+label without a pin and a pin without a label, each view read finds the
+pin only in the abstract, and the netlist read finds the port only in the
+netlist. The second moves the object finder's input budget,
+and about 115 of the 726 figures differ in every mode and corner. The third
+puts ``vssd1`` of ``u_sram_b0c0.u_macro`` on ``VDD``, leaves ``VNB`` of one
+antenna diode open and moves another diode to the next bit of
+``ahb_hwdata``, and the netlist read reports each of the three. The fourth
+makes the script read the corners from the locked limits of the checkout
+again, and the run in the bare folder stops because it cannot find them.
 
-Not read back: ``cfe.pg.v`` against the GDS in an LVS (sign-off's LVS
-compares the block's own GDS and netlist), the SPEF files in another
-extractor, the antenna figures of the abstract, the grade set-up run from the
-hand-off folder (it needs the project's checkout), and the views' arcs
-against flat timing of the netlist.
+Not read back: ``cfe.pg.v`` against the GDS in an LVS, the SPEF files in
+another extractor, the antenna figures of the abstract, and the views' arcs
+against flat timing of the netlist. An LVS with Magic and Netgen would take
+about as long as sign-off's LVS of the block (1,718 s in the run record
+*Signing run*), whose extraction of the GDS in Magic alone takes about 12
+minutes, so it is left to the chip's own LVS. Sign-off's LVS compares the
+block's own GDS and netlist.
 
 After a new layout, ``make handoff`` and then ``make integration-tables``
 rewrite the views and ``doc/integration_tables.inc``, which holds the pin,

@@ -28,10 +28,10 @@ proc factor {value} {
     return $text
 }
 
-if {[llength $argv] != 1} {
-    fail "usage: tclsh flow/grade_setup.tcl OUTDIR"
+if {[llength $argv] ni {1 2}} {
+    fail "usage: tclsh grade_setup.tcl OUTDIR ?LIMITS_FILE?"
 }
-set out_dir [lindex $argv 0]
+lassign $argv out_dir limits_file
 file mkdir $out_dir
 
 foreach name {PDK_ROOT FLOW_HOME} {
@@ -80,20 +80,28 @@ foreach stricter [lrange $strictness 0 end-1] looser [lrange $strictness 1 end] 
     }
 }
 
-# corners of the block, from the locked limits
-set limits_file [file join [file dirname [info script]] .. signoff cfe.limits.toml]
-set corners {}
-set pattern {\[\[corner\]\]\s*name\s*=\s*"([^"]+)"\s*role\s*=\s*"([^"]+)"}
-foreach {match name role} [regexp -all -inline $pattern [read_text $limits_file]] {
-    dict set corners $name $role
-}
-if {[lsort [dict values $corners]] ne {fast slow typical}} {
-    fail "$limits_file names corners [dict keys $corners] with roles [dict values $corners]"
+# corners of the block and their roles
+# The script travels with the hand-off and must run without the project's checkout,
+# so the corners are written here. The project's build passes its locked limits,
+# which must give the same corners.
+set corners {ss_100C_1v60 slow tt_025C_1v80 typical ff_n40C_1v95 fast}
+if {$limits_file ne ""} {
+    set limits_corners {}
+    set pattern {\[\[corner\]\]\s*name\s*=\s*"([^"]+)"\s*role\s*=\s*"([^"]+)"}
+    foreach {match name role} [regexp -all -inline $pattern [read_text $limits_file]] {
+        dict set limits_corners $name $role
+    }
+    if {[lsort -stride 2 $limits_corners] ne [lsort -stride 2 $corners]} {
+        fail "$limits_file names the corners {$limits_corners}, the grade {$corners}"
+    }
 }
 
 # the grade only tightens, so its limits must lie below each corner's library limit
 dict for {corner role} $corners {
     set lib [file join $cell_lib_dir sky130_fd_sc_hd__$corner.lib]
+    if {![file readable $lib]} {
+        fail "cannot read $lib"
+    }
     set channel [open $lib r]
     set head [read $channel 20000]
     close $channel
