@@ -97,8 +97,23 @@ $(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_f
 $(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/2_floorplan.sdc flow/tie_padding.tcl flow/placed_report.tcl,do-3_place do-3_place.sdc))
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl flow/macro_clock.tcl flow/scan_enable.tcl,do-4_cts))
-$(eval $(call stage,5_1_grt,$(RESULTS)/4_1_cts.odb,$(RESULTS)/4_cts.sdc flow/route_setup.tcl flow/antennas.tcl flow/clock_trunk_nets.tcl tools/route_hook.tcl))
-$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc flow/detail_route_setup.tcl tools/detail_route_hook.tcl))
+# clock trunk wiring drawn by script; 5_1_grt reads it as 4_cts.odb
+TRUNK_FILES = flow/clock_trunk.tcl flow/clock_trunk_routes.tcl flow/trunk_dump.tcl flow/trunk_route.py flow/clock_trunk_nets.tcl
+$(STAMPS)/4_2_trunk.key: $(RESULTS)/4_1_cts.odb FORCE
+	$(call content_key,$(RESULTS)/4_1_cts.odb $(TRUNK_FILES) $(FLOW_FILES))
+
+$(RESULTS)/4_2_trunk.odb: $(STAMPS)/4_2_trunk.key
+	mkdir -p $(REPORTS) $(BUILD)/trunk
+	/usr/bin/time -f "4_2_trunk %e s" -o $(REPORTS)/4_2_trunk.time env DB_IN=$(abspath $(RESULTS)/4_1_cts.odb) DB_OUT=$(abspath $@) \
+	    TRUNK_DIR=$(abspath $(BUILD))/trunk TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    $(PNR_SCRIPT) flow/clock_trunk.tcl > $(BUILD)/trunk/clock_trunk.log 2>&1 || { tail -20 $(BUILD)/trunk/clock_trunk.log; exit 1; }
+	grep "^clock trunk\|^trunk route" $(BUILD)/trunk/clock_trunk.log
+	cp $@ $(RESULTS)/4_cts.odb
+
+$(eval $(call stage,5_1_grt,$(RESULTS)/4_2_trunk.odb,$(RESULTS)/4_cts.sdc flow/route_setup.tcl flow/antennas.tcl flow/clock_trunk_nets.tcl tools/route_hook.tcl))
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc flow/detail_route_setup.tcl tools/detail_route_hook.tcl flow/clock_trunk_wire.tcl flow/clock_trunk_routes.tcl))
 $(eval $(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_1_grt.sdc,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_route.sdc,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
@@ -280,8 +295,9 @@ picture: $(BUILD)/final/cfe.def
 
 # pixel-clock insertion and skew over every sink, and the hold of the macro read
 # ports at the rising clock edge, on the routed layout at each corner
+CLOCK_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
 CLOCK_REPORT_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) \
-    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre \
+    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(CLOCK_RCX_RULES) \
     REPORT_DIR=$(abspath $(REPORTS)) REPORT_COMMAND="make clock-report $(MAKEOVERRIDES)" CHECK_EDITS=$(CHECK_EDITS) \
     INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 HOLD_UNCERTAINTY=0.05
 
@@ -310,13 +326,39 @@ trunk-report: $(RESULTS)/6_1_fill.odb
 	    TRUNK_LANDING=0.97 CHECK_EDITS=$(CHECK_EDITS) REPORT_OUT=$(abspath $(REPORTS))/clock_trunk.txt \
 	    $(PNR_SCRIPT) scripts/clock_trunk_report.tcl
 
+# the trunk's special wiring on the globally routed database, checked against
+# what the trunk stage drew and turned into routed wiring in memory alone
+.PHONY: trunk-wire-check
+trunk-wire-check: $(RESULTS)/5_1_grt.odb
+	mkdir -p $(REPORTS)/trunk_wire_check
+	DB_IN=$(abspath $(RESULTS)/5_1_grt.odb) REPORTS_DIR=$(abspath $(REPORTS))/trunk_wire_check CHECK_EDITS=$(CHECK_EDITS) \
+	    $(PNR_SCRIPT) scripts/trunk_wire_check.tcl
+
+# Extracted resistance and capacitance of every clock trunk net against its routed
+# wire, in the sign-off run's parasitics at each corner and in those of the clock
+# report. TRUNK_SPEF_EDIT names a sed script that spoils every SPEF as it is read,
+# for the bad case.
+TRUNK_SPEF_DIR ?= build/signoff/cfe/parasitics
+TRUNK_SPEF_EDIT ?=
+# per-cut resistance of the kit's contacts in ohms, which the technology LEF lacks
+TRUNK_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+.PHONY: trunk-parasitics
+trunk-parasitics: $(RESULTS)/6_1_fill.odb
+	mkdir -p $(REPORTS)
+	DB_IN=$(abspath $(RESULTS)/6_final.odb) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef TRUNK_WIDTH=0.60 TRUNK_BAND=3 \
+	    TRUNK_VIA_OHMS="$(TRUNK_VIA_OHMS)" SPEF_EDIT=$(if $(TRUNK_SPEF_EDIT),$(abspath $(TRUNK_SPEF_EDIT))) \
+	    SPEF_FILES="$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(corner)=$(abspath $(TRUNK_SPEF_DIR))/$(corner).spef)" \
+	    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(CLOCK_RCX_RULES) \
+	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
+
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
 .PHONY: signoff
 signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
-	for check in check-floorplan clock-report trunk-report scan-shift xcheck check-grade; do \
+	for check in check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade; do \
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def || status=1; \
 	done; \
 	exit $$status

@@ -184,9 +184,9 @@ other combinational cell) and stops at register and macro clock pins. Every
 net it meets is a trunk net, except a net whose loads are all register or
 macro clock pins, which is a leaf net. The two port nets are always trunk
 nets. A delay cell added late is therefore found without any change to the
-scripts. After the last change to the trees and before detailed routing the
-flow puts the grade's trunk rule on the set. The rule is 0.60 um wide with
-0.60 um spacing on met3 and met4, twice the kit's minimum on both layers.
+scripts. The rule is 0.60 um wide with 0.60 um spacing on met3 and met4,
+twice the kit's minimum on both layers. The trunk is drawn to it by script
+(see Trunk wiring).
 
 A trunk net meets the rule when all of the following hold:
 
@@ -235,6 +235,78 @@ pad of via is 0.32 x 0.26 um against 0.083 um2, the met2 pads at least
 longest landing at a cell pin is thus 0.46 + 0.51 = 0.97 um of met1 and met2
 together. Any longer piece, a piece without via2 to met3, and any met1 or met2
 that joins two pins or none is wire off the trunk layers.
+
+Trunk wiring
+~~~~~~~~~~~~
+
+The trunk is drawn by script in a stage of its own (``flow/clock_trunk.tcl``),
+after the tree, the read-capture leaves and the timing repair that follows
+them, and before global routing. ``flow/trunk_route.py`` computes the wiring
+from the shapes and pins that the stage writes out, and the stage draws it
+as special wiring, which neither router changes, and holds the trunk's cells
+in place. Beside every trunk shape on met3 and met4 the stage puts an
+obstruction band from 0.30 um to 0.60 um off the shape. The router sees the
+band at its minimum spacing from the trunk and keeps signals a further
+minimum spacing from the band, so no signal comes nearer than 0.90 um. Once
+detailed routing is done, ``flow/clock_trunk_wire.tcl`` checks that each
+trunk net's special wiring is still exactly what the stage drew, turns it
+into the net's own routed wiring under the trunk rule from the route kept on
+the net, and takes the bands and the stage's placement blockages out. The
+router's own rules then check the whole layout again
+(``5_route_drc_trunk.rpt``). The router's report of the detailed routing
+itself counts every band as a short with the trunk beside it and is not read.
+
+The wiring lies on a grid. Met3 runs along one line through the middle of
+each row, 1.36 um from the row's rails, where the supply vias at the met4
+straps stay 0.89 um from a trunk wire. Met4 runs on the met2 tracks
+(0.23 + 0.46 k um), so that a met4 line passes over every stack. A node of
+the grid is closed on a layer where a wire centred on it would come within
+0.60 um of a fixed shape (supply straps and their vias, macro pins and
+obstructions, ports). This shuts the met4 lines within 1.70 um of each
+strap centre and the macros with their rings. Wires of two nets stay at
+least three met2 tracks (1.38 um) apart from centre to centre, and a stack
+keeps the nodes within 1.20 um of it for its own net. Every via3 sits in a
+square of the rule's width on both layers, which meets the minimum area.
+
+Each pin gets one stack. A pin with met1 of its own (the clock pin of the
+clock gates) takes via on that met1. Otherwise the contact stands on the
+pin's li1, and via and via2 stand over it or one or two met2 pitches along
+the contact's met1, where the stack of another pin in the same row needs
+room. Met1 of two stacks keeps the minimum spacing even on one net, so that
+no met1 joins two pins, and a contact and its via are never so close that
+their pads leave a notch. A stack keeps clear of the cell's own met1 and
+contacts. The longest landing is two met2 pitches of met1 (0.92 um) and no
+met2, within the 0.97 um derived above. Via2 lands on a square of met3 of
+the rule's width, and where the pin lies off the row's line, met3 of the
+rule's width joins it to the line.
+
+Nets are routed one at a time, those with the widest spread first. From the
+driver's stack (or the port's met4, brought down to a line 1.5 um inside the
+die edge) the tree grows to each load in turn, nearest first, by an A*
+search over both layers that charges the length of wire and 4 um for each
+via3. A load is reached on met4 above a node of its own line, from which its
+met3 runs to the stack, and no later path runs along that met3. That met3
+is bounded by the load's gate area, so that the met3 a gate sees before met4
+joins it to the driver stays under 70% of the kit's side-area ratio of 400
+(55 to 70 um for the clock pin of a clock gate). A load on the driver's own line
+joins the driver's met3 directly where it can, since that met3 sees the
+driver's diffusion. Where two paths close a ring, the later edge is dropped.
+The north pin's root net comes down from the pin's line on the met4 line
+nearest the root buffer, and the upper levels follow the free met4 lines of
+the middle gap between the top macros into the band. A net that finds no
+path is routed again before the others, up to four passes.
+
+Where the stacks of a row cannot all be placed with a way out to a free met4
+line, most often where a strap shuts the lines beside a cell, the stage
+shifts one of the cells by the fewest sites that make room. Where a small
+cell's input and output can only stand apart with a landing over another
+cell's pin, the stage puts a placement blockage over the landing's stretch
+of the row. It then legalizes the rows with the trunk's cells held, so that
+the other cell moves away, and computes the wiring again, for up to four
+rounds. The blockages stay until the trunk becomes routed wiring, so that
+repair after global routing places nothing under a landing. A net that
+still finds no wiring is left to the routers under the trunk rule, and the
+trunk report lists it.
 
 Scan
 ----

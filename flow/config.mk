@@ -81,4 +81,5 @@ export CLOCK_TRUNK_NETS_TCL ?= $(CFE_FLOW_DIR)/clock_trunk_nets.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/detail_route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/clock_trunk_wire.tcl
 export USE_FILL = 1

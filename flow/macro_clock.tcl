@@ -62,7 +62,6 @@ foreach inst [$block getInsts] {
     }
 }
 set moved 0
-set padded 0
 set corners [lmap corner [sta::corners] {$corner name}]
 foreach inst $macros {
     set macro [$inst getName]
@@ -124,52 +123,60 @@ foreach inst $macros {
 }
 estimate_parasitics -placement
 
-# sign-off times each corner alone with its own derates, while the session
-# holds the strictest role's for both, so each corner is estimated under its
-# own role and the session's derates are put back after
-set short [dict create]
-foreach corner $corners {
-    if {$corner ni {slow typical fast}} {
-        error "macro read: corner $corner names no grade role"
+puts "macro and capture clock pins moved to their own leaf buffers: $moved"
+
+# The estimate is made after the tree's timing repair, which upsizes the
+# read-data buffers for the half-cycle setup and so shortens the hold paths
+# by up to 0.09 ns at ff; made before it, the padding aimed too high.
+proc macro_read_padding {macros corners macro_read_margin macro_read_delay} {
+    set padded 0
+    # sign-off times each corner alone with its own derates, while the session
+    # holds the strictest role's for both, so each corner is estimated under its
+    # own role and the session's derates are put back after
+    set short [dict create]
+    foreach corner $corners {
+        if {$corner ni {slow typical fast}} {
+            error "macro read: corner $corner names no grade role"
+        }
+        set ::SIGNOFF_ROLE $corner
+        source $::env(GRADE_TCL)
+        foreach inst $macros {
+            set macro [$inst getName]
+            foreach {clock_port data_port} {clk0 dout0 clk1 dout1} {
+                set figures [macro_read_figures $macro $clock_port $data_port $corner]
+                if {![dict size $figures]} {
+                    error "macro read: no hold path from $macro/$data_port at $corner"
+                }
+                dict for {pin figure} $figures {
+                    if {$figure < $macro_read_margin} {
+                        dict set short $macro/$clock_port $pin 1
+                    }
+                }
+                set worst [lindex [lsort -real -stride 2 -index 1 $figures] 1]
+                puts [format "macro read %s/%s at %s: worst %.4f ns over %d capture registers" \
+                    $macro $clock_port $corner $worst [dict size $figures]]
+            }
+        }
     }
-    set ::SIGNOFF_ROLE $corner
+    unset ::SIGNOFF_ROLE
     source $::env(GRADE_TCL)
+
     foreach inst $macros {
         set macro [$inst getName]
-        foreach {clock_port data_port} {clk0 dout0 clk1 dout1} {
-            set figures [macro_read_figures $macro $clock_port $data_port $corner]
-            if {![dict size $figures]} {
-                error "macro read: no hold path from $macro/$data_port at $corner"
+        foreach clock_port {clk0 clk1} {
+            set pins {}
+            if {[dict exists $short $macro/$clock_port]} {
+                set pins [dict keys [dict get $short $macro/$clock_port]]
             }
-            dict for {pin figure} $figures {
-                if {$figure < $macro_read_margin} {
-                    dict set short $macro/$clock_port $pin 1
-                }
+            foreach pin $pins {
+                set cell [insert_buffer -buffer_cell $macro_read_delay -load_pins [get_pins $pin] \
+                    -buffer_name macro_read_delay -net_name macro_read]
+                set_dont_touch $cell
+                incr padded
             }
-            set worst [lindex [lsort -real -stride 2 -index 1 $figures] 1]
-            puts [format "macro read %s/%s at %s: worst %.4f ns over %d capture registers" \
-                $macro $clock_port $corner $worst [dict size $figures]]
+            puts "macro read $macro/$clock_port: [llength $pins] capture registers padded"
         }
     }
+    estimate_parasitics -placement
+    puts "read data pins padded: $padded"
 }
-unset ::SIGNOFF_ROLE
-source $::env(GRADE_TCL)
-
-foreach inst $macros {
-    set macro [$inst getName]
-    foreach clock_port {clk0 clk1} {
-        set pins {}
-        if {[dict exists $short $macro/$clock_port]} {
-            set pins [dict keys [dict get $short $macro/$clock_port]]
-        }
-        foreach pin $pins {
-            set cell [insert_buffer -buffer_cell $macro_read_delay -load_pins [get_pins $pin] \
-                -buffer_name macro_read_delay -net_name macro_read]
-            set_dont_touch $cell
-            incr padded
-        }
-        puts "macro read $macro/$clock_port: [llength $pins] capture registers padded"
-    }
-}
-estimate_parasitics -placement
-puts "macro and capture clock pins moved to their own leaf buffers: $moved, read data pins padded: $padded"

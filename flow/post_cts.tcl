@@ -5,6 +5,7 @@ read_sdc $::env(CFE_SDC)
 estimate_parasitics -placement
 source $::env(CFE_FLOW_DIR)/macro_clock.tcl
 repair_timing_helper
+macro_read_padding $macros $corners $macro_read_margin $macro_read_delay
 source $::env(CFE_FLOW_DIR)/scan_enable.tcl
 detailed_placement
 check_placement -verbose
