@@ -117,8 +117,8 @@ dict for {name route} $routes {
         odb::dbSBox_create $swire [trunk_layer $layer] $xl $yl $xh $yh NONE
     }
     foreach via $vias {
-        lassign $via name x y
-        odb::dbSBox_create $swire [trunk_via $name] $x $y NONE
+        lassign $via via_name x y
+        odb::dbSBox_create $swire [trunk_via $via_name] $x $y NONE
     }
     foreach keepout [trunk_keepouts $route $half] {
         lassign $keepout layer xl yl xh yh
