@@ -59,6 +59,28 @@ proc trunk_graph {route} {
     return [list $root $links]
 }
 
+# Straight runs through points where nothing branches become one segment,
+# since the extraction charges each segment's end extensions as wire.
+proc trunk_contract {links root} {
+    foreach node [dict keys $links] {
+        if {$node eq $root || ![dict exists $links $node]} continue
+        set entries [dict get $links $node]
+        if {[llength $entries] != 2} continue
+        lassign $entries first second
+        lassign $first a link_a
+        lassign $second b link_b
+        if {$link_a ne $link_b || $link_a ni {met1 met2 met3 met4}} continue
+        lassign $node layer x y
+        lassign $a layer_a xa ya
+        lassign $b layer_b xb yb
+        if {!(($xa == $x && $xb == $x) || ($ya == $y && $yb == $y))} continue
+        dict set links $a [concat [lsearch -all -inline -not -exact [dict get $links $a] [list $node $link_a]] [list [list $b $link_a]]]
+        dict set links $b [concat [lsearch -all -inline -not -exact [dict get $links $b] [list $node $link_a]] [list [list $a $link_a]]]
+        dict unset links $node
+    }
+    return $links
+}
+
 set converted 0
 set keepouts [dict create]
 foreach net [$block getNets] {
@@ -100,6 +122,7 @@ foreach net [$block getNets] {
     $encoder begin $wire
 
     lassign [trunk_graph $route] root links
+    set links [trunk_contract $links $root]
     lassign $root layer x y
     set layer_rule [$rule getLayerRule [trunk_layer $layer]]
     if {$layer in {met3 met4}} {
