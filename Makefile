@@ -293,6 +293,13 @@ power-sources: $(RESULTS)/6_final.odb
 picture: $(BUILD)/final/cfe.def
 	IMAGE_RESOLUTION=4.0 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/layout.png) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
 
+# a close-up of the trunk wiring at one trunk cell, for the README
+TRUNK_IMAGE_INST ?= clkbuf_0_pix_clk
+.PHONY: trunk-picture
+trunk-picture: $(BUILD)/final/cfe.def
+	IMAGE_INST='$(TRUNK_IMAGE_INST)' IMAGE_REACH=12 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/trunk_closeup.png) \
+	    SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/trunk_image.tcl
+
 # pixel-clock insertion and skew over every sink, and the hold of the macro read
 # ports at the rising clock edge, on the routed layout at each corner
 CLOCK_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
