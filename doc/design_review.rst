@@ -13,7 +13,7 @@ the amendments as given here include those findings.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 the test or run that covers it, and the result. Bench runs (``test=NAME``) are
-those of *cfe verification*. Runs r01 to r06 are the runs in the table of
+those of *cfe verification*. Runs r01 to r13 are the runs in the table of
 *Runs*, and a result names the run that showed it. A result is open where no
 run has shown it yet.
 
@@ -117,7 +117,7 @@ First review
        macro clock and its capture registers, is replaced by the hold check
        of A-1.
      - ``make clock-report`` as A-1 gives.
-     - passes, r11 (as A-1)
+     - passes, r13 (as A-1)
    * - DR-09
      - serious
      - The ``dout1`` pins, which allow 27.56 fF (about 120 um of met3), lie on
@@ -222,7 +222,7 @@ Second review
      - Amended by A-3. The rule covers every net of either tree whose loads
        are not all register or macro clock pins, found by connectivity.
      - ``make trunk-report`` as A-2 and A-3 give.
-     - open, r11: 42 of 150 trunk nets break the rule (A-2)
+     - passes, r13: 150 of 150 trunk nets meet the rule (A-2)
    * - SR-5
      - serious
      - After a short pixel reset, an acknowledge from before the reset passed
@@ -268,8 +268,8 @@ name what now covers each hazard.
        and at ff with the aged capture clock, seen to fail once on a macro
        clock pin made early (``tests/cases/clock/early_macro_pin.tcl``).
        Sign-off setup and hold slack.
-     - passes, r11: every capture register of the 16 macro ports holds,
-       worst +0.319 ns at ss and +0.074 ns at ff; sign-off slack 48 of 48. The
+     - passes, r13: every capture register of the 16 macro ports holds,
+       worst +0.320 ns at ss and +0.075 ns at ff; sign-off slack 48 of 48. The
        capture registers share a leaf buffer with their macro clock pin
        (r08).
    * - A-2 (amends exit criterion 2)
@@ -287,8 +287,9 @@ name what now covers each hazard.
        met3 or met4 to another net below twice the minimum spacing.
      - ``make trunk-report``: every trunk net with its layers, lengths,
        narrowest width and smallest clearance, with pin access listed apart.
-     - open, r11: 42 of 150 trunk nets fail, against 174 of 194 before the
-       routers held the trunk layers; three attempts are recorded in r09.
+     - passes, r13: 150 of 150 trunk nets pass, with the trunk drawn by
+       script before global routing, the fourth attempt (r12); three router
+       attempts had left 42 of 150 failing (r09).
    * - A-3
      - The scripted root, centre buffer and taps broke the 3.5 ns insertion
        cap or the 0.6 ns skew cap in all five variants, because the tree
@@ -301,9 +302,9 @@ name what now covers each hazard.
        before routing. Insertion and skew are measured over every pixel-clock
        sink on the routed layout with extracted parasitics.
      - ``make clock-report`` and ``make trunk-report`` on the routed layout.
-     - passes for the tree and the set, r11: insertion 3.012 ns and skew 0.392 ns
-       over every pixel-clock sink at ss, routed and extracted. The rule on
-       the set is open (A-2).
+     - passes, r13: insertion 3.060 ns and skew 0.514 ns over every
+       pixel-clock sink at ss, routed and extracted (3.083 ns and 0.555 ns
+       with sign-off's ss parasitics), and the rule on the set (A-2).
 
 Review of the amendments
 ========================
@@ -329,7 +330,7 @@ Review of the amendments
        clock path, the register's hold time and the hold uncertainty, and it
        counts the delay from ``dout`` to the register.
      - as A-1
-     - passes, r11
+     - passes, r13
    * - R-2
      - moderate
      - A-2 as first drafted checked width and length alone. On met4 (0.92 um
@@ -341,7 +342,7 @@ Review of the amendments
        twice the minimum spacing. Each landing must reach the net's own met3,
        so a trunk net with no met3 or met4 wire fails.
      - as A-2
-     - open, r11: 7 trunk nets come within 0.42 to 0.56 um of another net
+     - passes, r13: every trunk net keeps at least 0.60 um on met3 and met4
    * - R-3
      - moderate
      - The trunk set was taken by cell type when the tree was built. A delay
@@ -352,5 +353,5 @@ Review of the amendments
        query that both the flow and the trunk report use, and the rule is
        attached after the last change to the trees.
      - as A-3
-     - passes, r11: the set of 150 nets includes the leaf buffers that the
+     - passes, r13: the set of 150 nets includes the leaf buffers that the
        read capture adds after the tree

@@ -251,8 +251,10 @@ minimum spacing from the band, so no signal comes nearer than 0.90 um. Once
 detailed routing is done, ``flow/clock_trunk_wire.tcl`` checks that each
 trunk net's special wiring is still exactly what the stage drew, turns it
 into the net's own routed wiring under the trunk rule from the route kept on
-the net, and takes the bands and the stage's placement blockages out. The
-router's own rules then check the whole layout again
+the net, and takes the bands and the stage's placement blockages out. Each
+straight run becomes one segment, since the extraction charges the end
+extensions of every segment as wire. The router's own rules then check the
+whole layout again
 (``5_route_drc_trunk.rpt``). The router's report of the detailed routing
 itself counts every band as a short with the trunk beside it and is not read.
 

@@ -475,10 +475,11 @@ whose loads are all register or macro clock pins. A delay cell added late is
 therefore covered. One query, ``flow/clock_trunk_nets.tcl``, gives the set to
 the flow and to the trunk report.
 
-The set receives the grade's trunk rule, twice the minimum width and spacing
-on met3 and met4 (0.6 um wide at 0.6 um spacing), when global routing is set
-up, after the last change to the trees. Every clock net routes on met3 and
-met4, and the trunk nets are routed first and held to those layers.
+The set is held to the grade's trunk rule, twice the minimum width and
+spacing on met3 and met4 (0.6 um wide at 0.6 um spacing). A stage after the
+last change to the trees draws every trunk net to the rule by script, before
+global routing, and both routers leave it as drawn (*Floorplan and power
+grid*, *Trunk wiring*). The other clock nets route on met3 and met4.
 
 A trunk net meets the rule when all of the following hold:
 

@@ -2,14 +2,16 @@
 Project check scripts
 =====================
 
-Four checks of the project's own stand beside sign-off. The four-state check
+Six checks of the project's own stand beside sign-off. The four-state check
 shows that no control output of ``cfe`` is unknown after reset, in the RTL and
 in its netlists. The scan shift check shifts a pattern through each of the
 eight chains of the stitched netlist and measures every chain's length against
 the chain list that the layout flow writes. The clock report measures the
 pixel clock's insertion delay and skew over every sink and makes the read-port
 hold check of every macro on the routed layout, and the clock trunk report
-holds every trunk net to the trunk rule. Each check is seen to fail on a
+holds every trunk net to the trunk rule. The trunk wiring check shows that
+the routers left the drawn trunk as drawn, and the trunk parasitics check
+that the extracted parasitics hold the trunk wiring. Each check is seen to fail on a
 deliberately broken input, kept in ``tests/cases/``.
 
 The first two run their check and then the broken input, and exit non-zero
@@ -243,7 +245,9 @@ The SRAM has only a typical view, so the load of its clock pins, and with it
 the arrival there, is an estimate at ss and ff. How late a macro clock may be
 is left to sign-off timing. The parasitics are nominal at every corner, where
 sign-off takes the maximum rules at the slow corner and the minimum rules at
-the fast one. The typical corner gets no hold check.
+the fast one. ``SPEF_IN`` gives the report another extraction instead, such
+as sign-off's at ss, which the run records quote beside the nominal figures.
+The typical corner gets no hold check.
 
 Clock trunk report
 ==================
@@ -310,6 +314,56 @@ first with met2 beyond the landing and the second with met3 at 0.30 um.
 The report judges shapes as rectangles. It applies no parallel-run or
 end-of-line spacing rule of the kit and no width to via pads, and it checks
 the routed database only, not whether the rule was attached before routing.
+
+Trunk wiring check
+==================
+
+The trunk stage keeps each drawn net's route on the net in the database.
+After detailed routing, ``flow/clock_trunk_wire.tcl`` compares each trunk
+net's special wiring, shape by shape, with the shapes that route gives, and
+stops the flow if they differ, before it turns the wiring into routed wiring.
+It then checks the whole routed layout by the router's own rules, with the
+keep-outs beside the trunk removed, and writes
+``build/cfe/orfs/reports/sky130hd/cfe/base/5_route_drc_trunk.rpt``.
+``make trunk-wire-check`` runs the same comparison on the globally routed
+database (``5_1_grt.odb``) in memory, where the routers have seen the trunk
+but the stage's result is not yet written. Its broken input,
+``tests/cases/trunk/moved_trunk_wire.tcl``, moves one met4 wire of the first
+drawn net by a met2 pitch, and the check must stop on it.
+
+.. code-block:: sh
+
+   make trunk-wire-check
+   make trunk-wire-check CHECK_EDITS=$PWD/tests/cases/trunk/moved_trunk_wire.tcl
+
+Trunk parasitics check
+======================
+
+``scripts/clock_trunk_parasitics.tcl`` reads the routed database and, for
+every trunk net, the routed length on each layer and its vias. It compares
+the net's total resistance (the sum of its resistors) and capacitance in
+each parasitics set with a band around an estimate from the technology LEF
+(sheet resistance at the rule's width of 0.60 um, area and edge
+capacitance, and a per-cut resistance for the vias that the LEF lacks,
+``TRUNK_VIA_OHMS``). A net passes when both figures lie within a factor of
+three of the estimate. The sets are the sign-off run's SPEF at each corner
+(``TRUNK_SPEF_DIR``, by default ``build/signoff/cfe/parasitics``) and the
+clock report's own extraction with the nominal rules. A net missing from a
+set, a zero figure, an unread line or a missing file fails the check. The
+report ``build/cfe/reports/clock_trunk_parasitics.txt`` lists the ten longest
+trunk nets with their figures in every set. ``make trunk-parasitics`` runs
+it. Its broken input, ``tests/cases/trunk/spef_trunk_lost.sed``
+(``TRUNK_SPEF_EDIT``), deletes the net after the first cell of ``pix_clk``
+from every SPEF and sets the capacitance of the one after ``fab_clk`` to
+zero.
+
+.. code-block:: sh
+
+   make trunk-parasitics
+   make trunk-parasitics TRUNK_SPEF_EDIT=tests/cases/trunk/spef_trunk_lost.sed
+
+The band is wide: resistance alone would not notice a lost wire on a net
+where vias dominate it, and capacitance is what catches that.
 
 What the checks do not cover
 ============================

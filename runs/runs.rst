@@ -9,7 +9,9 @@ taps and fill. n/r marks a figure that the run did not record, n/a one that
 the stage has not reached. Figures rest on estimated wires before routing and
 on extracted parasitics after it. Rows r08 to r10 are scratch builds of the
 working tree on the way to the named commit, whose layout is the last build
-of r10. Every SRAM path figure is an estimate, since the macro has only a
+of r10, and the rows of r12 are scratch builds on the way to 5b39a36. Row
+r13a is the first signing run of release 1.1, whose trunk parasitics check
+failed. Every SRAM path figure is an estimate, since the macro has only a
 typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -27,4 +29,7 @@ r08    131c631   routed           n/r       n/r       n/r        21        0    
 r09    131c631   routed x6        n/r       n/r       n/r        0 to 121  0      n/r          ``r09_clock_trunk_rule.rst``
 r10    131c631   routed x9        n/r       n/r       n/r        0 to 21   0      n/r          ``r10_overflow_and_tree.rst``
 r11    0aa1b9f   sign-off         +0.763    0         +0.117     0         0      494,867      ``r11_signing.rst``
+r12    5b39a36   routed x5        n/r       n/r       n/r        0         0-42   n/r          ``r12_scripted_trunk.rst``
+r13a   5b39a36   sign-off         +0.625    0         +0.049     0         0      495,379      ``r13_signing_1_1.rst``
+r13    856d282   sign-off         +0.736    0         +0.122     0         0      495,379      ``r13_signing_1_1.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
