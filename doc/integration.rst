@@ -50,8 +50,8 @@ the views slightly pessimistic on those paths.
 
 Sign-off times every corner with one extraction at the nominal rules. The
 hand-off gives the ss view the maximum rules and the ff view the minimum ones,
-so its slack at those corners differs from sign-off's (setup at ss +0.634 ns
-here against +0.763 ns in sign-off, hold at ff +0.116 ns against +0.117 ns).
+so its slack at those corners differs from sign-off's (setup at ss +0.596 ns
+here against +0.736 ns in sign-off, hold at ff +0.116 ns against +0.122 ns).
 
 Every arc that passes an SRAM rests on the macro's only view, typical at
 25 C, timed with the grade's derate of 1.188, and is an estimate. So is every
@@ -94,7 +94,7 @@ measured by sign-off with every macro counted at 5 mW and each met5 strap fed
 only at its two ends, 1 um inside them (``signoff/power_sources.toml``), as
 the chip's grid can reach it:
 
-.. figures of the layout of the run record "Signing run"
+.. figures of the layout of the run record "Signing run of release 1.1"
 
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
@@ -131,21 +131,21 @@ clocks at every corner, over the registers alone and with the 16 macro clock
 pins included. The chip's object finder, image store and event processor
 should clock their port registers at the block's mean register arrival of
 ``pix_clk``, because the block's port budgets count from it. The figures of
-the layout of the run record *Signing run* are:
+the layout of the run record *Signing run of release 1.1* are:
 
-.. figures of the layout of the run record "Signing run"
+.. figures of the layout of the run record "Signing run of release 1.1"
 
 =================================================================  =================
 figure                                                             value
 =================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, routed                2.619 to 3.012 ns
-``pix_clk`` skew over every sink, ss aged, routed                   0.392 ns
-``pix_clk`` arrival over every sink, tt, routed                     1.432 to 1.652 ns
-``pix_clk`` arrival over every sink, ff, routed                     1.031 to 1.209 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.652 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.435 ns
-``pix_clk`` mean register arrival, ff, sign-off                    0.997 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.224 ns
+``pix_clk`` arrival over every sink, ss aged, routed                2.547 to 3.060 ns
+``pix_clk`` skew over every sink, ss aged, routed                   0.514 ns
+``pix_clk`` arrival over every sink, tt, routed                     1.385 to 1.666 ns
+``pix_clk`` arrival over every sink, ff, routed                     1.014 to 1.218 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.662 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.437 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.987 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.232 ns
 =================================================================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
@@ -268,7 +268,7 @@ shift     1            1
 ========  ===========  =============
 
 Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
-location. In the layout of the run record *Signing run*:
+location. In the layout of the run record *Signing run of release 1.1*:
 
 .. include:: integration_tables.inc
    :start-after: .. chain-table-start
@@ -316,11 +316,11 @@ Read-back
   ``FLOW_HOME`` in its environment. The ``grade.tcl`` and ``clock_trunk.tcl``
   that it writes must equal those of the hand-off byte for byte.
 
-In the hand-off of the layout of the run record *Signing run*
+In the hand-off of the layout of the run record *Signing run of release 1.1*
 every read passed, and all 726 figures agreed to 0.1 ps in every mode and
-corner. ``cfe.pg.v`` linked 476,497 cells with 1,810,564 supply pins, all on
-their nets, and its 146,393 port and connection lines equalled those of
-``cfe.v``, with 438,626 fill and tap cells besides. The five reads take about
+corner. ``cfe.pg.v`` linked 476,138 cells with 1,809,128 supply pins, all on
+their nets, and its 146,046 port and connection lines equalled those of
+``cfe.v``, with 438,446 fill and tap cells besides. The five reads take about
 two and a half minutes with ``THREADS=4``. The frame's paths:
 
 .. include:: integration_tables.inc
@@ -350,8 +350,8 @@ again, and the run in the bare folder stops because it cannot find them.
 Not read back: ``cfe.pg.v`` against the GDS in an LVS, the SPEF files in
 another extractor, the antenna figures of the abstract, and the views' arcs
 against flat timing of the netlist. An LVS with Magic and Netgen would take
-about as long as sign-off's LVS of the block (1,718 s in the run record
-*Signing run*), whose extraction of the GDS in Magic alone takes about 12
+about as long as sign-off's LVS of the block (1,719 s in the run record
+*Signing run of release 1.1*), whose extraction of the GDS in Magic alone takes about 12
 minutes, so it is left to the chip's own LVS. Sign-off's LVS compares the
 block's own GDS and netlist.
 

@@ -175,5 +175,27 @@ background registers on different leaves::
                                   -0.0374    1.0598   library hold time
                                              0.1215   slack (MET)
 
+Release run
+-----------
+
+``signoff run signoff/cfe.toml --release`` on the same build, after ``make
+signoff``, with its own output folder, took 39 minutes::
+
+    PASS  lvs          10 of 10 items passed, 1394 s
+    PASS  drc          3 of 3 items passed, 2344 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed as in the signing run. ``make handoff`` then wrote
+the hand-off views from this build's routed database. Its read-back first
+gave no verdict for the grade set-up, because the check script had lost its
+executable bit in the repository; with that restored (commit 5453845) ``make
+handoff`` ran again and ``make handoff-check`` passed every read: the grade
+set-up in a bare folder, the GDS labels, the three timing views, 726 of 726
+figures in each of the six constraint sets, and ``cfe.pg.v`` (476,138 cells,
+1,809,128 supply pins on their nets, 146,046 connection lines as in
+``cfe.v``). Its two new bad cases each failed it once on this hand-off.
+
 Every SRAM path figure is an estimate, since the macro has only a typical
 view.
