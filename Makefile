@@ -359,6 +359,37 @@ trunk-parasitics: $(RESULTS)/6_1_fill.odb
 	    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(CLOCK_RCX_RULES) \
 	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
 
+# Fingerprint of the base layers of the routed layout, and its comparison with
+# the one committed at release. The layout is checked rather than named as a
+# prerequisite, so that neither target starts a rebuild. BASE_LAYOUT_EDIT names a
+# sed script that spoils a copy of the DEF first, for the bad case, and
+# BASE_REFERENCE_LAYOUT a DEF of the committed fingerprint's layout, which names
+# the instances in the rows that differ.
+BASE_LAYOUT ?= $(BUILD)/final/cfe.def
+BASE_FINGERPRINT ?= release/base_fingerprint.txt
+BASE_LAYOUT_EDIT ?=
+BASE_REFERENCE_LAYOUT ?=
+.PHONY: base-fingerprint base-fingerprint-check
+base-fingerprint:
+	test -s $(BASE_LAYOUT) || { echo "base fingerprint: $(BASE_LAYOUT) is missing"; exit 1; }
+	mkdir -p $(REPORTS)
+	python3 scripts/base_fingerprint.py write $(BASE_LAYOUT) $(REPORTS)/base_fingerprint.txt
+
+base-fingerprint-check:
+	test -s $(BASE_LAYOUT) || { echo "base fingerprint: $(BASE_LAYOUT) is missing"; exit 1; }
+	mkdir -p $(REPORTS)
+	layout=$(BASE_LAYOUT); \
+	if [ -n "$(BASE_LAYOUT_EDIT)" ]; then \
+	    layout=$(REPORTS)/base_fingerprint_edited.def; \
+	    sed -f $(BASE_LAYOUT_EDIT) $(BASE_LAYOUT) > $$layout; \
+	    if cmp -s $(BASE_LAYOUT) $$layout; then echo "base fingerprint: $(BASE_LAYOUT_EDIT) changed nothing"; exit 1; fi; \
+	fi; \
+	status=0; \
+	python3 scripts/base_fingerprint.py check $$layout $(BASE_FINGERPRINT) --output $(REPORTS)/base_fingerprint_current.txt \
+	    $(if $(BASE_REFERENCE_LAYOUT),--reference-layout $(BASE_REFERENCE_LAYOUT)) || status=$$?; \
+	if [ -n "$(BASE_LAYOUT_EDIT)" ]; then rm -f $$layout; fi; \
+	exit $$status
+
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
 .PHONY: signoff

@@ -360,3 +360,18 @@ rewrite the views and ``doc/integration_tables.inc``, which holds the pin,
 chain, reference, slack and frame tables above. The figures typed into the
 two tables marked with the run record come from that run and are replaced by
 hand.
+
+Changes after release
+=====================
+
+A functional change after release is made in the metal and via layers alone,
+on the block's spare cells, so that the chip keeps the block's released base
+masks. Each release commits a fingerprint of its base layers,
+``release/base_fingerprint.txt``, which ``make base-fingerprint`` writes from
+the routed layout. The change's build first rebuilds the released base
+database from the released sources and runs ``make base-fingerprint-check``
+on it, before any edit. A difference in the die, the rows, the count of any
+master, the macros or the instances of any row stops the build, so a tool
+that has changed since the release, and places spare or fill cells
+elsewhere, cannot pass unseen. The change is then made on the base that was
+released, and its hand-off replaces only the metal and via layers.

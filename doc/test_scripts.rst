@@ -2,7 +2,7 @@
 Project check scripts
 =====================
 
-Six checks of the project's own stand beside sign-off. The four-state check
+Seven checks of the project's own stand beside sign-off. The four-state check
 shows that no control output of ``cfe`` is unknown after reset, in the RTL and
 in its netlists. The scan shift check shifts a pattern through each of the
 eight chains of the stitched netlist and measures every chain's length against
@@ -11,8 +11,10 @@ pixel clock's insertion delay and skew over every sink and makes the read-port
 hold check of every macro on the routed layout, and the clock trunk report
 holds every trunk net to the trunk rule. The trunk wiring check shows that
 the routers left the drawn trunk as drawn, and the trunk parasitics check
-that the extracted parasitics hold the trunk wiring. Each check is seen to fail on a
-deliberately broken input, kept in ``tests/cases/``.
+that the extracted parasitics hold the trunk wiring. The base fingerprint
+check compares the base layers of the routed layout with the fingerprint
+committed at release. Each check is seen to fail on a deliberately broken
+input, kept in ``tests/cases/``.
 
 The first two run their check and then the broken input, and exit non-zero
 when the check misses or when the broken input is not caught. Both use the
@@ -365,6 +367,72 @@ zero.
 The band is wide: resistance alone would not notice a lost wire on a net
 where vias dominate it, and capacitance is what catches that.
 
+Base fingerprint
+================
+
+``scripts/base_fingerprint.py`` reads the routed DEF (``build/cfe/final/cfe.def``,
+the copy of ``6_final.def``) up to the end of its components and writes a
+fingerprint of the base layers: the die area, the rows, and the name, master,
+origin and orientation of every instance. Fill, tap, decap, antenna diode,
+spare and macro cells are included, and nothing is filtered. ``make
+base-fingerprint`` writes ``build/cfe/reports/base_fingerprint.txt``, and each
+release commits it as ``release/base_fingerprint.txt``. Its two comment lines
+name the design and the DEF and say that the script wrote the file.
+
+==============  ================================================================
+line            content
+==============  ================================================================
+``design``      the DEF's design name, with ``units`` and ``die`` after it
+``instances``   the count of instances
+``rows``        the count of rows and the sha256 of their definitions
+``macros``      the count and sha256 of the instances whose origin lies in no
+                row, which are the eight SRAMs
+``overall``     the sha256 of everything above and every instance line
+``macro``       one line for each instance outside the rows
+``master``      the count of instances of each master
+``row``         for each row its count of instances and the first 16 hex digits
+                of the sha256 of its definition and its instances' lines, sorted
+==============  ================================================================
+
+An instance belongs to the row whose sites hold its origin. Every list is
+sorted, so the same layout always gives the same bytes, whatever the order in
+which the DEF lists it. For the release 1.1 layout the file holds 476,138
+instances of 211 masters in 1,983 rows and eight macros in 75 KB, and it is
+written in about 5 s.
+
+``make base-fingerprint-check`` fingerprints the current build in the same way,
+writes the result to ``build/cfe/reports/base_fingerprint_current.txt`` and
+compares it with ``BASE_FINGERPRINT``. Every difference prints a ``FAIL`` line:
+design, units or die, the row definitions, each row whose digest differs or
+that only one side has, each master whose count differs, the instances outside
+the rows (listed), and the overall digest. The target fails on any difference,
+when either file is missing, and when a line of the committed file is not
+understood or its counts do not add up. The row digests cannot say which
+instance moved. ``BASE_REFERENCE_LAYOUT`` names a DEF of the committed layout,
+which the check first holds to the committed overall digest, and then each row
+that differs lists its instance lines on both sides.
+
+=====================  =============================================  ================================
+variable               meaning                                        default
+=====================  =============================================  ================================
+BASE_LAYOUT            routed DEF of the current build                ``build/cfe/final/cfe.def``
+BASE_FINGERPRINT       committed fingerprint                          ``release/base_fingerprint.txt``
+BASE_REFERENCE_LAYOUT  DEF of the committed layout, to name           none
+                       instances
+BASE_LAYOUT_EDIT       sed script applied to a copy of the DEF        none
+=====================  =============================================  ================================
+
+The broken input ``tests/cases/base/moved_cell.sed`` moves the pixel clock's
+root inverter ``clkbuf_0_pix_clk`` to x = 0.46 um, off its row. The check must
+fail on the instances outside the rows and on the overall digest. An edit that
+changes nothing fails the target.
+
+.. code-block:: sh
+
+   make base-fingerprint
+   make base-fingerprint-check
+   make base-fingerprint-check BASE_LAYOUT_EDIT=tests/cases/base/moved_cell.sed
+
 What the checks do not cover
 ============================
 
@@ -386,3 +454,8 @@ no chain. Shift timing and hold are judged by sign-off in the shift mode, not
 here. This check compares lengths and membership only. Whether each chain is
 whole from port to port in the layout database, and whether it ends on a
 synchronizer's first stage, is held by the floorplan check.
+
+The base fingerprint holds placement as the DEF states it. The masters' own
+layout in the kit, the placement status and every wire and via are outside it.
+Row digests are cut to 64 bits to keep the file small, and the overall digest
+is kept whole.

@@ -119,7 +119,7 @@ this RTL, from 413,971 um2 of cells at scan size, 60,858 um2 of taps and
 | `doc/constraints.rst` | constraints by clock and interface, the grade set-up |
 | `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree and its scripted trunk |
 | `doc/integration.rst` | hand-off views, pins, supplies, clocks and measured insertion delay, resets, test, read-back |
-| `doc/test_scripts.rst` | the project's own checks: four-state, scan shift, clock report, trunk report, trunk wiring, trunk parasitics |
+| `doc/test_scripts.rst` | the project's own checks: four-state, scan shift, clock report, trunk report, trunk wiring, trunk parasitics, base fingerprint |
 | `runs/runs.rst` | table of runs and the record of each deciding run |
 | `tools/README.rst` | the tools each step uses and their versions |
 
@@ -140,6 +140,7 @@ named in `tools/README.rst`, and only `tools/` refers to them.
 | `make signoff` | a rebuild to GDS, the whole sign-off run and the project's own checks |
 | `make handoff` | GDS, abstract, timing views per corner, netlists, parasitics, stand-alone constraints, the grade set-up and the measured insertion delay in `build/cfe/handoff`, read back by `make handoff-check` |
 | `make clock-report`, `make trunk-report`, `make trunk-parasitics`, `make trunk-wire-check`, `make scan-shift`, `make xcheck`, `make check-grade`, `make check-floorplan` | the project's own checks |
+| `make base-fingerprint`, `make base-fingerprint-check` | the fingerprint of the routed layout's base layers, and its comparison with the committed `release/base_fingerprint.txt` |
 | `make picture`, `make trunk-picture` | the README's pictures of the routed layout |
 | `make power-sources`, `make integration-tables` | the static drop's feed points and the integration notes' tables, from a new layout |
 
