@@ -93,7 +93,7 @@ $(eval $(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,$(RES
 $(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,$(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/capture_regions.tcl))
 $(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,$(RESULTS)/2_floorplan.sdc flow/pins.tcl))
 $(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,$(RESULTS)/2_floorplan.sdc))
-$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc))
+$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc flow/spare_cells.tcl))
 $(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/2_floorplan.sdc flow/tie_padding.tcl flow/placed_report.tcl,do-3_place do-3_place.sdc))
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl flow/macro_clock.tcl flow/scan_enable.tcl,do-4_cts))
@@ -292,6 +292,12 @@ power-sources: $(RESULTS)/6_final.odb
 .PHONY: picture
 picture: $(BUILD)/final/cfe.def
 	IMAGE_RESOLUTION=4.0 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/layout.png) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
+
+# the spare clusters over the placed cells, for the floorplan document
+.PHONY: spare-picture
+spare-picture: $(PLACED_DEF)
+	IMAGE_MARGIN=10 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/spare_cells.png) SRAM_LEF=$(abspath $(SRAM_LEF)) \
+	    $(OPENROAD_SCRIPT) flow/spare_image.tcl
 
 # a close-up of the trunk wiring at one trunk cell, for the README
 TRUNK_IMAGE_INST ?= clkbuf_0_pix_clk

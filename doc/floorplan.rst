@@ -321,6 +321,122 @@ is cut into seven pieces of equal length for ``pix_clk`` and one for
 no cut falls inside them, so no chain ends on a first stage. The chains are
 listed in ``build/cfe/scan_chains.txt``.
 
+Spare cells
+-----------
+
+The block carries clusters of spare cells in its base layers, so that a
+later functional change can be made in the metal and via layers alone. Each
+cluster holds the cells below, at drive 2 where the kit has it, so that a
+spare gate can drive the long nets of such a change. The flop is the type of
+most chained flops.
+
+=========== ============================ ======= ==============================
+Type        Cell                         Count   Use
+=========== ============================ ======= ==============================
+``nand2``   ``sky130_fd_sc_hd__nand2_2``       2 logic
+``nor2``    ``sky130_fd_sc_hd__nor2_2``        2 logic
+``inv``     ``sky130_fd_sc_hd__inv_2``         2 logic
+``and2``    ``sky130_fd_sc_hd__and2_2``        1 logic
+``or2``     ``sky130_fd_sc_hd__or2_2``         1 logic
+``xor2``    ``sky130_fd_sc_hd__xor2_2``        1 logic
+``mux2``    ``sky130_fd_sc_hd__mux2_2``        1 logic
+``a21oi``   ``sky130_fd_sc_hd__a21oi_2``       1 logic
+``buf``     ``sky130_fd_sc_hd__buf_2``         1 buffering a long net
+``sdff``    ``sky130_fd_sc_hd__sdfxtp_1``      1 register, stitched into a chain
+``diode``   ``sky130_fd_sc_hd__diode_2``       2 antenna repair
+``tie``     ``sky130_fd_sc_hd__conb_1``        1 low level for the inputs
+=========== ============================ ======= ==============================
+
+Every input of a cluster's cells, the flop's ``D``, ``SCD``, ``SCE`` and
+``CLK`` included, is tied to the ``LO`` output of the cluster's own tie
+cell. ``HI``, every output and both diodes are left open. A cell is named
+``spare_<row>_<column>_<type>_<index>`` and the tie net
+``spare_<row>_<column>_tie``, with rows counted from the south strip
+(row 0) to the north strip (row 6) and columns from the west.
+
+Grid
+~~~~
+
+The band is cut into equal tiles over the core width and the band height,
+and each outer strip into one row of tiles at the same width. A tile is at
+most 212 um on a side, so that no point of it lies more than 150 um from
+its centre.
+
+======================================= ================
+Figure                                  Value
+======================================= ================
+Columns                                 15 at 206.3 um
+Band rows                               5 at 198.2 um
+Strips                                  one row of 15 tiles each
+Largest distance in a tile              143.0 um
+======================================= ================
+
+A tile gets a cluster when at least one register stands in it after global
+placement. Each end of the band also gets one in its end column, level with
+the middle of its port pins (``of_*`` on the west, ``is_*`` and ``ev_*``
+on the east), where the port logic is changed. The west end's tile already
+holds registers, and the east end's cluster is added.
+
+================ ========== ======================================
+Row              Clusters   Columns
+================ ========== ======================================
+6 (north strip)  6          3, 6, 7, 10, 11, 14
+5                10         0, 3, 4, 6 to 11, 14
+4                11         1 to 11
+3                12         1 to 12
+2                10         4 to 12, 14
+1                9          0, 3 to 9, 11
+0 (south strip)  6          3, 6, 7, 10, 11, 14
+================ ========== ======================================
+
+The 64 clusters hold 1,024 cells, 2.6% of the 39,531 placed cells (fill, decap
+and taps aside). That is more than the 1.5% that the architecture
+estimated, because a tile gets a cluster for a single register. The twelve
+strip clusters serve the capture registers of the macros' port 1, and 15
+band tiles held fewer than 40 registers each at global placement. The
+farthest register lies 144.8 um from the middle of its nearest cluster.
+
+.. figure:: spare_cells.png
+
+   Spare clusters (marked 10 um beyond their cells) over the placed cells.
+   ``make spare-picture`` draws it from the placed DEF.
+
+Placement
+~~~~~~~~~
+
+``flow/spare_cells.tcl`` runs after global placement and before the first
+legalization, so the legalizer places the logic around the clusters. It
+finds the band and the strips from the macro rows and the registers from
+the database. Each cluster is placed in three adjacent rows, in each row's
+own orientation, at the free sites nearest its tile centre: the flop and
+``xor2`` in the first, ``mux2``, ``a21oi``, ``and2``, ``or2`` and a
+``nand2`` in the second, the rest in the third. A cluster keeps clear of tap
+cells, macros and their row cut, blockages and the capture regions. The tie
+cell keeps one empty site on each side, the padding that every tie cell
+gets to avoid the npc.2 rule of the kit. The cells are FIXED, and the cells
+and tie nets are marked dont_touch, so that timing repair and buffering
+leave them alone.
+
+Later steps leave the spares as placed and connected. Scan stitching runs
+before them, the tree builder finds no spare flop on a clock, since each
+flop's clock is tied low, and antenna repair and fill work around them. The
+clock report counts only registers on a clock, and the scan-shift check
+leaves unused spare flops off the chains, so neither figure includes them.
+
+Changes in metal
+~~~~~~~~~~~~~~~~
+
+A change after release connects spare cells by metal and vias alone. A spare
+keeps its master and place, and its input is taken off the tie net and
+joined to its new driver. A spare flop that the change uses is stitched into
+the nearest chain in the same change: its ``SCD`` from the previous flop of
+that chain, its ``SCE`` from the scan enable tree, and its ``Q`` to the next
+flop's ``SCD``, so the block stays full scan. Its ``CLK`` joins the nearest
+leaf net of its clock. The chain grows by one flop, well inside the 10%
+balance. Antennas on the new nets are repaired only with the cluster's
+diodes and by moving wire to another layer, since a diode inserted by the
+router would be a change of the base layers.
+
 Checks
 ------
 
@@ -328,5 +444,11 @@ Checks
 and fails on any departure from the above: aspect and utilization, macro
 orientation, grid, channels and strips, soft blockages, cells within the row
 cut, pin edges and layers, signal wires on met5, and chain count, balance,
-connection and ends. ``tests/cases/floorplan_bad_edits.tcl`` turns a macro,
-moves a pin and cuts a chain, and the check fails on it.
+connection and ends. It also counts the spare clusters and their cells by
+type, and fails when there is none or when a cluster's mix, its FIXED status
+or its tie connections are wrong. It prints the grid pitch and the farthest
+register from a cluster, which must be within 150 um.
+``tests/cases/floorplan_bad_edits.tcl`` turns a macro, moves a pin and cuts
+a chain, ``tests/cases/spare_bad_edits.tcl`` breaks one cluster and
+``tests/cases/spare_removed_edits.tcl`` removes every spare, and the check
+fails on each.

@@ -366,7 +366,14 @@ Changes after release
 
 A functional change after release is made in the metal and via layers alone,
 on the block's spare cells, so that the chip keeps the block's released base
-masks. Each release commits a fingerprint of its base layers,
+masks. The block carries 64 clusters of spare cells (1,024 cells: gates, a
+scan flop, two antenna diodes and a tie cell each, named ``spare_<row>_<column>_<type>_<index>``),
+placed FIXED on a grid over its logic (*Floorplan and power grid*, *Spare
+cells*). Their inputs are tied low by the cluster's own tie cell and their
+outputs are open, so they draw only leakage, add no timing path and appear
+in the hand-off netlists, the GDS and the abstract's cell count. An unused
+spare flop has its clock tied low, so it is not a clock sink and stays off
+the scan chains. Each release commits a fingerprint of its base layers,
 ``release/base_fingerprint.txt``, which ``make base-fingerprint`` writes from
 the routed layout. The change's build first rebuilds the released base
 database from the released sources and runs ``make base-fingerprint-check``

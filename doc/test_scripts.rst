@@ -111,7 +111,10 @@ Verilog netlist can be given instead. The chain list is
 - each chain's count equal to the flops listed under it;
 - the longest pixel-clock chain at most 10% longer than the shortest;
 - every listed flop a scan flop of the netlist, every scan flop in exactly
-  one chain, and no flop of the netlist without a scan input.
+  one chain, and no flop of the netlist without a scan input. An unused spare
+  flop (``spare_*``) has its clock and scan pins tied low and is counted
+  apart, off the chains. A spare flop that a change has stitched in is
+  listed like any other.
 
 The bench ``tests/scan/cfe_scan_tb.sv`` then holds ``test_mode`` and
 ``scan_en`` at 1, both resets high (in ``test_mode`` ``pix_rst_n`` reaches the

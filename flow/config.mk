@@ -53,6 +53,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(CFE_FLOW_DIR)/scan_stitch.tcl
 export PRE_IO_PLACEMENT_TCL = $(CFE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
+export PRE_RESIZE_TCL = $(CFE_FLOW_DIR)/spare_cells.tcl
 export PRE_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/placed_report.tcl
 export BIN_REGISTER_PATTERN = *u_cooc_c*count_q*

@@ -344,12 +344,140 @@ foreach index [lsort -integer [dict keys $chains]] {
 }
 set unstitched 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sky130_fd_sc_hd__s(e)?df} [[$inst getMaster] getName]] && ![dict exists $listed [$inst getName]]} {
         incr unstitched
     }
 }
 set repeated [llength [lmap {name count} $listed {if {$count > 1} {set name} else continue}]]
 result [expr {$unstitched == 0 && $repeated == 0}] "$unstitched scan flops on no chain, $repeated on more than one"
+
+# spare clusters: the mix, FIXED, every input on the cluster's tie low and nothing else connected
+set mix {
+    nand2 {2 nand2_2} nor2 {2 nor2_2} inv {2 inv_2} and2 {1 and2_2} or2 {1 or2_2} xor2 {1 xor2_2}
+    mux2 {1 mux2_2} a21oi {1 a21oi_2} buf {1 buf_2} sdff {1 sdfxtp_1} diode {2 diode_2} tie {1 conb_1}
+}
+set clusters [dict create]
+set by_type [dict create]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    if {![regexp {^spare_(\d+)_(\d+)_([a-z0-9]+)_(\d+)$} [$inst getName] -> row column type index]} {
+        result 0 "spare [$inst getName] is not named spare_<row>_<column>_<type>_<index>"
+        continue
+    }
+    dict lappend clusters "${row}_$column" $inst
+    dict incr by_type $type
+}
+result [expr {[dict size $clusters] > 0}] "[dict size $clusters] spare clusters of [tcl::mathop::+ 0 {*}[dict values $by_type]] cells"
+puts "spare cells by type: [join [lmap {type count} $by_type {format "%s %d" $type $count}] {, }]"
+set bad_mix {}
+set bad_status {}
+set bad_tie {}
+set cluster_centres {}
+foreach cluster [lsort -dictionary [dict keys $clusters]] {
+    set counts [dict create]
+    set x_min inf
+    set y_min inf
+    set x_max -inf
+    set y_max -inf
+    foreach inst [dict get $clusters $cluster] {
+        regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
+        if {![dict exists $mix $type] || [[$inst getMaster] getName] ne "sky130_fd_sc_hd__[lindex [dict get $mix $type] 1]"} {
+            lappend bad_mix "[$inst getName] [[$inst getMaster] getName]"
+        }
+        dict incr counts $type
+        if {[$inst getPlacementStatus] ne "FIRM"} {
+            lappend bad_status "[$inst getName] [$inst getPlacementStatus]"
+        }
+        set box [$inst getBBox]
+        set x_min [expr {min($x_min, [$box xMin])}]
+        set y_min [expr {min($y_min, [$box yMin])}]
+        set x_max [expr {max($x_max, [$box xMax])}]
+        set y_max [expr {max($y_max, [$box yMax])}]
+    }
+    dict for {type entry} $mix {
+        set found [expr {[dict exists $counts $type] ? [dict get $counts $type] : 0}]
+        if {$found != [lindex $entry 0]} {
+            lappend bad_mix "spare_$cluster: $found $type"
+        }
+    }
+    lappend cluster_centres [list [expr {($x_min + $x_max) / 2.0}] [expr {($y_min + $y_max) / 2.0}]]
+
+    set tie_net [$block findNet spare_${cluster}_tie]
+    set tie [$block findInst spare_${cluster}_tie_0]
+    if {$tie_net eq "NULL" || $tie eq "NULL" || [[$tie findITerm LO] getNet] ne $tie_net} {
+        lappend bad_tie "spare_${cluster}_tie is not the tie's low output"
+        continue
+    }
+    if {[llength [$tie_net getBTerms]]} {
+        lappend bad_tie "spare_${cluster}_tie reaches a port"
+    }
+    foreach iterm [$tie_net getITerms] {
+        if {![string match spare_${cluster}_* [[$iterm getInst] getName]]} {
+            lappend bad_tie "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on spare_${cluster}_tie"
+        }
+    }
+    foreach inst [dict get $clusters $cluster] {
+        regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            set net [$iterm getNet]
+            if {$type eq "tie" && $pin eq "LO"} continue
+            if {$type ne "diode" && $type ne "tie" && [$mterm getIoType] eq "INPUT"} {
+                if {$net ne $tie_net} {
+                    lappend bad_tie "[$inst getName]/$pin not on spare_${cluster}_tie"
+                }
+            } elseif {$net ne "NULL"} {
+                lappend bad_tie "[$inst getName]/$pin on [$net getName]"
+            }
+        }
+    }
+}
+result [expr {![llength $bad_mix]}] "spare cluster mix[expr {[llength $bad_mix] ? ": [lrange $bad_mix 0 5]" : ""}]"
+result [expr {![llength $bad_status]}] "spare cells FIXED[expr {[llength $bad_status] ? ": [lrange $bad_status 0 5]" : ""}]"
+result [expr {![llength $bad_tie]}] "spare inputs on their cluster's tie low, outputs, HI and diodes open[expr {[llength $bad_tie] ? ": [lrange $bad_tie 0 5]" : ""}]"
+
+# grid pitch over the band and strips, clusters at both ends of the band, and the farthest register
+if {$band_high > $band_low && [llength $cluster_centres]} {
+    set columns [expr {int(ceil($core_width / 212.0))}]
+    set band_rows [expr {int(ceil(($band_high - $band_low) / 212.0))}]
+    set pitch_x [expr {$core_width / $columns}]
+    set pitch_y [expr {($band_high - $band_low) / $band_rows}]
+    set centres_um [lmap centre $cluster_centres {lmap value $centre {um $value}}]
+    set west 0
+    set east 0
+    foreach centre $centres_um {
+        lassign $centre x y
+        if {$y > $band_low && $y < $band_high && $x < [um [$core xMin]] + $pitch_x} { incr west }
+        if {$y > $band_low && $y < $band_high && $x > [um [$core xMax]] - $pitch_x} { incr east }
+    }
+    result [expr {$west > 0 && $east > 0}] "spare clusters at the band's west end $west, east end $east"
+    set farthest 0.0
+    set farthest_name ""
+    set registers 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+        incr registers
+        set box [$inst getBBox]
+        set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set nearest inf
+        foreach centre $centres_um {
+            lassign $centre centre_x centre_y
+            set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name [$inst getName]
+        }
+    }
+    result [expr {$pitch_x <= 212.0 && $pitch_y <= 212.0}] \
+        [format "spare grid pitch %.1f um across, %.1f um in the band (%d x %d tiles and two strips)" $pitch_x $pitch_y $columns $band_rows]
+    result [expr {$farthest <= 150.0}] \
+        [format "farthest of %d registers from a spare cluster %.1f um (%s), at most 150 um" $registers $farthest $farthest_name]
+}
 
 puts "floorplan check: $failures failed"
 exit [expr {$failures ? 1 : 0}]

@@ -63,7 +63,10 @@ def check(chain_path, netlist_path):
             if name in listed:
                 errors.append(f"{name} is in chains {listed[name]} and {chain['index']}")
             listed[name] = chain["index"]
-    scan_flops = {name for name, cell in instances.items() if SCAN_FLOP.match(cell)}
+    # an unused spare flop has its clock, scan input and enable tied low, so it
+    # stays off the chains until a change stitches it in
+    spare_flops = {name for name, cell in instances.items() if SCAN_FLOP.match(cell) and name.startswith("spare_")}
+    scan_flops = {name for name, cell in instances.items() if SCAN_FLOP.match(cell)} - (spare_flops - set(listed))
     plain_flops = {name for name, cell in instances.items() if PLAIN_FLOP.match(cell)}
     missing = sorted(set(listed) - scan_flops)
     unlisted = sorted(scan_flops - set(listed))
@@ -77,7 +80,7 @@ def check(chain_path, netlist_path):
     for chain in chains:
         print(f"list chain {chain['index']} {chain['clock']} {len(chain['flops'])}")
     print(f"list scan flops {len(scan_flops)}, listed {len(listed)}, without scan {len(plain_flops)}, "
-          f"pixel chain spread {100 * spread:.1f}%")
+          f"spare flops off the chains {len(spare_flops - set(listed))}, pixel chain spread {100 * spread:.1f}%")
     print(" ".join(f"+length{chain['index']}={len(chain['flops'])}" for chain in chains))
     for error in errors:
         print(f"list MISS {error}")
