@@ -235,6 +235,38 @@ class Router:
                 found.update(buckets.get((bx, by), ()))
         return found
 
+    @staticmethod
+    def notch_free(rects, pad, space=140, step=5):
+        """The pin's own met1 and the via's pad leave no gap under the spacing between them."""
+        shapes = list(rects) + [pad]
+        xl = min(r[0] for r in shapes) - space
+        yl = min(r[1] for r in shapes) - space
+        xh = max(r[2] for r in shapes) + space
+        yh = max(r[3] for r in shapes) + space
+        columns = (xh - xl) // step + 1
+        lines = (yh - yl) // step + 1
+        filled = [[False] * columns for _ in range(lines)]
+        for rxl, ryl, rxh, ryh in shapes:
+            for j in range((ryl - yl) // step, (ryh - yl) // step):
+                row = filled[j]
+                for i in range((rxl - xl) // step, (rxh - xl) // step):
+                    row[i] = True
+        limit = space // step
+
+        def gaps(cells):
+            run = None
+            for index, value in enumerate(cells):
+                if value:
+                    if run is not None and index - run < limit:
+                        return True
+                    run = None
+                elif run is None and index > 0 and cells[index - 1]:
+                    run = index
+            return False
+        if any(gaps(row) for row in filled):
+            return False
+        return not any(gaps([filled[j][i] for j in range(lines)]) for i in range(columns))
+
     def pin_sites(self, pin):
         """Stack sites on a pin, best first: near the row's line, then on a met2 track."""
         xl, yl, xh, yh = pin["bbox"]
@@ -245,13 +277,17 @@ class Router:
         sites = []
         cut = 85
         # a pin with met1 of its own is reached by via on that met1, without a contact
-        for rxl, ryl, rxh, ryh in pin.get("layers", {}).get("met1", []):
+        own_metal1 = pin.get("layers", {}).get("met1", [])
+        for rxl, ryl, rxh, ryh in own_metal1:
             y = min(max(line, ryl), ryh)
             if y < low + 510 or y > high - 510:
                 continue
             first = self.offset2 + -(-(rxl - self.offset2) // self.pitch2) * self.pitch2
             for via_x in range(first, rxh + 1, self.pitch2):
                 if not self.site_clear(yl, via_x, via_x, self.snap(y), line, contact=False):
+                    continue
+                # the pad merges with the pin's met1 or keeps the spacing from it, so no notch is left
+                if not self.notch_free(own_metal1, (via_x - 160, self.snap(y) - 130, via_x + 160, self.snap(y) + 130)):
                     continue
                 score = (0, abs(y - line), abs(via_x - (xl + xh) / 2))
                 sites.append((score, via_x, self.snap(y), via_x, "met1"))
