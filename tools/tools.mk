@@ -13,7 +13,9 @@ ORFS_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) WORK_HOME=$(abspath $(BUILD))/orfs \
     CFE_NETLIST=$(abspath $(NETLIST)) CFE_SDC=$(abspath $(SDC_FUNC)) CFE_REPORT_DIR=$(abspath $(REPORTS)) \
     GRADE_DIR=$(abspath $(GRADE_DIR)) GRADE_TCL=$(abspath $(GRADE_TCL)) SIGNOFF_ROLE="slow fast" SCAN_CHAIN_FILE=$(abspath $(SCAN_CHAINS)) \
-    ROUTE_HOOK_TCL=$(abspath tools/route_hook.tcl) DETAIL_ROUTE_HOOK_TCL=$(abspath tools/detail_route_hook.tcl)
+    ROUTE_HOOK_TCL=$(abspath tools/route_hook.tcl) DETAIL_ROUTE_HOOK_TCL=$(abspath tools/detail_route_hook.tcl) \
+    BALANCE_HOOK_TCL=$(abspath tools/balance_hook.tcl) BALANCE_LAYOUT_EXE=$(PNR_EXE) BALANCE_EXTRACT_EXE=$(OPENROAD) \
+    CTS_HOOK_TCL=$(abspath tools/cts_hook.tcl)
 
 # a script on a saved database; laypnr reads its .odb, openroad only DEF
 PNR_ROLE = slow fast
