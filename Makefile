@@ -96,7 +96,7 @@ $(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,$(RESULTS)/2_floor
 $(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc flow/spare_cells.tcl))
 $(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/2_floorplan.sdc flow/tie_padding.tcl flow/placed_report.tcl,do-3_place do-3_place.sdc))
 
-$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl flow/macro_clock.tcl flow/scan_enable.tcl,do-4_cts))
+$(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl flow/macro_clock.tcl flow/clock_drivers.tcl flow/scan_enable.tcl tools/cts_hook.tcl,do-4_cts))
 # clock trunk wiring drawn by script; 5_1_grt reads it as 4_cts.odb
 TRUNK_FILES = flow/clock_trunk.tcl flow/clock_trunk_routes.tcl flow/trunk_dump.tcl flow/trunk_route.py flow/clock_trunk_nets.tcl
 $(STAMPS)/4_2_trunk.key: $(RESULTS)/4_1_cts.odb FORCE
@@ -113,7 +113,8 @@ $(RESULTS)/4_2_trunk.odb: $(STAMPS)/4_2_trunk.key
 	cp $@ $(RESULTS)/4_cts.odb
 
 $(eval $(call stage,5_1_grt,$(RESULTS)/4_2_trunk.odb,$(RESULTS)/4_cts.sdc flow/route_setup.tcl flow/antennas.tcl flow/clock_trunk_nets.tcl tools/route_hook.tcl))
-$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc flow/detail_route_setup.tcl tools/detail_route_hook.tcl flow/clock_trunk_wire.tcl flow/clock_trunk_routes.tcl))
+BALANCE_FILES = flow/clock_balance_route.tcl flow/clock_balance.tcl flow/clock_trunk_def.tcl flow/extract.tcl tools/balance_hook.tcl
+$(eval $(call stage,5_2_route,$(RESULTS)/5_1_grt.odb,$(RESULTS)/5_1_grt.sdc flow/detail_route_setup.tcl tools/detail_route_hook.tcl flow/clock_trunk_wire.tcl flow/clock_trunk_routes.tcl $(BALANCE_FILES)))
 $(eval $(call stage,5_3_fillcell,$(RESULTS)/5_2_route.odb,$(RESULTS)/5_1_grt.sdc,do-5_route do-5_route.sdc))
 $(eval $(call stage,6_1_fill,$(RESULTS)/5_3_fillcell.odb,$(RESULTS)/5_route.sdc,do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
@@ -306,23 +307,38 @@ trunk-picture: $(BUILD)/final/cfe.def
 	IMAGE_INST='$(TRUNK_IMAGE_INST)' IMAGE_REACH=12 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/trunk_closeup.png) \
 	    SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/trunk_image.tcl
 
+# parasitics of the routed layout at each corner, extracted from the DEF as
+# sign-off extracts them: the kit's max, nominal and min rules at ss, tt and ff
+EXTRACT_RULES_DIR = $(PDK_ROOT)/sky130A/libs.tech/openlane
+EXTRACT_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+EXTRACT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+    $(abspath $(SRAM_LEF))
+$(BUILD)/parasitics/%.spef: $(BUILD)/final/cfe.def
+	mkdir -p $(@D)
+	case $* in ss_*) rules=max;; tt_*) rules=nom;; ff_*) rules=min;; *) echo "no extraction rules for $*"; exit 1;; esac; \
+	LEF_FILES="$(EXTRACT_LEFS)" DEF_IN=$(abspath $<) VIA_OHMS="$(EXTRACT_VIA_OHMS)" SPEF_OUT=$(abspath $@) \
+	    RCX_RULES=$(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre $(OPENROAD_SCRIPT) flow/extract.tcl > $(@D)/$*.log 2>&1 \
+	    || { tail -5 $(@D)/$*.log; exit 1; }
+
 # pixel-clock insertion and skew over every sink, and the hold of the macro read
-# ports at the rising clock edge, on the routed layout at each corner
-CLOCK_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.nom.calibre
+# ports at the rising clock edge, on the routed layout at each corner with the
+# parasitics that sign-off extracts: its own files where a sign-off run left
+# them (CLOCK_SPEF_DIR=build/signoff/cfe/parasitics), else the same extraction
+CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CLOCK_SPEF_DIR ?= $(BUILD)/parasitics
 CLOCK_REPORT_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) \
-    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(CLOCK_RCX_RULES) \
     REPORT_DIR=$(abspath $(REPORTS)) REPORT_COMMAND="make clock-report $(MAKEOVERRIDES)" CHECK_EDITS=$(CHECK_EDITS) \
-    INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 HOLD_UNCERTAINTY=0.05
+    INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 HOLD_UNCERTAINTY=0.05 CLOCK_SLEW_LIMIT=0.40
 
 .PHONY: clock-report
 clock-report: PNR_ROLE = $$role
-clock-report: $(RESULTS)/6_final.odb
+clock-report: $(RESULTS)/6_final.odb $(if $(filter $(BUILD)/parasitics,$(CLOCK_SPEF_DIR)),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/parasitics/$(corner).spef))
 	mkdir -p $(REPORTS)
 	rm -f $(REPORTS)/clock_insertion.txt $(REPORTS)/clock_arrivals_*.txt
 	status=0; \
 	for corner in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
 	    role=$${corner#*:}; corner=$${corner%:*}; \
-	    $(CLOCK_REPORT_ENV) CLOCK_CORNER=$$corner \
+	    $(CLOCK_REPORT_ENV) CLOCK_CORNER=$$corner SPEF_IN=$(abspath $(CLOCK_SPEF_DIR))/$$corner.spef \
 	        LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB))" \
 	        $(PNR_SCRIPT) scripts/clock_report.tcl || status=1; \
 	done; \
@@ -348,9 +364,9 @@ trunk-wire-check: $(RESULTS)/5_1_grt.odb
 	    $(PNR_SCRIPT) scripts/trunk_wire_check.tcl
 
 # Extracted resistance and capacitance of every clock trunk net against its routed
-# wire, in the sign-off run's parasitics at each corner and in those of the clock
-# report. TRUNK_SPEF_EDIT names a sed script that spoils every SPEF as it is read,
-# for the bad case.
+# wire, in the sign-off run's parasitics at each corner, which the clock report
+# reads too. TRUNK_SPEF_EDIT names a sed script that spoils every SPEF as it is
+# read, for the bad case.
 TRUNK_SPEF_DIR ?= build/signoff/cfe/parasitics
 TRUNK_SPEF_EDIT ?=
 # per-cut resistance of the kit's contacts in ohms, which the technology LEF lacks
@@ -362,7 +378,6 @@ trunk-parasitics: $(RESULTS)/6_1_fill.odb
 	    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef TRUNK_WIDTH=0.60 TRUNK_BAND=3 \
 	    TRUNK_VIA_OHMS="$(TRUNK_VIA_OHMS)" SPEF_EDIT=$(if $(TRUNK_SPEF_EDIT),$(abspath $(TRUNK_SPEF_EDIT))) \
 	    SPEF_FILES="$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(corner)=$(abspath $(TRUNK_SPEF_DIR))/$(corner).spef)" \
-	    SPEF_IN=$(if $(SPEF_IN),$(abspath $(SPEF_IN))) RCX_RULES=$(CLOCK_RCX_RULES) \
 	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
 
 # Fingerprint of the base layers of the routed layout, and its comparison with
@@ -403,6 +418,6 @@ signoff: gds
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
 	for check in check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade; do \
-	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def || status=1; \
+	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
 	exit $$status

@@ -155,6 +155,29 @@ of a gated branch. Unbounded, the builder delayed the whole tree to its
 latest gated branch, and the insertion ranged from 2.3 ns to 3.4 ns between
 placements that differed little.
 
+The tree is built and repaired on wire estimates that follow the slow
+corner's extraction rules, the ones that sign-off extracts with at ss. The
+single-layer wire values used before (met3 at minimum width) were 0.8 times
+the trunk's capacitance per micron and a third of its resistance, and they
+missed the latency of single branches by -0.09 to +0.30 ns once the trunk was
+drawn and extracted, which left 0.555 ns of skew in release 1.1 against the
+0.31 ns that the estimate showed. With the rules the estimate of each leaf
+came within 0.06 to 0.21 ns of its routed and extracted latency.
+
+After the read-capture leaves are in, ``flow/clock_drivers.tcl`` sizes the
+tree's drivers on the same estimates. A trunk net whose transition at ss
+exceeds 0.33 ns, or a leaf net whose register pins exceed 0.245 ns, gets the
+next larger cell of its driver's family, in up to three rounds. The aims
+stay under the 0.40 ns clock limit of the constraints and under the slew
+that keeps the register clock pins below 150 ps at tt, by the 5 to 12% that
+routed figures came out above the estimates. Where the family's largest
+cell is not enough, the net stays as it is. On two long nets, to the read
+leaf of ``u_sram_b0c0`` port 1 in the north strip and into
+``clkbuf_6_7_0_pix_clk``, the routed transition at ss is 0.41 ns, just over
+the limit. A repeater half way along such a net, tried before the trunk,
+made the skew 0.65 ns, and a copy of the driver beside it 0.52 ns with
+another net still over the limit, so neither is used.
+
 The plan's scripted trunk, a root buffer at the north middle, a centre
 buffer in the band and taps at the ingest, each column and the east end, was
 built in five variants. None met both the 3.5 ns insertion cap and the
@@ -309,6 +332,38 @@ rounds. The blockages stay until the trunk becomes routed wiring, so that
 repair after global routing places nothing under a landing. A net that
 still finds no wiring is left to the routers under the trunk rule, and the
 trunk report lists it.
+
+Balance after the trunk
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The trunk's drawn lengths differ from those the tree was built on, so the
+leaf level is balanced once more after detailed routing, while the trunk is
+still special wiring that the router keeps
+(``flow/clock_balance_route.tcl``). The routed layout, with the trunk turned
+into routed wiring in a separate session, is written as DEF and extracted
+with the slow corner's rules and the kit's contact resistances, exactly as
+sign-off extracts it. ``flow/clock_balance.tcl`` then reads the latency of
+every pixel-clock sink at ss with the aging derate and makes only changes
+that keep every trunk pin in place:
+
+- A register moves from the latest leaf net to a leaf net of the same
+  branch (the same clock gates with the same enables, and the same count of
+  inversions), whose buffer is within 80 um and at least 0.02 ns earlier.
+  The capture registers of a macro port stay on their port's leaf.
+- The buffer of the earliest leaf is swapped for a smaller size of its own
+  family only where the new cell's input pin still holds the trunk's
+  contact, so the trunk's via stack lands exactly as drawn.
+
+A change stays only if the skew over all sinks falls, or holds while the
+sinks within 0.03 ns of either end draw back, if no leaf pin gets a slower
+slew than the tree already has at its worst, and if the worst setup and hold
+slack at ss stay above 0.3 ns and 0.1 ns or where they stood. The changes
+are listed in ``build/cfe/orfs/reports/sky130hd/cfe/base/clock_balance.txt``.
+Their nets are routed again, and the trunk then becomes routed wiring as
+described above. Delay cells and larger buffers would move or add trunk
+pins, so they are used only before the trunk is drawn, and the trunk is not
+drawn again. The clock report then judges insertion and skew on the
+parasitics of the sign-off run itself.
 
 Scan
 ----

@@ -174,14 +174,19 @@ skew over every sink and makes the hold check of the macro read ports that
 runs it on the routed database ``6_final.odb`` once for each corner, each in a
 timing session of its own so that no delay of another corner enters. A
 session reads the functional constraints with the grade's derates for its
-role, extracts parasitics from the layout with the kit's nominal rules
-(``rules.openrcx.sky130A.nom.calibre``) and propagates the clocks.
+role, reads the parasitics that sign-off extracts for that corner and
+propagates the clocks. ``make signoff`` gives it sign-off's own SPEF files
+(``CLOCK_SPEF_DIR=build/signoff/cfe/parasitics``), so each clock target has
+one figure. Run alone, the target extracts them the same way from the routed
+DEF (``flow/extract.tcl``: the kit's max, nominal and min rules at ss, tt and
+ff, with its contact resistances), which gave sign-off's files of release 1.1
+to the last digit.
 
 ================  ========  ================================================
 corner            role      checks
 ================  ========  ================================================
-``ss_100C_1v60``  slow      insertion and skew against their limits, macro
-                            read hold
+``ss_100C_1v60``  slow      insertion and skew against their limits, clock
+                            transition, macro read hold
 ``tt_025C_1v80``  typical   figures only
 ``ff_n40C_1v95``  fast      macro read hold, insertion and skew as figures
 ================  ========  ================================================
@@ -191,6 +196,12 @@ clock pins (``clk0``, ``clk1``), and those of ``fab_clk`` its registers. At each
 sink the early and late arrival of the rising edge is taken from the clock
 port. Insertion delay is the latest late arrival, and skew is the latest less
 the earliest late arrival over all sinks of the clock.
+
+The clock transition is the largest rising or falling slew on any pin of
+either tree, the trunk nets and the leaf nets at the registers and macros,
+against the 0.40 ns clock limit of the constraints. Sign-off's electrical
+check holds every pin to the 0.75 ns data limit, so this limit is judged
+here alone. It is checked at ss and printed at tt and ff.
 
 The capture registers of a macro port are the registers in the fan-out of its
 ``dout`` pins. Antenna diodes on those nets are not counted. For each of them
@@ -230,29 +241,32 @@ file                                             content
 =============  ===========================================================  =============
 variable       meaning                                                      default
 =============  ===========================================================  =============
-SPEF_IN        parasitics to read in place of the extraction                none
+CLOCK_SPEF_DIR folder of ``CORNER.spef`` files to read                      ``build/cfe/parasitics``,
+                                                                            extracted by make
 CHECK_EDITS    Tcl file of database edits, sourced after the parasitics     none
 =============  ===========================================================  =============
 
-The bad case ``tests/cases/clock/early_macro_pin.tcl`` moves
+The bad cases are ``tests/cases/clock/early_macro_pin.tcl`` and
+``tests/cases/clock/slow_clock_net.tcl``. The first moves
 ``u_sram_b0c0.u_macro/clk0`` from its leaf buffer to the net of the
 ``pix_clk`` port, so that the pin arrives about two nanoseconds early. The
 hold line of that pin must then fail at ss and at ff. The edits are sourced
-after the parasitics are read, because the extraction refuses a net that the
-edit leaves open. The pin's new connection therefore has no extracted wire.
+after the parasitics are read, so the pin's new connection has no extracted
+wire. The second sets the root inverter of ``pix_clk`` to its smallest size,
+and the transition line must fail at ss (2.63 ns on the release 1.1 layout).
 
 .. code-block:: sh
 
    make clock-report
    make clock-report CHECK_EDITS=$PWD/tests/cases/clock/early_macro_pin.tcl
+   make clock-report CHECK_EDITS=$PWD/tests/cases/clock/slow_clock_net.tcl
 
 The SRAM has only a typical view, so the load of its clock pins, and with it
 the arrival there, is an estimate at ss and ff. How late a macro clock may be
-is left to sign-off timing. The parasitics are nominal at every corner, where
-sign-off takes the maximum rules at the slow corner and the minimum rules at
-the fast one. ``SPEF_IN`` gives the report another extraction instead, such
-as sign-off's at ss, which the run records quote beside the nominal figures.
-The typical corner gets no hold check.
+is left to sign-off timing. The typical corner gets no hold check. On the
+release 1.1 layout with sign-off's ss parasitics, which the report then did
+not read, the transition check finds 0.424 ns on six pins of the tree's
+upper levels, over the 0.40 ns limit.
 
 Clock trunk report
 ==================
@@ -352,8 +366,8 @@ each parasitics set with a band around an estimate from the technology LEF
 capacitance, and a per-cut resistance for the vias that the LEF lacks,
 ``TRUNK_VIA_OHMS``). A net passes when both figures lie within a factor of
 three of the estimate. The sets are the sign-off run's SPEF at each corner
-(``TRUNK_SPEF_DIR``, by default ``build/signoff/cfe/parasitics``) and the
-clock report's own extraction with the nominal rules. A net missing from a
+(``TRUNK_SPEF_DIR``, by default ``build/signoff/cfe/parasitics``), which the
+clock report reads too. A net missing from a
 set, a zero figure, an unread line or a missing file fails the check. The
 report ``build/cfe/reports/clock_trunk_parasitics.txt`` lists the ten longest
 trunk nets with their figures in every set. ``make trunk-parasitics`` runs

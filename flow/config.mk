@@ -67,9 +67,14 @@ export CAP_MARGIN = 20
 # clock tree
 # 0.28 ns of slew at ss keeps the registers' clock pins under 150 ps at tt.
 # Unbounded, the tree builder delays the whole tree to its latest gated
-# branch, and the insertion then ranged from 2.3 to 3.4 ns between placements;
-# a 0.3 ns skew bound held it near 2.9 ns on each.
+# branch, and the insertion then ranged from 2.3 to 3.4 ns between
+# placements; a 0.3 ns skew bound held it near 2.9 ns on each. The tree is
+# built on estimates from the slow corner's extraction rules.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.28 -max_skew 0.3 -clone_clock_gates
+export PRE_CTS_TCL = $(CTS_HOOK_TCL)
+export CTS_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+export CLOCK_SLEW_AIM = 0.33
+export CLOCK_SINK_SLEW_AIM = 0.245
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFE_FLOW_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
@@ -82,5 +87,18 @@ export CLOCK_TRUNK_NETS_TCL ?= $(CFE_FLOW_DIR)/clock_trunk_nets.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/route_setup.tcl
 export POST_GLOBAL_ROUTE_TCL = $(CFE_FLOW_DIR)/antennas.tcl
 export PRE_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/detail_route_setup.tcl
-export POST_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/clock_trunk_wire.tcl
+export POST_DETAIL_ROUTE_TCL = $(CFE_FLOW_DIR)/clock_balance_route.tcl
+export EXTRACT_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
+export EXTRACT_SLOW_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+
+# The balance after routing moves a register only to a leaf buffer within
+# reach and at least the margin earlier than the latest sink, and keeps the
+# worst setup and hold slack at ss above the floors or where they stood.
+export CLOCK_BALANCE_REACH = 80
+export CLOCK_BALANCE_MARGIN = 0.02
+export CLOCK_BALANCE_BAND = 0.03
+export CLOCK_BALANCE_TRIALS = 2000
+export CLOCK_BALANCE_SETUP_FLOOR = 0.3
+export CLOCK_BALANCE_HOLD_FLOOR = 0.1
+export CLOCK_BALANCE_SLEW = 0.245
 export USE_FILL = 1

@@ -5,9 +5,11 @@
 # of them get a leaf buffer of their own, fed from the net that feeds the leaf
 # buffer of most of them. They then share the whole clock path but the last
 # net, and arrive with the sibling leaves. What the estimate still leaves
-# short is made up by a delay cell on the data pin.
+# short is made up by a delay cell on the data pin. The estimates follow the
+# slow corner's extraction rules at both corners, which makes the fast
+# corner's data paths look slower than routed, so the margin is 0.10 ns.
 set block [ord::get_db_block]
-set macro_read_margin 0.05
+set macro_read_margin 0.10
 set macro_read_delay sky130_fd_sc_hd__dlygate4sd1_1
 # a clkbuf_8 left 181 ps of clock slew at tt on these leaves, over the 150 ps limit
 set macro_leaf_buffer sky130_fd_sc_hd__clkbuf_16

@@ -24,19 +24,13 @@ read_db $::env(DB_IN)
 set ::clock_tree_built 1
 read_sdc $::env(SDC_IN)
 
-# routed parasitics
+# routed parasitics as sign-off extracts them
 set report_dir $::env(REPORT_DIR)
-if {$::env(SPEF_IN) ne ""} {
-    set parasitics "read from $::env(SPEF_IN)"
-    read_spef $::env(SPEF_IN)
-} else {
-    set parasitics "extracted with [file tail $::env(RCX_RULES)]"
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    set spef [file join $report_dir clock_report_$corner.spef]
-    write_spef $spef
-    read_spef $spef
-    file delete $spef
+if {![file readable $::env(SPEF_IN)]} {
+    error "clock report: no parasitics at $::env(SPEF_IN)"
 }
+set parasitics "read from [file tail [file dirname $::env(SPEF_IN)]]/[file tail $::env(SPEF_IN)]"
+read_spef $::env(SPEF_IN)
 set_propagated_clock [all_clocks]
 
 # edits of a bad case come after extraction, which refuses a net left open
@@ -140,6 +134,40 @@ foreach clock {pix_clk fab_clk} {
     }
     lappend summary [format "%-8s insertion %.3f ns, skew %.3f ns" $clock $latest $skew]
 }
+
+# transition on every pin of both trees, against the constraints' clock limit
+source [file join [file dirname [file normalize [info script]]] .. flow clock_trunk_nets.tcl]
+set tree_nets [clock_trunk_nets [ord::get_db_block]]
+foreach pin [all_registers -clock_pins] {
+    lappend tree_nets [[sta::sta_to_db_pin $pin] getNet]
+}
+set worst_slew 0.0
+set worst_pin ""
+set over 0
+set counted [dict create]
+foreach net $tree_nets {
+    if {$net eq "NULL" || [dict exists $counted $net]} continue
+    dict set counted $net 1
+    foreach iterm [$net getITerms] {
+        set pin [sta::db_to_sta_pin $iterm]
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $::env(CLOCK_SLEW_LIMIT) + 1e-4} {
+            incr over
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+set slew_text [format "clock transition %.3f ns at %s, %d pins over %s, on %d clock nets" \
+    $worst_slew $worst_pin $over $::env(CLOCK_SLEW_LIMIT) [dict size $counted]]
+if {$role eq "slow"} {
+    result [expr {$over ? "fail" : "pass"}] $slew_text
+} else {
+    result info $slew_text
+}
+lappend summary "clocks   $slew_text"
 
 # hold of each macro read port as if dout changed at the rising clock edge
 # The macro launches dout on the falling edge, so the figure keeps the timer's

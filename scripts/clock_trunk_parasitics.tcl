@@ -321,34 +321,16 @@ proc read_totals {path} {
     return [list $faults $net_faults $totals]
 }
 
-# parasitics of the sign-off corners
+# parasitics of the sign-off corners, which the clock report also reads
 set sources {}
 foreach entry $::env(SPEF_FILES) {
     lassign [split $entry =] label path
     lappend sources $label "sign-off, $path" $path
 }
 
-# The clock report's own parasitics: the same extraction that it makes on the
-# routed database, unless it is given a SPEF.
-if {$::env(SPEF_IN) ne ""} {
-    lappend sources clock_report "read from $::env(SPEF_IN), as the clock report is given it" $::env(SPEF_IN)
-} else {
-    set extracted [file join [file dirname $::env(REPORT_OUT)] clock_trunk_parasitics_nom.spef]
-    if {[catch {
-        extract_parasitics -ext_model_file $::env(RCX_RULES)
-        write_spef $extracted
-    } message]} {
-        lappend setup_faults "extraction failed: $message"
-    }
-    lappend sources clock_report "extracted here with [file tail $::env(RCX_RULES)], as the clock report does" $extracted
-}
-
 set results [dict create]
 foreach {label description path} $sources {
     dict set results $label [read_totals $path]
-}
-if {$::env(SPEF_IN) eq ""} {
-    file delete $extracted
 }
 
 # every trunk net of every source against the band
@@ -490,7 +472,7 @@ set ranked [lsort -integer -decreasing -index 1 [lmap net $trunk_nets {
     set key [plain [$net getName]]
     list $key [dict get $geometry $key length]
 }]]
-set table [list "ten longest trunk nets: length in um, R in ohm and C in fF at the sign-off corners and in the clock report"]
+set table [list "ten longest trunk nets: length in um, R in ohm and C in fF at the sign-off corners, which the clock report reads"]
 set heading [format "%-28s %8s" net length]
 foreach {label description path} $sources {
     set short [lindex [split $label _] 0]
