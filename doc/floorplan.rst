@@ -165,36 +165,16 @@ drawn and extracted, which left 0.555 ns of skew in release 1.1 against the
 came within 0.06 to 0.21 ns of its routed and extracted latency.
 
 After the read-capture leaves are in, ``flow/clock_drivers.tcl`` sizes the
-tree's drivers on the same estimates. A trunk net whose transition at ss
-exceeds 0.33 ns, or a leaf net whose register pins exceed 0.245 ns, gets the
-next larger cell of its driver's family, in up to three rounds. The aims
-stay under the 0.40 ns clock limit of the constraints and under the slew
-that keeps the register clock pins below 150 ps at tt, by the 5 to 12% that
-routed figures came out above the estimates. Where the family's largest
-cell is not enough, the net stays as it is. On two long nets, to the read
-leaf of ``u_sram_b0c0`` port 1 in the north strip and into
-``clkbuf_6_7_0_pix_clk``, the routed transition at ss is 0.41 ns, just over
-the limit. A repeater half way along such a net, tried before the trunk,
-made the skew 0.65 ns, and a copy of the driver beside it 0.52 ns with
-another net still over the limit, so neither is used.
-
-The plan's scripted trunk, a root buffer at the north middle, a centre
-buffer in the band and taps at the ingest, each column and the east end, was
-built in five variants. None met both the 3.5 ns insertion cap and the
-0.6 ns skew cap, because the tree builder balances neither the taps against
-one another nor gated branches against free ones (figures in the run
-record of the trunk trials). The tree from the pin runs its upper levels
-down the middle gap into the band, much as the plan's trunk does.
-
-After the tree, ``flow/macro_clock.tcl`` puts each macro clock pin and all
-the capture registers of its port on one leaf net, the one that already
-drives most of them. The registers stand in the box beside the pin (see
-Read-data capture), so the leaf net stays short, and the read-port hold check
-gets the whole clock path as common path but that net. Where the placement
-estimate of that check still leaves less than 0.05 ns, a delay cell
-(``dlygate4sd1_1``) goes in front of the register's data pin, where the
-half-cycle read path has several nanoseconds to spare. The clock itself is
-not delayed, so the macro pins stay within the skew of the registers.
+tree's drivers on the same estimates. A leaf net whose register pins exceed
+0.235 ns at ss while its driver is already the largest cell of its family
+(the tree builder fills a leaf with up to 64 registers) is first split: a
+copy of the driver beside it, on the same input, takes the registers on one
+side of the leaf's longer span. Then a trunk net whose transition exceeds
+0.33 ns, or a leaf net whose register pins exceed 0.235 ns, gets the next
+larger cell of its driver's family, in up to three rounds. The aims stay
+under the 0.40 ns clock limit of the constraints and under the slew that
+keeps the register clock pins below 150 ps at tt, by the 5 to 12% that
+routed figures came out above the estimates.
 
 Trunk nets
 ~~~~~~~~~~

@@ -55,6 +55,53 @@ proc clock_nets_with_aims {block slew_aim sink_slew_aim} {
     return $nets
 }
 
+# A leaf net over its aim whose driver is the family's largest cell is
+# split first: a copy of its driver beside it, on the same input, takes the
+# half of the registers on one side of the leaf's longer span. The nets
+# above then carry the copies' inputs when the drivers are sized.
+set split 0
+foreach {net aim} [clock_nets_with_aims $block $slew_aim $sink_slew_aim] {
+    if {$aim != $sink_slew_aim || [clock_net_slew $net] <= $aim} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {__(clk)?buf_} [[$inst getMaster] getName]] || [larger_size [[$inst getMaster] getName]] ne ""} continue
+    set input [$inst findITerm A]
+    if {$input eq "NULL" || [$input getNet] eq "NULL"} continue
+    set sinks {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set box [[$iterm getInst] getBBox]
+        lappend sinks [list $iterm [$box xMin] [$box yMin]]
+        lappend xs [$box xMin]
+        lappend ys [$box yMin]
+    }
+    if {[llength $sinks] < 8} continue
+    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set ordered [lsort -integer -index $axis $sinks]
+    set moved [lrange $ordered [expr {[llength $ordered] / 2}] end]
+    set origin [$inst getBBox]
+    set copy [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split"]
+    $copy setOrient [$inst getOrient]
+    $copy setLocation [$origin xMin] [$origin yMin]
+    $copy setPlacementStatus PLACED
+    set copy_net [odb::dbNet_create $block "[$net getName]_split"]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect [$input getNet]
+    [$copy findITerm X] connect $copy_net
+    foreach entry $moved {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $copy_net
+    }
+    incr split
+}
+if {$split} {
+    estimate_parasitics -placement
+}
+
 set resized 0
 for {set round 1} {$round <= 3} {incr round} {
     set changed 0
@@ -78,4 +125,4 @@ foreach {net aim} [clock_nets_with_aims $block $slew_aim $sink_slew_aim] {
         lappend left [$net getName]
     }
 }
-puts "clock drivers: $resized made larger for a transition under $slew_aim ns on the trunk and $sink_slew_aim ns at the registers, [llength $left] nets still over"
+puts "clock drivers: $resized made larger and $split leaves split for a transition under $slew_aim ns on the trunk and $sink_slew_aim ns at the registers, [llength $left] nets still over"
