@@ -186,7 +186,7 @@ ci:
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF = $(BUILD)/handoff
 HANDOFF_DB = $(RESULTS)/6_final.odb
-HANDOFF_INPUTS = $(HANDOFF_DB) $(BUILD)/final/cfe.gds $(SCAN_CHAINS) $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl
+HANDOFF_INPUTS = $(HANDOFF_DB) $(BUILD)/final/cfe.gds $(BUILD)/final/cfe.def $(SCAN_CHAINS) $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl
 # corner, its grade role and the extraction rules of its parasitics
 HANDOFF_CORNERS = ss_100C_1v60:slow:max tt_025C_1v80:typical:nom ff_n40C_1v95:fast:min
 KIT_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -199,6 +199,11 @@ handoff:
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/grade
 	HANDOFF_DIR=$(abspath $(HANDOFF)) DB_IN=$(abspath $(HANDOFF_DB)) $(PNR_SCRIPT) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log
+	for rules in min nom max; do \
+	    LEF_FILES="$(EXTRACT_LEFS)" DEF_IN=$(abspath $(BUILD)/final/cfe.def) VIA_OHMS="$(EXTRACT_VIA_OHMS)" \
+	        RCX_RULES=$(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre SPEF_OUT=$(abspath $(HANDOFF))/cfe.$$rules.spef \
+	        $(OPENROAD_SCRIPT) flow/extract.tcl > $(HANDOFF)/logs/extract_$$rules.log 2>&1 || { tail -5 $(HANDOFF)/logs/extract_$$rules.log; exit 1; }; \
+	done
 	layout="the routed database $(notdir $(HANDOFF_DB)), sha256 $$(sha256sum $(HANDOFF_DB) | cut -c1-16)"; \
 	jobs=""; \
 	for entry in $(HANDOFF_CORNERS); do \

@@ -48,10 +48,10 @@ counted into every arc. The model writer leaves out exceptions given with
 ``-to`` or ``-through`` (the bounds on the synchronizer inputs), which makes
 the views slightly pessimistic on those paths.
 
-Sign-off times every corner with one extraction at the nominal rules. The
-hand-off gives the ss view the maximum rules and the ff view the minimum ones,
-so its slack at those corners differs from sign-off's (setup at ss +0.596 ns
-here against +0.736 ns in sign-off, hold at ff +0.116 ns against +0.122 ns).
+The parasitics of the views are extracted from the routed DEF with the
+kit's minimum, nominal and maximum rules and its contact resistances, as
+sign-off extracts its fast, typical and slow corners, so the views time the
+same parasitics as sign-off.
 
 Every arc that passes an SRAM rests on the macro's only view, typical at
 25 C, timed with the grade's derate of 1.188, and is an estimate. So is every
