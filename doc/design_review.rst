@@ -13,7 +13,7 @@ the amendments as given here include those findings.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 the test or run that covers it, and the result. Bench runs (``test=NAME``) are
-those of *cfe verification*. Runs r01 to r13 are the runs in the table of
+those of *cfe verification*. Runs r01 to r14 are the runs in the table of
 *Runs*, and a result names the run that showed it. A result is open where no
 run has shown it yet.
 
@@ -117,7 +117,7 @@ First review
        macro clock and its capture registers, is replaced by the hold check
        of A-1.
      - ``make clock-report`` as A-1 gives.
-     - passes, r13 (as A-1)
+     - passes, r14 (as A-1)
    * - DR-09
      - serious
      - The ``dout1`` pins, which allow 27.56 fF (about 120 um of met3), lie on
@@ -222,7 +222,7 @@ Second review
      - Amended by A-3. The rule covers every net of either tree whose loads
        are not all register or macro clock pins, found by connectivity.
      - ``make trunk-report`` as A-2 and A-3 give.
-     - passes, r13: 150 of 150 trunk nets meet the rule (A-2)
+     - passes, r14: 177 of 177 trunk nets meet the rule (A-2)
    * - SR-5
      - serious
      - After a short pixel reset, an acknowledge from before the reset passed
@@ -268,10 +268,10 @@ name what now covers each hazard.
        and at ff with the aged capture clock, seen to fail once on a macro
        clock pin made early (``tests/cases/clock/early_macro_pin.tcl``).
        Sign-off setup and hold slack.
-     - passes, r13: every capture register of the 16 macro ports holds,
-       worst +0.320 ns at ss and +0.075 ns at ff; sign-off slack 48 of 48. The
-       capture registers share a leaf buffer with their macro clock pin
-       (r08).
+     - passes, r14: every capture register of the 16 macro ports holds,
+       worst +0.364 ns at ss and +0.080 ns at ff with sign-off's parasitics;
+       sign-off slack 48 of 48. The capture registers share a leaf buffer
+       with their macro clock pin (r08).
    * - A-2 (amends exit criterion 2)
      - All 194 trunk nets carried the double-width rule on met3 and met4, but
        every one also had met1 and met2 wire: pin access of 0.3 to 10 um, and
@@ -287,9 +287,9 @@ name what now covers each hazard.
        met3 or met4 to another net below twice the minimum spacing.
      - ``make trunk-report``: every trunk net with its layers, lengths,
        narrowest width and smallest clearance, with pin access listed apart.
-     - passes, r13: 150 of 150 trunk nets pass, with the trunk drawn by
-       script before global routing, the fourth attempt (r12); three router
-       attempts had left 42 of 150 failing (r09).
+     - passes, r14: 177 of 177 trunk nets pass, with the trunk drawn by
+       script before global routing (r12); three router attempts had left 42
+       of 150 failing (r09).
    * - A-3
      - The scripted root, centre buffer and taps broke the 3.5 ns insertion
        cap or the 0.6 ns skew cap in all five variants, because the tree
@@ -302,9 +302,9 @@ name what now covers each hazard.
        before routing. Insertion and skew are measured over every pixel-clock
        sink on the routed layout with extracted parasitics.
      - ``make clock-report`` and ``make trunk-report`` on the routed layout.
-     - passes, r13: insertion 3.060 ns and skew 0.514 ns over every
-       pixel-clock sink at ss, routed and extracted (3.083 ns and 0.555 ns
-       with sign-off's ss parasitics), and the rule on the set (A-2).
+     - passes, r14: insertion 3.310 ns and skew 0.474 ns over every
+       pixel-clock sink at ss with sign-off's ss parasitics, and the rule on
+       the set (A-2).
 
 Review of the amendments
 ========================
@@ -330,7 +330,7 @@ Review of the amendments
        clock path, the register's hold time and the hold uncertainty, and it
        counts the delay from ``dout`` to the register.
      - as A-1
-     - passes, r13
+     - passes, r14
    * - R-2
      - moderate
      - A-2 as first drafted checked width and length alone. On met4 (0.92 um
@@ -342,7 +342,7 @@ Review of the amendments
        twice the minimum spacing. Each landing must reach the net's own met3,
        so a trunk net with no met3 or met4 wire fails.
      - as A-2
-     - passes, r13: every trunk net keeps at least 0.60 um on met3 and met4
+     - passes, r14: every trunk net keeps at least 0.60 um on met3 and met4
    * - R-3
      - moderate
      - The trunk set was taken by cell type when the tree was built. A delay
@@ -353,5 +353,124 @@ Review of the amendments
        query that both the flow and the trunk report use, and the rule is
        attached after the last change to the trees.
      - as A-3
-     - passes, r13: the set of 150 nets includes the leaf buffers that the
-       read capture adds after the tree
+     - passes, r14: the set of 177 nets includes the leaf buffers that the
+       read capture adds after the tree and the copies that split a leaf
+
+Amendments after release 1.1
+============================
+
+Release 1.1 was signed off. Two amendments prepare the block for changes
+after release and ease no requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - reason
+     - amendment
+     - covered by
+     - result
+   * - A-4
+     - The tree was balanced on wire estimates before the trunk was drawn.
+       With sign-off's ss parasitics the skew over every pixel-clock sink was
+       0.555 ns against the 0.6 ns cap, and the clock report's own extraction
+       gave 0.514 ns for the same layout.
+     - After the trunk stage the leaf level is balanced once more on
+       parasitics that include the drawn trunk, by changes that keep every
+       trunk pin in place. Insertion and skew are judged on the routed layout
+       with sign-off's ss parasitics. Skew is aimed at about 0.4 ns.
+     - ``make clock-report`` on sign-off's own SPEF files; ``make
+       trunk-report`` after the balance.
+     - partly met, r14: one balance after routing (32 register moves) on the
+       extraction that sign-off makes; skew 0.474 ns and insertion 3.310 ns
+       over every pixel-clock sink with sign-off's ss parasitics (0.555 ns and
+       3.083 ns in release 1.1). The aim of about 0.4 ns is missed: the late
+       end is a trunk net whose driver is at its largest size (r14).
+   * - A-5
+     - The base layers carried no spare cells, so any functional change after
+       release would need a new base.
+     - Clusters of spare gates, a scan flop, two diodes and a tie cell on a
+       grid over the logic, FIXED and named ``spare_``. A later change is an
+       engineering change order on the released database in metal and vias
+       alone, with its own sign-off configuration and a ``[frozen]`` table.
+     - ``make check-floorplan`` (in CI) counts the clusters and their cells;
+       sign-off of the release with the spares in; the change's own
+       sign-off.
+     - passes, r14: 64 clusters of 16 cells (1,024, 2.6% of the placed
+       cells against the plan's estimate of 1.5%, since every tile with a
+       register gets one), every register within 145 um; the check fails on
+       a layout without them
+
+One reader who had no part in A-4 and A-5 reviewed them against the
+requirements by working cases. It found no fault in structure, equivalence,
+crossings, LVS, scan balance or tie-cell spacing from the spares as planned,
+and four serious faults, folded in as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 14 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R-4
+     - serious
+     - A balance after the trunk has no end: upsizing a leaf ``clkbuf_4`` to
+       ``clkbuf_8`` moves its input pin, which lies on a trunk net, and a
+       delay cell behind a leaf buffer makes that buffer's output a trunk
+       net, so either needs the trunk drawn again. Judged before routing, the
+       figure would not describe the routed layout. With 0.045 ns of margin,
+       one spare flop hung on the latest leaf with a 150 um stub (about
+       28 fF, about 0.06 ns at ss derated) breaks the cap.
+     - One balance after the trunk, by register moves between leaf nets and
+       swaps only where the input pin holds the trunk's contact. Delay cells
+       and larger buffers only before the trunk, on its planned lengths. The
+       trunk is not drawn again. Judged on the routed layout with sign-off's
+       ss parasitics; a miss is a pending item.
+     - ``make clock-report`` on sign-off's ss SPEF after the single balance
+     - partly met, r14: 0.474 ns after the single balance leaves 0.126 ns
+       under the cap, about twice the stub of the failing case, but not the
+       aimed 0.2 ns; the trunk was not drawn again
+   * - R-5
+     - serious
+     - Four new record bits need four flops from four clusters. Left with
+       scan enable and scan input tied low, they would leave the changed
+       logic unscanned, against the full-scan requirement.
+     - A change that uses a spare flop stitches it into the nearest chain in
+       the same metal change. The chain grows by one flop, well inside the
+       10% balance, and the shift simulation covers it.
+     - spare mix here; the next release's change and its shift simulation
+     - mix in place, r14: one scan flop of the chains' type per cluster,
+       its inputs tied low; the stitching is the next release's change
+   * - R-6
+     - serious
+     - At a 212 um cluster pitch the change's nets run 200 to 300 um. Past
+       about 91 um of met1 or met2 into a flop's ``D`` pin, or about 40 um of
+       met3, a segment that reaches its driver only through a higher layer
+       breaks the antenna ratio, and a diode inserted by antenna repair is a
+       base-layer cell that the ``[frozen]`` check would fail.
+     - Two unconnected antenna diodes per cluster. A change repairs antennas
+       only with these and by layer changes.
+     - spare mix here; the next release's change
+     - mix in place, r14: two unconnected ``diode_2`` per cluster; used by
+       the next release's change
+   * - R-7
+     - serious
+     - The ``[frozen]`` start is the database that make rebuilds. If a tool
+       has changed since release, spare positions or fill differ from the
+       released masks and the base-layer check still passes. Listing used
+       spares as exceptions lets a resized or moved spare pass.
+     - Each release commits a fingerprint of its base layers (every
+       instance's master, origin and orientation, fill and taps included).
+       The change's build compares its rebuilt base with it before any edit
+       and stops on a difference. A used spare keeps its master and place,
+       and the ``[frozen]`` table lists no exceptions.
+     - ``make base-fingerprint-check``, seen to fail on a moved cell
+       (``tests/cases/base/moved_cell.sed``); the next release's change
+     - in place, r14: the fingerprint of release 1.2 is committed in
+       ``release/base_fingerprint.txt``; the comparison of a rebuilt base is
+       the next release's change

@@ -94,13 +94,13 @@ measured by sign-off with every macro counted at 5 mW and each met5 strap fed
 only at its two ends, 1 um inside them (``signoff/power_sources.toml``), as
 the chip's grid can reach it:
 
-.. figures of the layout of the run record "Signing run of release 1.1"
+.. figures of the layout of the run record "Release 1.2"
 
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
 ======  ==========  ============  ===================
-VDD     6.13 mV     0.340%        1.660%
-VSS     5.90 mV     0.328%        1.672%
+VDD     6.15 mV     0.342%        1.658%
+VSS     5.95 mV     0.331%        1.669%
 ======  ==========  ============  ===================
 
 The worst drop lies at ``u_sram_b1c2.u_macro``, in the south row near the
@@ -131,21 +131,22 @@ clocks at every corner, over the registers alone and with the 16 macro clock
 pins included. The chip's object finder, image store and event processor
 should clock their port registers at the block's mean register arrival of
 ``pix_clk``, because the block's port budgets count from it. The figures of
-the layout of the run record *Signing run of release 1.1* are:
+the layout of the run record *Release 1.2: spare cells and the clock tree
+balanced with the trunk drawn* are, with sign-off's own parasitics:
 
-.. figures of the layout of the run record "Signing run of release 1.1"
+.. figures of the layout of the run record "Release 1.2"
 
 =================================================================  =================
 figure                                                             value
 =================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, routed                2.547 to 3.060 ns
-``pix_clk`` skew over every sink, ss aged, routed                   0.514 ns
-``pix_clk`` arrival over every sink, tt, routed                     1.385 to 1.666 ns
-``pix_clk`` arrival over every sink, ff, routed                     1.014 to 1.218 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.662 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.437 ns
-``pix_clk`` mean register arrival, ff, sign-off                    0.987 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.232 ns
+``pix_clk`` arrival over every sink, ss aged, routed                2.836 to 3.310 ns
+``pix_clk`` skew over every sink, ss aged, routed                   0.474 ns
+``pix_clk`` arrival over every sink, tt, routed                     1.501 to 1.760 ns
+``pix_clk`` arrival over every sink, ff, routed                     1.048 to 1.225 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.852 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.552 ns
+``pix_clk`` mean register arrival, ff, sign-off                    1.060 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.165 ns
 =================================================================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
@@ -268,7 +269,9 @@ shift     1            1
 ========  ===========  =============
 
 Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
-location. In the layout of the run record *Signing run of release 1.1*:
+location. The 64 unused spare flops are on no chain. In the layout of the run
+record *Release 1.2: spare cells and the clock tree balanced with the trunk
+drawn*:
 
 .. include:: integration_tables.inc
    :start-after: .. chain-table-start

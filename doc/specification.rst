@@ -499,10 +499,14 @@ Insertion delay and skew
 
 Insertion delay must stay within 3.5 ns and skew within 0.6 ns over every
 pixel-clock sink, the register clock pins and the 16 macro clock pins, at ss
-with the aging derate in the functional mode. They are measured on the routed
-layout with extracted parasitics by ``make clock-report``, because sign-off's
-own latency and skew figures count registers only. The measured figures for
-the chip's clock balancing are in *cfe integration*.
+with the aging derate in the functional mode, and skew is aimed at about
+0.4 ns to leave room for the clock loads of a later change. They are measured
+on the routed layout with the parasitics that sign-off extracts, its own
+files in ``make signoff``, by ``make clock-report``, because sign-off's own
+latency and skew figures count registers only. The tree is balanced once
+more after detailed routing, by changes that keep every trunk pin in place
+(*Floorplan and power grid*, *Balance after the trunk*). The measured figures
+for the chip's clock balancing are in *cfe integration*.
 
 Macro clock against its capture registers
 -----------------------------------------

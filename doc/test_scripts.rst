@@ -413,9 +413,9 @@ line            content
 
 An instance belongs to the row whose sites hold its origin. Every list is
 sorted, so the same layout always gives the same bytes, whatever the order in
-which the DEF lists it. For the release 1.1 layout the file holds 476,138
-instances of 211 masters in 1,983 rows and eight macros in 75 KB, and it is
-written in about 5 s.
+which the DEF lists it. For the release 1.2 layout the file holds 477,760
+instances of 202 masters in 1,983 rows and eight macros in 75 KB, and it is
+written in about 5 s. That file is committed as ``release/base_fingerprint.txt``.
 
 ``make base-fingerprint-check`` fingerprints the current build in the same way,
 writes the result to ``build/cfe/reports/base_fingerprint_current.txt`` and

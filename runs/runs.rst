@@ -11,7 +11,9 @@ on extracted parasitics after it. Rows r08 to r10 are scratch builds of the
 working tree on the way to the named commit, whose layout is the last build
 of r10, and the rows of r12 are scratch builds on the way to 5b39a36. Row
 r13a is the first signing run of release 1.1, whose trunk parasitics check
-failed. Every SRAM path figure is an estimate, since the macro has only a
+failed. Row r14a is a signing run of release 1.2 stopped when sign-off's
+clock slew check failed; the trials before r14 ran in scratch copies and are
+listed in its record. Every SRAM path figure is an estimate, since the macro has only a
 typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -32,4 +34,6 @@ r11    0aa1b9f   sign-off         +0.763    0         +0.117     0         0    
 r12    5b39a36   routed x5        n/r       n/r       n/r        0         0-42   n/r          ``r12_scripted_trunk.rst``
 r13a   5b39a36   sign-off         +0.625    0         +0.049     0         0      495,379      ``r13_signing_1_1.rst``
 r13    856d282   sign-off         +0.736    0         +0.122     0         0      495,379      ``r13_signing_1_1.rst``
+r14a   e7456ee   sign-off, part   n/r       n/r       n/r        0         0      n/r          ``r14_release_1_2.rst``
+r14    bbf92ce   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
