@@ -319,11 +319,13 @@ Read-back
   ``FLOW_HOME`` in its environment. The ``grade.tcl`` and ``clock_trunk.tcl``
   that it writes must equal those of the hand-off byte for byte.
 
-In the hand-off of the layout of the run record *Signing run of release 1.1*
-every read passed, and all 726 figures agreed to 0.1 ps in every mode and
-corner. ``cfe.pg.v`` linked 476,138 cells with 1,809,128 supply pins, all on
-their nets, and its 146,046 port and connection lines equalled those of
-``cfe.v``, with 438,446 fill and tap cells besides. The five reads take about
+In the hand-off of the layout of the run record *Release 1.2: spare cells
+and the clock tree balanced with the trunk drawn* every read passed, and all
+726 figures agreed to 0.1 ps in every mode and corner. Its ss view gave
++0.488 ns of setup and its ff view +0.103 ns of hold, as sign-off did.
+``cfe.pg.v`` linked 477,760 cells with 1,815,616 supply pins, all on their
+nets, and its 149,184 port and connection lines equalled those of ``cfe.v``,
+with 438,838 fill and tap cells besides. The five reads take about
 two and a half minutes with ``THREADS=4``. The frame's paths:
 
 .. include:: integration_tables.inc
@@ -353,9 +355,10 @@ again, and the run in the bare folder stops because it cannot find them.
 Not read back: ``cfe.pg.v`` against the GDS in an LVS, the SPEF files in
 another extractor, the antenna figures of the abstract, and the views' arcs
 against flat timing of the netlist. An LVS with Magic and Netgen would take
-about as long as sign-off's LVS of the block (1,719 s in the run record
-*Signing run of release 1.1*), whose extraction of the GDS in Magic alone takes about 12
-minutes, so it is left to the chip's own LVS. Sign-off's LVS compares the
+about as long as sign-off's LVS of the block (1,380 s in the run record
+*Release 1.2: spare cells and the clock tree balanced with the trunk
+drawn*), whose extraction of the GDS in Magic alone takes about 12 minutes,
+so it is left to the chip's own LVS. Sign-off's LVS compares the
 block's own GDS and netlist.
 
 After a new layout, ``make handoff`` and then ``make integration-tables``
