@@ -209,3 +209,15 @@ on the slow extraction rules, whose estimates are later than the
 single-layer wire values by about 0.13 ns over the tree, and the slack lost
 was not traced further for this record; the margin is 0.49 ns. The
 transition miss and the skew against its aim are described above.
+
+Base fingerprint
+----------------
+
+``make base-fingerprint`` on the signing build wrote the committed
+``release/base_fingerprint.txt``. Checked against it, the same build passes
+and the bad case fails::
+
+    base fingerprint: pass, 477760 instances in 1983 rows and 8 macros equal release/base_fingerprint.txt
+    FAIL  macros and other instances outside the rows: committed 8 27ecf50e..., current 9 7d17e150...
+    FAIL  overall: committed d3215f2d..., current 1818acb2...
+    base fingerprint: FAIL, 3 differences from release/base_fingerprint.txt
