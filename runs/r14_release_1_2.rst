@@ -221,3 +221,17 @@ and the bad case fails::
     FAIL  macros and other instances outside the rows: committed 8 27ecf50e..., current 9 7d17e150...
     FAIL  overall: committed d3215f2d..., current 1818acb2...
     base fingerprint: FAIL, 3 differences from release/base_fingerprint.txt
+
+Release run and hand-off
+------------------------
+
+``signoff run signoff/cfe.toml --release`` on the signing build, with the
+re-recorded figures, took 49 minutes 56 seconds::
+
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``make handoff`` with the scripts of 9f147d6, which take the views'
+parasitics from OpenROAD's extraction of the DEF, and ``make handoff-check``
+then passed every read (``handoff check: pass``). CI (``.ci/run``, empty
+HOME, four threads) passed on 2ea35f9 in 15 minutes 23 seconds.
