@@ -33,8 +33,10 @@ passes.
   project script passed but one line of the clock report, the clock
   transition at ss (below). The target exited 2.
 - The figures of that build were written to `runs/signoff.csv` with
-  `signoff run signoff/cfe.toml --only ... --record` and committed. No clean
-  `make signoff` has run against them since.
+  `signoff run signoff/cfe.toml --only ... --record` and committed. A second
+  clean `make signoff THREADS=4` (commit f64482a, the same flow) was started
+  against them; when this README was written it had passed every group up
+  to LVS and was still in DRC, so it gave no verdict and is not counted.
 - Release run (`signoff run signoff/cfe.toml --release` on the signing
   build, with the new figures, 49 min 56 s): SIGNOFF PASS under the release
   bars, 30 checks passed (`record` 17 of 17; frozen, rebuilt, levels and
@@ -100,7 +102,7 @@ Known limits of this release:
 - The signing `make signoff` failed `record` on release 1.1's figures and
   its clock report failed the clock transition line, so the release rests on
   the release run after the re-record; a clean `make signoff` against the
-  new figures has not been run.
+  new figures has not finished.
 - The clock transition at ss misses 0.40 ns on four trunk nets whose drivers
   are the largest of their family (above). Cutting the worst net before the
   trunk is drawn would also take the late end of the skew; a repeater and a
