@@ -1,16 +1,16 @@
 name,figure,value
 cfe,bench_pass_latency,5
 cfe,bench_tile_cycles,1055
-cfe,cell_area_um2,497108
+cfe,cell_area_um2,500689
 cfe,core_area_um2,5.98436e+06
 cfe,die_area_um2,6.03592e+06
 cfe,excepted_endpoints,4350
 cfe,exceptions,20
-cfe,hold_slack_ns,0.102996
+cfe,hold_slack_ns,0.099452
 cfe,max_delays_ns,12.5
 cfe,period_ns,12.5
-cfe,power_mw,129.216
-cfe,setup_slack_ns,0.488035
+cfe,power_mw,128.842
+cfe,setup_slack_ns,0.619177
 cfe,synth_cells,29635
 cfe,timed_endpoints,43088
-cfe,wire_length_um,2.85034e+06
+cfe,wire_length_um,2.84996e+06
