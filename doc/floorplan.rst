@@ -169,12 +169,25 @@ tree's drivers on the same estimates. A leaf net whose register pins exceed
 0.235 ns at ss while its driver is already the largest cell of its family
 (the tree builder fills a leaf with up to 64 registers) is first split: a
 copy of the driver beside it, on the same input, takes the registers on one
-side of the leaf's longer span. Then a trunk net whose transition exceeds
-0.33 ns, or a leaf net whose register pins exceed 0.235 ns, gets the next
+side of the leaf's longer span. Each leaf driver of the buffer family then
+takes the clock buffer (``clkbuf``) of the smallest drive that keeps the
+leaf's transition within 5 ps. At equal drive a clock buffer's input is
+about half the load (``clkbuf_16`` 0.0075 pF against ``buf_16`` 0.0133 pF
+at ss), and a trunk net that feeds a dozen leaves is loaded more by their
+inputs than by its wire: in release 1.2's first build the 13 leaf inputs on
+``clknet_6_8__f_pix_clk`` came to 0.169 pF beside 0.147 pF of wire, and its
+transition reached 0.496 ns. Then a trunk net whose transition exceeds
+0.30 ns, or a leaf net whose register pins exceed 0.235 ns, gets the next
 larger cell of its driver's family, in up to three rounds. The aims stay
 under the 0.40 ns clock limit of the constraints and under the slew that
-keeps the register clock pins below 150 ps at tt, by the 5 to 12% that
-routed figures came out above the estimates.
+keeps the register clock pins below 150 ps at tt. Routed and extracted, the
+trunk nets' transitions came out on average 7% and at most 35% above the
+estimates (the trunk's detours round the macros are not in the estimate),
+so a few trunk nets at the largest driver stay over the trunk aim and are
+listed in the stage's log; the routed figure is judged by the clock report.
+Leaf drivers were not taken below their transition: with the leaves allowed
+up to 0.22 ns at ss the trunk gained 20 ps, but 61 register clock pins then
+routed over 150 ps at tt.
 
 Trunk nets
 ~~~~~~~~~~

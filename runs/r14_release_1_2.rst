@@ -96,8 +96,8 @@ and ``drc``, each with one met1 spacing of 0.13 um at a trunk via on the
 clock pin of a clock gate (fixed in the trunk's stack placement), and
 ``record``, whose setup figure then moved by more than 0.25 ns.
 
-Signing run
------------
+First build: signing run
+------------------------
 
 ``make signoff THREADS=4`` ran in a clean clone of commit bbf92ce with
 ``build/`` empty: synthesis to GDS, the whole sign-off command with every
@@ -179,8 +179,8 @@ allows, so the build's figures were written to ``runs/signoff.csv`` by
 slack,constrained,exceptions --record`` (SIGNOFF PARTIAL, 8 passed, 15
 figures written) and committed in 826d11a.
 
-Before and after
-----------------
+First build: before and after
+-----------------------------
 
 =====================================================  ==============  ==============
 figure                                                 release 1.1     release 1.2
@@ -210,8 +210,8 @@ single-layer wire values by about 0.13 ns over the tree, and the slack lost
 was not traced further for this record; the margin is 0.49 ns. The
 transition miss and the skew against its aim are described above.
 
-Base fingerprint
-----------------
+First build: base fingerprint
+-----------------------------
 
 ``make base-fingerprint`` on the signing build wrote the committed
 ``release/base_fingerprint.txt``. Checked against it, the same build passes
@@ -222,8 +222,8 @@ and the bad case fails::
     FAIL  overall: committed d3215f2d..., current 1818acb2...
     base fingerprint: FAIL, 3 differences from release/base_fingerprint.txt
 
-Release run and hand-off
-------------------------
+First build: release run and hand-off
+-------------------------------------
 
 ``signoff run signoff/cfe.toml --release`` on the signing build, with the
 re-recorded figures, took 49 minutes 56 seconds::
@@ -235,3 +235,79 @@ re-recorded figures, took 49 minutes 56 seconds::
 parasitics from OpenROAD's extraction of the DEF, and ``make handoff-check``
 then passed every read (``handoff check: pass``). CI (``.ci/run``, empty
 HOME, four threads) passed on 2ea35f9 in 15 minutes 23 seconds.
+
+First build: a second clean signing run
+---------------------------------------
+
+``make signoff THREADS=4`` ran once more in a clean clone of c2c549b (the
+flow of bbf92ce, with the re-recorded figures) with ``build/`` empty, in
+61 minutes 33 seconds beside other runs. Sign-off rebuilt the same figures::
+
+    PASS  drc          3 of 3 items passed, 2874 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's scripts passed but the clock report's transition line, as
+before, so the target exited 2::
+
+    FAIL  ss_100C_1v60 clock transition 0.496 ns at clkbuf_leaf_30_pix_clk/A, 38 pins over 0.40, on 608 clock nets
+
+Second build: the tree's drivers
+--------------------------------
+
+The transition miss was read on the first build's 4_1_cts database and
+its routed layout. ``clknet_6_8__f_pix_clk`` is driven by a ``clkbuf_16``
+and feeds 13 leaf drivers, twelve of them ``buf_16``: with sign-off's ss
+parasitics its wire holds 0.147 pF and the 13 inputs 0.169 pF. The tree
+builder and the sizing pass had taken leaf drivers from the buffer family,
+whose ``buf_16`` input is 0.0133 pF, where a ``clkbuf_16`` of the same drive
+has 0.0075 pF. On the estimates of the 4_1_cts database, giving each leaf
+driver the clock buffer of the smallest drive that keeps its transition took
+that net from 0.433 ns to 0.326 ns and the trunk nets over 0.33 ns from five
+to two, with the leaves' transitions unchanged; taking the rest of the
+tree's buffers into the clock family as well raised the estimated
+insertion by 0.17 ns and the estimated skew by 0.03 ns, and was not pursued.
+
+Routed and extracted as sign-off does, the trunk nets' transitions came out
+on average 7% above the estimates, and up to 35% above them on nets whose
+drawn trunk detours round the macros (``clknet_5_8_0_pix_clk``: 0.299 ns
+estimated, 0.403 ns routed, 1,202 um drawn over a half perimeter of
+785 um). The trunk aim was therefore lowered from 0.33 ns to 0.30 ns.
+
+The trials ran from the first build's placement in scratch copies at four
+threads, through the trunk stage, routing, the leaf balance and the fill,
+and were read by ``make clock-report`` on the extraction that matches
+sign-off's; the figures in the last two columns are sign-off's own
+(``signoff run ... --only slack,electrical,clocks``).
+
+========  =============================================  ========  ==========  ===========  ==========  ============  ==================
+trial     change                                         skew, ns  insertion,  clock        A-1 at ff,  clock slew    result
+                                                                   ns          transition,  ns          at tt, ps
+                                                                               ns
+========  =============================================  ========  ==========  ===========  ==========  ============  ==================
+E15       first build (sign-off SPEF)                    0.474     3.310       0.496        +0.080      148.9         reference
+E17       leaf drivers in the clock family, aim 0.33     0.425     3.273       0.403        +0.081      n/r           one pin over
+E18       E17 and a trunk aim of 0.30 ns                 0.418     3.261       0.395        +0.081      143.9         chosen
+E19       E18 and trunk nets over the aim cut in two     0.500     3.272       0.399        +0.076      n/r           skew over the aim
+E20       E18, leaves allowed up to 0.22 ns at ss        0.399     3.269       0.393        +0.083      183.8         61 pins over 150 ps
+========  =============================================  ========  ==========  ===========  ==========  ============  ==================
+
+E19 cut four trunk nets that stayed over the aim at the largest driver,
+each copy of the driver taking half the loads; their parents then carried
+the copies' inputs, and the balance, which moves registers only between
+leaves of one branch, could not close the 0.52 ns spread that this left.
+E20 met the skew aim, but leaves taken down to smaller clock buffers routed
+far over their estimates (183.8 ps at tt on
+``u_ingest.wr_data_q[57]$_DFF_P_/CLK``). E18, sign-off's slack, electrical
+and clocks groups: setup +0.619 ns, hold +0.099 ns, clock slew 143.9 ps;
+its setup and hold moved from the first build's recorded +0.488 ns and
++0.103 ns, and the cell area from 497,108 to 500,689 um2 (+0.7%). The flow
+of E18 was committed as 3c77836, and its figures, written by ``signoff run signoff/cfe.toml --only bench,
+size,placement,routing,power,slack,constrained,exceptions --record`` on the
+E18 build (whose flow files are those of the commit), as 2509951, so that
+``runs/signoff.csv`` holds the figures of the build to be released. The
+message of 2509951 says that the hold and area figures had moved by more
+than ``record`` allows; that is wrong. ``record`` allows 2% of a figure and,
+for a slack, 2% of the 12.5 ns period (0.25 ns), so every move was within
+it: setup +0.131 ns, hold -0.004 ns, area +0.7%, power -0.3%.
