@@ -99,8 +99,8 @@ the chip's grid can reach it:
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
 ======  ==========  ============  ===================
-VDD     6.15 mV     0.342%        1.658%
-VSS     5.95 mV     0.331%        1.669%
+VDD     6.14 mV     0.341%        1.659%
+VSS     5.92 mV     0.329%        1.671%
 ======  ==========  ============  ===================
 
 The worst drop lies at ``u_sram_b1c2.u_macro``, in the south row near the
@@ -139,14 +139,14 @@ balanced with the trunk drawn* are, with sign-off's own parasitics:
 =================================================================  =================
 figure                                                             value
 =================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, routed                2.836 to 3.310 ns
-``pix_clk`` skew over every sink, ss aged, routed                   0.474 ns
-``pix_clk`` arrival over every sink, tt, routed                     1.501 to 1.760 ns
-``pix_clk`` arrival over every sink, ff, routed                     1.048 to 1.225 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.852 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.552 ns
+``pix_clk`` arrival over every sink, ss aged, routed                2.842 to 3.261 ns
+``pix_clk`` skew over every sink, ss aged, routed                   0.418 ns
+``pix_clk`` arrival over every sink, tt, routed                     1.502 to 1.741 ns
+``pix_clk`` arrival over every sink, ff, routed                     1.048 to 1.208 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.843 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.549 ns
 ``pix_clk`` mean register arrival, ff, sign-off                    1.060 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.165 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.187 ns
 =================================================================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
@@ -322,10 +322,10 @@ Read-back
 In the hand-off of the layout of the run record *Release 1.2: spare cells
 and the clock tree balanced with the trunk drawn* every read passed, and all
 726 figures agreed to 0.1 ps in every mode and corner. Its ss view gave
-+0.488 ns of setup and its ff view +0.103 ns of hold, as sign-off did.
-``cfe.pg.v`` linked 477,760 cells with 1,815,616 supply pins, all on their
-nets, and its 149,184 port and connection lines equalled those of ``cfe.v``,
-with 438,838 fill and tap cells besides. The five reads take about
++0.619 ns of setup and its ff view +0.099 ns of hold, as sign-off did.
+``cfe.pg.v`` linked 477,317 cells with 1,813,844 supply pins, all on their
+nets, and its 149,256 port and connection lines equalled those of ``cfe.v``,
+with 438,352 fill and tap cells besides. The five reads take about
 two and a half minutes with ``THREADS=4``. The frame's paths:
 
 .. include:: integration_tables.inc
@@ -355,7 +355,7 @@ again, and the run in the bare folder stops because it cannot find them.
 Not read back: ``cfe.pg.v`` against the GDS in an LVS, the SPEF files in
 another extractor, the antenna figures of the abstract, and the views' arcs
 against flat timing of the netlist. An LVS with Magic and Netgen would take
-about as long as sign-off's LVS of the block (1,380 s in the run record
+about as long as sign-off's LVS of the block (893 s in the run record
 *Release 1.2: spare cells and the clock tree balanced with the trunk
 drawn*), whose extraction of the GDS in Magic alone takes about 12 minutes,
 so it is left to the chip's own LVS. Sign-off's LVS compares the

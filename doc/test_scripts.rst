@@ -413,8 +413,8 @@ line            content
 
 An instance belongs to the row whose sites hold its origin. Every list is
 sorted, so the same layout always gives the same bytes, whatever the order in
-which the DEF lists it. For the release 1.2 layout the file holds 477,760
-instances of 202 masters in 1,983 rows and eight macros in 75 KB, and it is
+which the DEF lists it. For the release 1.2 layout the file holds 477,317
+instances of 208 masters in 1,983 rows and eight macros in 75 KB, and it is
 written in about 5 s. That file is committed as ``release/base_fingerprint.txt``.
 
 ``make base-fingerprint-check`` fingerprints the current build in the same way,

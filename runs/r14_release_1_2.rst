@@ -7,7 +7,10 @@ parasitics that sign-off extracts with the trunk drawn. The RTL is the
 frozen a98ff77. Trials ran at four threads in scratch copies, each from the
 placement of the one before, and were read with the extraction that sign-off
 makes (OpenROAD on the routed DEF, the kit's max rules and contact
-resistances at ss). The signing run is recorded at the end.
+resistances at ss). Release 1.2 is the second build, the flow of 3c77836;
+its signing run, release run and hand-off are recorded at the end, after
+those of the first build (the flow of bbf92ce), which missed the clock
+transition limit.
 
 Latency map of release 1.1
 --------------------------
@@ -311,3 +314,169 @@ message of 2509951 says that the hold and area figures had moved by more
 than ``record`` allows; that is wrong. ``record`` allows 2% of a figure and,
 for a slack, 2% of the 12.5 ns period (0.25 ns), so every move was within
 it: setup +0.131 ns, hold -0.004 ns, area +0.7%, power -0.3%.
+
+Second build: signing run
+-------------------------
+
+``make signoff THREADS=4`` ran in a clean clone of commit 3f61805 (the flow
+of 3c77836; the commits after it add only records and documents) with
+``build/`` empty: synthesis to GDS in 6 minutes 22 seconds of stage time,
+the whole sign-off command with every group (the decks included,
+``record`` compared against ``runs/signoff.csv`` as 2509951 wrote it), then
+every project script. By the times of its files it took about 32 minutes,
+and make reported no error. Sign-off, in 1,448 s:
+
+::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 2 s
+    PASS  size         2 of 2 items passed, 7 s
+    PASS  structure    7 of 7 items passed, 27 s
+    PASS  equiv        6 of 6 items passed, 65 s
+    PASS  bench        14 of 14 items passed, 68 s
+    PASS  antenna      1 of 1 items passed, 114 s
+    PASS  coverage     3 of 3 items passed, 133 s
+    PASS  crossings    7 of 7 items passed, 134 s
+    PASS  placement    4 of 4 items passed, 140 s
+    PASS  grid         7 of 7 items passed, 159 s
+    PASS  macros       7 of 7 items passed, 175 s
+    PASS  gatesim      20 of 20 items passed, 181 s
+    PASS  mutants      2 of 2 items passed, 212 s
+    PASS  parasitics   3 of 3 items passed, 220 s
+    PASS  electrical   19 of 19 items passed, 221 s
+    PASS  corners      12 of 12 items passed, 221 s
+    PASS  slack        48 of 48 items passed, 221 s
+    PASS  power        4 of 4 items passed, 246 s
+    PASS  constrained  19 of 19 items passed, 301 s
+    PASS  clocks       16 of 16 items passed, 301 s
+    PASS  exceptions   3 of 3 items passed, 302 s
+    PASS  sdc          23 of 23 items passed, 302 s
+    PASS  ir           2 of 2 items passed, 412 s
+    PASS  routing      6 of 6 items passed, 453 s
+    PASS  rtl          7 of 7 items passed, 457 s
+    PASS  lvs          10 of 10 items passed, 893 s
+    PASS  drc          3 of 3 items passed, 1448 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``signoff/pending`` is empty. The worst paths and the clock pin slew:
+
+::
+
+    setup/func/ss_100C_1v60 0.61918 ns, u_background.dev_q[27]$_DFFE_PN0P_/Q to u_background.product_high_q[47]$_DFF_P_/D
+    setup/shift/ss_100C_1v60 1.4288 ns, pix_rst_n to u_image_out.is_data_q[10]$_SDFF_PP0_/D
+    hold/func/ff_n40C_1v95 0.099452 ns, u_window_c3.row_p3_q[2]$_DFF_P_/Q to u_window_c3.result_row_q[2]$_DFF_P_/D
+    hold/func/ss_100C_1v60 0.35545 ns, scan_in[2] to u_ingest.copy_q[208]$_DFFE_PP_/SCD
+    slew/func/tt_025C_1v80 143.89 ps (at most 150), u_window_c0.previous_row_q[94]$_DFF_P_/CLK; 0 of 9443 pins over
+    port_skew/func/ss_100C_1v60/pix_clk 0.22584 ns (at most 0.5), 0 of 613 port registers over
+
+The worst setup path is the background unit's deviation product; the worst
+hold path is a short register-to-register hop in the fourth window unit at
+ff. The equivalence of the RTL rests on 20,000 random
+cycles for 94 of 28,973 compare points (release 1.1: 95).
+
+The project's scripts, with the clock report and the trunk parasitics check
+on sign-off's own SPEF files, all passed:
+
+::
+
+    floorplan check: 0 failed
+    pass  64 spare clusters of 1024 cells
+    spare cells by type: a21oi 64, and2 64, buf 64, diode 128, inv 128, mux2 64, nand2 128, nor2 128, or2 64, sdff 64, tie 64, xor2 64
+    pass  spare grid pitch 206.3 um across, 198.2 um in the band (15 x 5 tiles and two strips)
+    pass  farthest of 9443 registers from a spare cluster 144.8 um (u_ahb_regs.error_first_q$_DFF_PN0_), at most 150 um
+    pass  ss_100C_1v60 pix_clk insertion 3.261 ns over 8608 register and 16 macro clock pins, at most 3.5
+    pass  ss_100C_1v60 pix_clk skew 0.418 ns (2.842 to 3.261), at most 0.6
+    pass  ss_100C_1v60 clock transition 0.395 ns at clkbuf_leaf_30_pix_clk/A, 0 pins over 0.40, on 608 clock nets
+    pass  ss_100C_1v60 u_sram_b1c2.u_macro/clk0: 26 capture registers of dout0, worst +0.3660 ns at u_window_c2.dout0_bank1_capture_q[1]$_DFF_P_, at least 0
+    pass  ff_n40C_1v95 u_sram_b0c3.u_macro/clk1: 26 capture registers of dout1, worst +0.0807 ns at u_window_c3.dout1_bank0_capture_q[25]$_DFF_P_, at least 0
+    clock report ss_100C_1v60: 0 failed
+    clock report ff_n40C_1v95: 0 failed
+    clock trunk report: 177 trunk nets, 177 pass, 0 fail
+    pass  trunk parasitics: 177 trunk nets with R and C within the band in ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95
+    list scan flops 9443, listed 9443, without scan 0, spare flops off the chains 64, pixel chain spread 0.1%
+    SCAN PASS
+    bad_cut_chain: caught on the cut chain alone, as it must be, 0.7 s
+    scan_shift: all checks passed; files in build/checks/scan
+    xcheck: all runs passed; logs in build/checks/xcheck
+    check_grade: PASS
+
+The leaf balance after routing made 31 leaf changes and routed 10 leaf
+nets again; the trunk stayed as drawn (177 nets kept through both routers,
+0 routing violations with the trunk as routed wiring). The figures equal
+those that the trial E18 gave and that 2509951 recorded, since the flow and
+thread count are the same.
+
+Second build: before and after
+------------------------------
+
+=====================================================  ==============  ==============
+figure                                                 release 1.1     release 1.2
+=====================================================  ==============  ==============
+setup, func, ss aged                                   +0.736 ns       +0.619 ns
+setup, shift, ss aged                                  +1.803 ns       +1.429 ns
+hold, ff aged                                          +0.122 ns       +0.099 ns
+pix_clk insertion, every sink, sign-off's ss SPEF      3.083 ns        3.261 ns
+pix_clk skew, every sink, sign-off's ss SPEF           0.555 ns        0.418 ns
+skew margin to the 0.6 ns cap                          0.045 ns        0.182 ns
+clock transition at ss, worst (limit 0.40 ns)          0.424 ns        0.395 ns
+clock pin slew at tt                                   146.6 ps        143.9 ps
+read-port hold (A-1), worst at ff                      +0.075 ns       +0.081 ns
+trunk nets, all passing the trunk report               150             177
+placed cells                                           37,684          38,957
+spare cells                                            0               1,024
+cell area                                              495,379 um2     500,689 um2
+wire length                                            2.844 m         2.850 m
+power at the workload                                  128.28 mW       128.84 mW
+IR drop, VDD                                           0.340%          0.341%
+=====================================================  ==============  ==============
+
+Setup lost 0.117 ns and hold 0.023 ns against release 1.1; both keep their
+margins (+0.62 ns and +0.10 ns), and the cause of the setup move was not
+traced beyond the worst path above. The read-port hold of review A-1 gained
+0.006 ns at ff. Insertion rose by 0.18 ns and keeps 0.24 ns to the 3.5 ns
+cap; the trials above show the steps that moved it (the tree built on the
+slow extraction rules' estimates, the split leaves), and it was not traced
+further.
+
+Second build: base fingerprint
+------------------------------
+
+``make base-fingerprint`` on the signing build wrote the committed
+``release/base_fingerprint.txt`` (ff5d84a), which replaces that of the first
+build. Checked against it, the same build passes and the moved-cell case
+fails::
+
+    base fingerprint: pass, 477317 instances in 1983 rows and 8 macros equal release/base_fingerprint.txt
+    FAIL  macros and other instances outside the rows: committed 8 27ecf50e..., current 9 7d17e150...
+          outside the rows, current: clkbuf_0_pix_clk sky130_fd_sc_hd__inv_12 460 1914880 N
+    FAIL  overall: committed 139c8c45..., current 7df1c60e...
+    base fingerprint: FAIL, 3 differences from release/base_fingerprint.txt
+
+Second build: release run and hand-off
+--------------------------------------
+
+``signoff run signoff/cfe.toml --release --out build/signoff/release`` on
+the signing build took 22 minutes 36 seconds (1,356 s)::
+
+    PASS  lvs          10 of 10 items passed, 846 s
+    PASS  drc          3 of 3 items passed, 1350 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Every other group passed as in the signing run. ``make handoff`` then wrote
+every view from the build's routed database in 200 s, and its
+``make handoff-check`` passed every read::
+
+    pass  grade: grade_setup.tcl ran in a bare folder from PDK_ROOT and FLOW_HOME alone, and wrote grade.tcl and clock_trunk.tcl as in the hand-off
+    pass  gds: top cell cfe, 364 pins of the abstract, each labelled on its own pin shape
+    pass  views ss_100C_1v60: 362 signal pins alike in the abstract and the timing view, paths through the block timed
+    pass  sdc func ss_100C_1v60: 726 figures equal (largest difference 0.0001 ns), setup 0.6192 ns, hold 0.3554 ns
+    pass  sdc func ff_n40C_1v95: 726 figures equal (largest difference 0.0001 ns), setup 4.2728 ns, hold 0.0995 ns
+    pass  netlist cfe.pg.v: 477317 cells linked, 1813844 supply pins on VDD and VSS, ...
+    handoff check: pass
+
+``make integration-tables`` rewrote ``doc/integration_tables.inc`` from
+this hand-off, and the layout and trunk pictures were redrawn from its DEF.

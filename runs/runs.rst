@@ -12,8 +12,11 @@ working tree on the way to the named commit, whose layout is the last build
 of r10, and the rows of r12 are scratch builds on the way to 5b39a36. Row
 r13a is the first signing run of release 1.1, whose trunk parasitics check
 failed. Row r14a is a signing run of release 1.2 stopped when sign-off's
-clock slew check failed; the trials before r14 ran in scratch copies and are
-listed in its record. Every SRAM path figure is an estimate, since the macro has only a
+clock slew check failed. Rows r14b and r14c are the two signing runs of the
+first build of release 1.2 (the flow of bbf92ce; c2c549b adds only records),
+which failed on the clock transition; row r14 is the signing run of the
+second build (the flow of 3c77836), which is release 1.2. The trials before
+r14 ran in scratch copies and are listed in its record. Every SRAM path figure is an estimate, since the macro has only a
 typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -35,5 +38,7 @@ r12    5b39a36   routed x5        n/r       n/r       n/r        0         0-42 
 r13a   5b39a36   sign-off         +0.625    0         +0.049     0         0      495,379      ``r13_signing_1_1.rst``
 r13    856d282   sign-off         +0.736    0         +0.122     0         0      495,379      ``r13_signing_1_1.rst``
 r14a   e7456ee   sign-off, part   n/r       n/r       n/r        0         0      n/r          ``r14_release_1_2.rst``
-r14    bbf92ce   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
+r14b   bbf92ce   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
+r14c   c2c549b   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
+r14    3f61805   sign-off         +0.619    0         +0.099     0         0      500,689      ``r14_release_1_2.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
