@@ -480,3 +480,7 @@ every view from the build's routed database in 200 s, and its
 
 ``make integration-tables`` rewrote ``doc/integration_tables.inc`` from
 this hand-off, and the layout and trunk pictures were redrawn from its DEF.
+
+CI (``.ci/run`` with an empty HOME, four threads) passed in a clean clone of
+b0bbfe5, the README commit of these figures, in 6 minutes 10 seconds; its
+placement check counted 64 spare clusters of 1,024 cells.

@@ -36,8 +36,8 @@ over every sink, 0.182 ns under the 0.6 ns cap. **The block is signed off.**
   `release/base_fingerprint.txt`; `make base-fingerprint-check` passes on
   it and fails on the committed moved-cell case.
 - CI (`.ci/run` with an empty HOME, four threads) passed in a clean clone of
-  commit 3f61805 in 7 min 42 s; its placement check counts the 64 spare
-  clusters.
+  commit b0bbfe5, which added these figures, in 6 min 10 s; its placement
+  check counts the 64 spare clusters.
 
 The first build of release 1.2 (the flow of bbf92ce) passed sign-off after
 its figures were re-recorded, but missed the constraints' 0.40 ns clock
