@@ -426,3 +426,22 @@ signoff: gds
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
 	exit $$status
+
+# release 1.3 change: the patches of eco/ applied to copies of the frozen
+# sources, which stay as released
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
+
+$(ECO)/stamps/src.key: FORCE
+	$(call content_key,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py tb/*.sv))
+
+$(ECO_SRC)/done: $(ECO)/stamps/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/done
