@@ -210,8 +210,9 @@ Record layout
 =============
 
 Beats ``1 + 3c``, ``2 + 3c`` and ``3 + 3c`` belong to channel ``c``. Bits that
-the tables do not name are zero, ``ev_data[63:60]`` included. The fields are
-defined in the specification's *Accumulators* and *Co-occurrence*.
+the tables do not name are zero, so bits 63:60 are zero in beats 1 to 12. The
+fields are defined in the specification's *Accumulators*, *Clipped pixels* and
+*Co-occurrence*.
 
 Beat 0, header:
 
@@ -223,7 +224,11 @@ bits     field
 27:24    ``COOC_LEVELS``
 43:28    record index, counting records sent since the pixel reset, from 0,
          modulo 65,536
+63:60    clipped flags, bit ``60 + c`` set when any of the tile's 1,024
+         pixels of channel ``c`` is 4,095, masked or not
 =======  ======================================================
+
+Release 1.2 gives zero in bits 63:60 of every beat.
 
 Beat ``1 + 3c``, intensity:
 
@@ -267,7 +272,7 @@ pixel side. A write to a read-only register is ignored with OKAY.
 =======  ==========  ======  ===============  ===========================================
 address  name        access  reset            content
 =======  ==========  ======  ===============  ===========================================
-0x000    ``ID``      RO      0xCFE1_00G0      block identifier, ``COOC_LEVELS`` (G)
+0x000    ``ID``      RO      0xCFE1_00G1      block identifier, ``COOC_LEVELS`` (G), revision
 0x004    ``CTRL``    RW      0x0000_0003      background update shift
 0x008    ``COMMIT``  WO      0x0000_0000      commit and restart
 0x00C    ``STATUS``  RO      0x0001_0000      sequence numbers and snapshot state
@@ -311,6 +316,13 @@ Fields
      - RO
      - G
      - ``COOC_LEVELS`` of the build, 6 to 10
+   * - ``ID``
+     - 3:0
+     - revision
+     - RO
+     - 1
+     - block revision, constant: 1 from release 1.3, which carries the
+       clipped flags in the record header, and 0 in release 1.2 and earlier
    * - ``CTRL``
      - 2:0
      - ``bg_shift``
@@ -495,6 +507,10 @@ cases below can meet on one register or resource. Each row gives the outcome.
    * - ``ev_ready`` low inside a record
      - the beat waits, and nothing else changes until the record buffer must
        take the next record
+   * - record waiting in the record buffer or at the port while the next
+       tile's pass runs
+     - the record keeps the clipped flags of its own tile, and the next
+       record gets those of the next tile
    * - a beat taken at the third rising edge after ``pix_rst_n`` asserts (on
        ``of_*``, ``is_*`` or ``ev_*``)
      - the transfer completes at the port, and the tile, image-store transfer

@@ -17,6 +17,9 @@ cycles in sustained operation, which is about 72,000 cells per second.
 Ports, registers, the record layout and the ordering rules at every port are
 given in the interface document (*cfe interface*). This document gives the
 function, the memories, the clocks and resets, the floorplan and the budgets.
+Both describe release 1.3, which differs from release 1.2 at the ports only in
+the clipped-pixel flags of the record header and the revision field of
+``ID``.
 
 Function
 ========
@@ -147,6 +150,36 @@ sum of squares     34     sum of ``p^2``, by a two-stage 12 x 12 multiplier
 peak               12     largest ``p``, 0 when no pixel is masked
 spots              10     count of spots
 =================  =====  =================================================
+
+Clipped pixels
+--------------
+
+A pixel at 4,095, the full-scale code of its channel, is clipped, so the
+channel's intensity, sum of squares and peak understate the cell. Each
+channel's accumulator keeps a clipped flag for the tile:
+
+- the flag is 1 when at least one of the tile's 1,024 pixels of that channel
+  is 4,095, and 0 otherwise;
+- every pixel counts, the border included, whatever its raw and dilated masks
+  and the threshold, so a clipped pixel outside the mask sets the flag as one
+  inside it does;
+- a pixel at 4,094 or below never sets it.
+
+The flag restarts at the first pixel of every pass and then collects the
+tile's later pixels. It describes its own tile alone: a clean tile after a
+clipped one gives a flag of 0, and nothing of a tile that was dropped, or of
+a pass or record cut by a pixel reset, reaches a later record. The first
+record after a pixel reset therefore carries the flags of its own tile only.
+A record cut by a pixel reset carries its own tile's flags in its header, if
+the header was sent before the cut. The flags of the four channels travel with
+the other results into the record buffer and go out in bits 63:60 of the
+record's header beat (bit ``60 + c`` for channel ``c``). A record that
+waits in the record buffer or at the port keeps its own flags while the next
+pass runs. The other twelve beats carry zero in bits 63:60.
+
+Release 1.2 and earlier keep no flags. Their records carry zero in bits 63:60
+of every beat, and their ``ID[3:0]`` reads 0 where release 1.3 reads 1.
+Software reads the revision to know whether the header carries the flags.
 
 Co-occurrence
 -------------
