@@ -18,6 +18,14 @@ PLACED_DEF = $(BUILD)/cfe_placed.def
 
 include tools/tools.mk
 
+# The base is built at the thread count recorded with its fingerprint, because
+# placement repeats exactly only at the same count.
+BASE_FINGERPRINT ?= release/base_fingerprint.txt
+BASE_THREADS := $(shell sed -n 's/^threads \([0-9][0-9]*\)$$/\1/p' $(BASE_FINGERPRINT))
+ifeq ($(BASE_THREADS),)
+$(error no thread count in $(BASE_FINGERPRINT))
+endif
+
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
 RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
@@ -77,7 +85,7 @@ $(STAMPS)/$(1).key: $(2) FORCE
 
 $(RESULTS)/$(1).odb: $(STAMPS)/$(1).key
 	mkdir -p $(REPORTS)
-	/usr/bin/time -f "$(1) %e s" -o $(REPORTS)/$(1).time $(ORFS_RUN) do-$(1) $(4)
+	/usr/bin/time -f "$(1) %e s" -o $(REPORTS)/$(1).time $$(ORFS_RUN) do-$(1) $(4)
 endef
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FUNC)
@@ -137,6 +145,12 @@ $(BUILD)/cfe_placed.png: $(PLACED_DEF)
 	DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath $@) SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/layout_image.tcl
 
 .PHONY: synth units floorplan place cts route gds ci-flow def image check-floorplan
+
+$(NETLIST) $(BUILD)/units/unit_cells.txt $(RESULTS)/%.odb: override THREADS = $(BASE_THREADS)
+
+# the final database, written by the last stage beside its own
+$(RESULTS)/6_final.odb: $(RESULTS)/6_1_fill.odb
+	test -s $@
 synth: $(NETLIST)
 units: $(BUILD)/units/unit_cells.txt
 floorplan: $(RESULTS)/2_4_floorplan_pdn.odb
@@ -147,9 +161,16 @@ gds: $(BUILD)/final/cfe.def $(BUILD)/final/cfe.gds
 def: $(PLACED_DEF)
 image: $(BUILD)/cfe_placed.png
 
+# the layout that the project's checks read; the change overrides these
 CHECK_LAYOUT ?= $(PLACED_DEF)
+CHECK_DB ?= $(RESULTS)/6_final.odb
+CHECK_DEF ?= $(BUILD)/final/cfe.def
+CHECK_CHAINS ?= $(SCAN_CHAINS)
+CHECK_SYNTH ?= $(NETLIST)
+CHECK_REPORTS ?= $(REPORTS)
+CHECK_OUT ?= build/checks
 check-floorplan: $(CHECK_LAYOUT)
-	CHECK_DEF=$(abspath $(CHECK_LAYOUT)) CHECK_CHAINS=$(abspath $(SCAN_CHAINS)) CHECK_OUTLINE=$(abspath $(REPORTS)/outline.txt) \
+	CHECK_DEF=$(abspath $(CHECK_LAYOUT)) CHECK_CHAINS=$(abspath $(CHECK_CHAINS)) CHECK_OUTLINE=$(abspath $(REPORTS)/outline.txt) \
 	    CHECK_CONFIG=$(abspath flow/config.mk) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
 	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
 
@@ -162,14 +183,15 @@ ci-flow: $(BUILD)/cfe_gp.def
 
 # the project's own checks beside sign-off
 .PHONY: check-grade xcheck scan-shift
-check-grade: $(NETLIST)
-	CHECK_NETLIST=$(NETLIST) GRADE_DIR=$(GRADE_DIR) $(STA) -no_init -exit scripts/check_grade.tcl
+check-grade: $(CHECK_SYNTH)
+	CHECK_NETLIST=$(CHECK_SYNTH) GRADE_DIR=$(GRADE_DIR) $(STA) -no_init -exit scripts/check_grade.tcl
 
-xcheck: $(NETLIST)
-	SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
+xcheck: $(CHECK_SYNTH)
+	SYNTH_NETLIST=$(CHECK_SYNTH) XCHECK_DIR=$(CHECK_OUT)/xcheck SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
-scan-shift: $(BUILD)/final/cfe.def
-	SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) SRAM_LEF=$(abspath $(SRAM_LEF)) scripts/scan_shift.sh $(BUILD)/final/cfe.def $(SCAN_CHAINS)
+scan-shift: $(CHECK_DEF)
+	SCAN_DIR=$(CHECK_OUT)/scan SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) SRAM_LEF=$(abspath $(SRAM_LEF)) \
+	    scripts/scan_shift.sh $(CHECK_DEF) $(CHECK_CHAINS)
 
 # continuous integration
 .PHONY: ci
@@ -331,15 +353,15 @@ $(BUILD)/parasitics/%.spef: $(BUILD)/final/cfe.def
 # them (CLOCK_SPEF_DIR=build/signoff/cfe/parasitics), else the same extraction
 CLOCK_CORNERS = ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 CLOCK_SPEF_DIR ?= $(BUILD)/parasitics
-CLOCK_REPORT_ENV = DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) \
-    REPORT_DIR=$(abspath $(REPORTS)) REPORT_COMMAND="make clock-report $(MAKEOVERRIDES)" CHECK_EDITS=$(CHECK_EDITS) \
+CLOCK_REPORT_ENV = DB_IN=$(abspath $(CHECK_DB)) SDC_IN=$(abspath $(SDC_FUNC)) \
+    REPORT_DIR=$(abspath $(CHECK_REPORTS)) REPORT_COMMAND="make clock-report $(MAKEOVERRIDES)" CHECK_EDITS=$(CHECK_EDITS) \
     INSERTION_LIMIT=3.5 SKEW_LIMIT=0.6 HOLD_UNCERTAINTY=0.05 CLOCK_SLEW_LIMIT=0.40
 
 .PHONY: clock-report
 clock-report: PNR_ROLE = $$role
-clock-report: $(RESULTS)/6_final.odb $(if $(filter $(BUILD)/parasitics,$(CLOCK_SPEF_DIR)),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/parasitics/$(corner).spef))
-	mkdir -p $(REPORTS)
-	rm -f $(REPORTS)/clock_insertion.txt $(REPORTS)/clock_arrivals_*.txt
+clock-report: $(CHECK_DB) $(if $(filter $(BUILD)/parasitics,$(CLOCK_SPEF_DIR)),$(foreach corner,$(CLOCK_CORNERS),$(BUILD)/parasitics/$(corner).spef))
+	mkdir -p $(CHECK_REPORTS)
+	rm -f $(CHECK_REPORTS)/clock_insertion.txt $(CHECK_REPORTS)/clock_arrivals_*.txt
 	status=0; \
 	for corner in ss_100C_1v60:slow tt_025C_1v80:typical ff_n40C_1v95:fast; do \
 	    role=$${corner#*:}; corner=$${corner%:*}; \
@@ -354,10 +376,10 @@ clock-report: $(RESULTS)/6_final.odb $(if $(filter $(BUILD)/parasitics,$(CLOCK_S
 # "Clock tree". It reads the final database rather than the DEF, in the layout
 # tool with the slow corner's timing views, which trace the trees.
 .PHONY: trunk-report
-trunk-report: $(RESULTS)/6_1_fill.odb
-	mkdir -p $(REPORTS)
-	DB_IN=$(abspath $(RESULTS)/6_final.odb) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
-	    TRUNK_LANDING=0.97 CHECK_EDITS=$(CHECK_EDITS) REPORT_OUT=$(abspath $(REPORTS))/clock_trunk.txt \
+trunk-report: $(CHECK_DB)
+	mkdir -p $(CHECK_REPORTS)
+	DB_IN=$(abspath $(CHECK_DB)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    TRUNK_LANDING=0.97 CHECK_EDITS=$(CHECK_EDITS) REPORT_OUT=$(abspath $(CHECK_REPORTS))/clock_trunk.txt \
 	    $(PNR_SCRIPT) scripts/clock_trunk_report.tcl
 
 # the trunk's special wiring on the globally routed database, checked against
@@ -377,13 +399,13 @@ TRUNK_SPEF_EDIT ?=
 # per-cut resistance of the kit's contacts in ohms, which the technology LEF lacks
 TRUNK_VIA_OHMS = mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38
 .PHONY: trunk-parasitics
-trunk-parasitics: $(RESULTS)/6_1_fill.odb
-	mkdir -p $(REPORTS)
-	DB_IN=$(abspath $(RESULTS)/6_final.odb) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+trunk-parasitics: $(CHECK_DB)
+	mkdir -p $(CHECK_REPORTS)
+	DB_IN=$(abspath $(CHECK_DB)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
 	    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef TRUNK_WIDTH=0.60 TRUNK_BAND=3 \
 	    TRUNK_VIA_OHMS="$(TRUNK_VIA_OHMS)" SPEF_EDIT=$(if $(TRUNK_SPEF_EDIT),$(abspath $(TRUNK_SPEF_EDIT))) \
 	    SPEF_FILES="$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(corner)=$(abspath $(TRUNK_SPEF_DIR))/$(corner).spef)" \
-	    REPORT_OUT=$(abspath $(REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
+	    REPORT_OUT=$(abspath $(CHECK_REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
 
 # Fingerprint of the base layers of the routed layout, and its comparison with
 # the one committed at release. The layout is checked rather than named as a
@@ -392,14 +414,13 @@ trunk-parasitics: $(RESULTS)/6_1_fill.odb
 # BASE_REFERENCE_LAYOUT a DEF of the committed fingerprint's layout, which names
 # the instances in the rows that differ.
 BASE_LAYOUT ?= $(BUILD)/final/cfe.def
-BASE_FINGERPRINT ?= release/base_fingerprint.txt
 BASE_LAYOUT_EDIT ?=
 BASE_REFERENCE_LAYOUT ?=
 .PHONY: base-fingerprint base-fingerprint-check
 base-fingerprint:
 	test -s $(BASE_LAYOUT) || { echo "base fingerprint: $(BASE_LAYOUT) is missing"; exit 1; }
 	mkdir -p $(REPORTS)
-	python3 scripts/base_fingerprint.py write $(BASE_LAYOUT) $(REPORTS)/base_fingerprint.txt
+	python3 scripts/base_fingerprint.py write $(BASE_LAYOUT) $(REPORTS)/base_fingerprint.txt --threads $(BASE_THREADS)
 
 base-fingerprint-check:
 	test -s $(BASE_LAYOUT) || { echo "base fingerprint: $(BASE_LAYOUT) is missing"; exit 1; }
@@ -445,3 +466,50 @@ $(ECO_SRC)/done: $(ECO)/stamps/src.key
 
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/done
+
+# the patched RTL, synthesized as the netlist that equivalence compares with
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_NETLIST = $(ECO)/synth/cfe.v
+
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_SRC)/done $(GRADE_DIR)/done $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(@D) $(ECO)/reports
+	/usr/bin/time -f "synth %e s" -o $(ECO)/reports/synth.time $(SYNTH_ENV) SYNTH_UNITS="" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# The change is made on the rebuilt release 1.2 layout, and only once the
+# rebuild matches the committed fingerprint.
+ECO_RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/eco
+ECO_REPORTS = $(ECO)/reports
+
+$(ECO)/base_fingerprint.ok: $(BUILD)/final/cfe.def $(BASE_FINGERPRINT)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory base-fingerprint-check
+	touch $@
+
+# pixel-clock leaves of the base with their room, at ss and tt
+$(ECO)/plan/leaves_%.txt: PNR_ROLE = $$role
+$(ECO)/plan/leaves_%.txt: $(RESULTS)/6_final.odb $(BUILD)/parasitics/%.spef flow/eco_leaves.tcl
+	mkdir -p $(@D)
+	case $* in ss_*) role=slow;; tt_*) role=typical;; *) echo "no role for $*"; exit 1;; esac; \
+	CLOCK_CORNER=$* DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(BUILD)/parasitics/$*.spef) \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" LEAVES_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_leaves.tcl > $(@D)/leaves_$*.log 2>&1 || { tail -5 $(@D)/leaves_$*.log; exit 1; }
+
+# the change mapped onto spare cells, and its connection edits
+$(ECO)/plan/edits.txt: $(ECO)/base_fingerprint.ok $(ECO)/plan/leaves_ss_100C_1v60.txt $(ECO)/plan/leaves_tt_025C_1v80.txt \
+        flow/eco_plan.py $(BUILD)/final/cfe.def $(SCAN_CHAINS)
+	mkdir -p $(ECO_REPORTS)
+	python3 flow/eco_plan.py --def-in $(BUILD)/final/cfe.def \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
+	    --leaves-slow $(ECO)/plan/leaves_ss_100C_1v60.txt --leaves-typical $(ECO)/plan/leaves_tt_025C_1v80.txt \
+	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt
+
+$(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
+	mkdir -p $(@D)
+	DB_IN=$(abspath $(RESULTS)/6_final.odb) EDITS_IN=$(abspath $<) NETS_OUT=$(abspath $(@D))/nets.txt DEF_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
+	grep "^eco change" $(@D)/change.log

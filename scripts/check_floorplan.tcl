@@ -371,6 +371,7 @@ foreach inst [$block getInsts] {
 result [expr {[dict size $clusters] > 0}] "[dict size $clusters] spare clusters of [tcl::mathop::+ 0 {*}[dict values $by_type]] cells"
 puts "spare cells by type: [join [lmap {type count} $by_type {format "%s %d" $type $count}] {, }]"
 set bad_mix {}
+set used [dict create]
 set bad_status {}
 set bad_tie {}
 set cluster_centres {}
@@ -419,6 +420,27 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
     }
     foreach inst [dict get $clusters $cluster] {
         regexp {^spare_\d+_\d+_([a-z0-9]+)_\d+$} [$inst getName] -> type
+
+        # a spare that a change uses has an input off the tie or a connected output
+        set in_use 0
+        foreach iterm [$inst getITerms] {
+            set mterm [$iterm getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND} || $type eq "tie"} continue
+            set net [$iterm getNet]
+            if {$net ne "NULL" && $net ne $tie_net} {
+                set in_use 1
+            }
+        }
+        if {$in_use} {
+            dict lappend used $type [$inst getName]
+            foreach iterm [$inst getITerms] {
+                set mterm [$iterm getMTerm]
+                if {[$mterm getSigType] ni {POWER GROUND} && [$mterm getIoType] eq "INPUT" && [$iterm getNet] eq "NULL"} {
+                    lappend bad_tie "[$inst getName]/[$mterm getName] in use but left open"
+                }
+            }
+            continue
+        }
         foreach iterm [$inst getITerms] {
             set mterm [$iterm getMTerm]
             if {[$mterm getSigType] in {POWER GROUND}} continue
@@ -437,7 +459,10 @@ foreach cluster [lsort -dictionary [dict keys $clusters]] {
 }
 result [expr {![llength $bad_mix]}] "spare cluster mix[expr {[llength $bad_mix] ? ": [lrange $bad_mix 0 5]" : ""}]"
 result [expr {![llength $bad_status]}] "spare cells FIXED[expr {[llength $bad_status] ? ": [lrange $bad_status 0 5]" : ""}]"
-result [expr {![llength $bad_tie]}] "spare inputs on their cluster's tie low, outputs, HI and diodes open[expr {[llength $bad_tie] ? ": [lrange $bad_tie 0 5]" : ""}]"
+result [expr {![llength $bad_tie]}] "unused spare inputs on their cluster's tie low, outputs, HI and diodes open[expr {[llength $bad_tie] ? ": [lrange $bad_tie 0 5]" : ""}]"
+set used_count [tcl::mathop::+ 0 {*}[lmap {type names} $used {llength $names}]]
+set spare_count [tcl::mathop::+ 0 {*}[dict values $by_type]]
+puts "spare cells in use: $used_count of $spare_count, [expr {$spare_count - $used_count}] unused[expr {$used_count ? " ([join [lmap {type names} $used {format "%s %d" $type [llength $names]}] {, }])" : ""}]"
 
 # grid pitch over the band and strips, clusters at both ends of the band, and the farthest register
 if {$band_high > $band_low && [llength $cluster_centres]} {
