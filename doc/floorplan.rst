@@ -485,6 +485,108 @@ balance. Antennas on the new nets are repaired only with the cluster's
 diodes and by moving wire to another layer, since a diode inserted by the
 router would be a change of the base layers.
 
+Routing a change
+~~~~~~~~~~~~~~~~
+
+Once the change script has edited the connectivity, ``flow/eco_route.tcl``
+routes the nets that it touched and nothing else. Every other net keeps its
+wiring exactly, the clock trunk included, and the supply nets keep theirs
+with all of met5 and via4. The stage runs in the layout tool like the other
+flow scripts and takes its inputs from the environment.
+
+================================  ==============================================
+Variable                          Meaning
+================================  ==============================================
+``ECO_DEF_IN``                    DEF of the changed layout; the listed nets may
+                                  carry their old wiring or none
+``ECO_NETS``                      the touched nets, one per line, named as in
+                                  the DEF
+``ECO_TECH_LEF``                  technology LEF
+``ECO_LEF_FILES``                 cell and SRAM LEFs (the grade's SRAM copy,
+                                  which has antenna values)
+``ECO_FILL_CONFIG``               the platform's fill rules (``fill.json``)
+``ECO_TRUNK_CLEARANCE``           0.60 um, the trunk's clearance on met3 and met4
+``ECO_ANTENNA_LAYERS``            layer ranges for antenna repair, in order
+                                  (``met1-met3 met1-met2``)
+``ECO_THREADS``                   thread count of the routers, 4
+``ECO_ROUTE_HOOK_TCL``            the layout tool's own commands,
+                                  ``tools/eco_route_hook.tcl``
+``ECO_WORK_DIR``                  folder of the session's DEFs and reports
+``ECO_DEF_OUT``, ``ECO_REPORT``   the changed DEF and the stage's report
+================================  ==============================================
+
+The detailed router moves wires that are already in the design to make way
+for new ones, whatever their wire type or dont_touch mark, and FIXED wires
+stall it. The stage therefore routes in a session of its own, read from DEF,
+in which every net but the listed ones is a special net and its wires and
+vias are special wiring of exactly the same shapes. ``flow/eco_def.py``
+writes that DEF, leaves the metal fill out of it and strips the listed nets'
+old wiring. The session stands the trunk stage's bands beside every met3 and
+met4 shape of each net with the ``clock_trunk`` rule, because held wiring
+alone would let a new wire come to 0.30 um of the trunk. It routes the
+listed nets on met1 to met4 and takes the bands out again. A listed trunk net
+stops the stage before routing, since the trunk is drawn only by its own
+stage.
+
+A routed net that breaks an antenna rule is routed again on met1 to met3,
+and then on met1 to met2. Its long runs then lie on a layer whose etch
+already joins the driver. A net that still breaks the rule fails the stage,
+and the change script connects a spare diode to it and calls the stage
+again.
+
+Only the listed nets' wiring is copied from the session into the input DEF,
+under the input's own connection lines. Fill shapes within 3 um of a new
+wire or via on the same layer are removed, the space that the fill step
+keeps from every other shape (``space_to_non_fill``). The freed area is not
+filled again. The stage then reads its own output back and fails on any of
+the following:
+
+* a design rule violation of a routed net, with the bands in place;
+* any design rule violation of the whole layout without them;
+* an open or dead end in any net's wiring, which shows an unreachable pin or
+  a net whose pins changed but is not listed;
+* an antenna violation on a routed net;
+* a new met3 or met4 shape closer than 0.60 um to a trunk shape;
+* any difference from the input outside the listed nets' wiring and the
+  removed fill, compared section by section and net by net as text.
+
+The report gives each net's wire length by layer, these checks and the run
+time. Violations between held wiring and the bands are counted apart and
+not judged, because the bands bind new wiring alone. With the thread count
+fixed the output repeats byte for byte.
+
+``tests/cases/eco_route/nets.txt`` lists 21 nets of the release 1.2 layout:
+two clock leaf nets, seven signal nets that run 0.91 um from trunk wires on
+met3 and met4, the two longest nets (1,255 um and 1,168 um), the tie net of a
+spare cluster, six nets to SRAM pins and three others.
+``tests/cases/eco_route/strip_wiring.py`` removes their wiring from a copy
+of the final DEF, and the stage routes them back.
+
+======================================  ====================================
+Figure                                  Result
+======================================  ====================================
+Wire of the 21 nets                     6,684.5 um (release 1.2: 6,618.3 um)
+Violations on the routed nets           0
+Violations without the bands            0
+Opens                                   0
+Antennas                                7 nets moved to met1 to met3, all pass
+Closest new wire to the trunk           0.930 um
+Fill removed                            1,354 shapes (met2 30, met3 692,
+                                        met4 632)
+Held nets byte for byte                 40,041 of 40,041
+Run time at 4 threads                   51 s (routing 6.5 s, antenna
+                                        repair 6.8 s, DEF work 33 s,
+                                        checks 5.1 s)
+Same output in three runs               yes
+======================================  ====================================
+
+The stage fails, with the cause in its message and report, on each of these
+spoiled inputs: a met1 blockage over a sink cell of a listed net (a short of
+that net on met1), an input moved from a spare cluster's tie net to a listed
+net while the tie net stays off the list (an open on the tie net), one held
+net's coordinate changed in the output (the comparison names that net) and
+a trunk net on the list.
+
 Checks
 ------
 
