@@ -1,5 +1,5 @@
 diff --git a/tb/cfe_tb.sv b/tb/cfe_tb.sv
-index 765dec5..a53b5dd 100644
+index 765dec5..5386f4d 100644
 --- a/tb/cfe_tb.sv
 +++ b/tb/cfe_tb.sv
 @@ -211,7 +211,7 @@ module cfe_tb;
@@ -51,7 +51,7 @@ index 765dec5..a53b5dd 100644
        file_index += 1;
      end
 +    if (clip_expect.size() > 0 && clip_expect[0].tag == tile.tag) begin
-+      if (header[63:60] != clip_expect[0].flags || result.clipped != clip_expect[0].flags)
++      if (header[63:60] !== clip_expect[0].flags || result.clipped != clip_expect[0].flags)
 +        fail($sformatf("tag %h: clipped flags %b in the header and %b in the bench model, the tile has %b", tile.tag,
 +                       header[63:60], result.clipped, clip_expect[0].flags));
 +      if (clip_expect[0].masked >= 0 &&
@@ -64,15 +64,17 @@ index 765dec5..a53b5dd 100644
      if (typed_tag.size() > 0 && typed_tag[0] == tile.tag) begin
        for (int i = 1; i < RECORD_BEATS; i++)
          if (typed_beats[i] != expected[i])
-@@ -591,6 +623,8 @@ module cfe_tb;
+@@ -591,7 +623,9 @@ module cfe_tb;
        fail("record beat without ev_first");
        return;
      end
-+    if (record_beat > 0 && s_ev_data[63:60] != 4'h0)
+-    if (expect_valid && s_ev_data != expected[record_beat])
++    if (record_beat > 0 && s_ev_data[63:60] !== 4'h0)
 +      fail($sformatf("record beat %0d carries %b in bits 63:60", record_beat, s_ev_data[63:60]));
-     if (expect_valid && s_ev_data != expected[record_beat])
++    if (expect_valid && s_ev_data !== expected[record_beat])
        fail($sformatf("tag %h record beat %0d is %h, expected %h", expected[0][15:0], record_beat, s_ev_data,
                       expected[record_beat]));
+     if (record_beat == RECORD_BEATS - 1) begin
 @@ -1887,6 +1921,243 @@ module cfe_tb;
      check_counters();
    endtask
