@@ -507,7 +507,8 @@ Variable                          Meaning
 ``ECO_FILL_CONFIG``               the platform's fill rules (``fill.json``)
 ``ECO_TRUNK_CLEARANCE``           0.60 um, the trunk's clearance on met3 and met4
 ``ECO_ANTENNA_LAYERS``            layer ranges for antenna repair, in order
-                                  (``met1-met3 met1-met2``)
+                                  (``met1-met3 met1-met2 met2-met4
+                                  met2-met3``)
 ``ECO_THREADS``                   thread count of the routers, 4
 ``ECO_ROUTE_HOOK_TCL``            the layout tool's own commands,
                                   ``tools/eco_route_hook.tcl``
@@ -529,10 +530,12 @@ stops the stage before routing, since the trunk is drawn only by its own
 stage.
 
 A routed net that breaks an antenna rule is routed again on met1 to met3,
-and then on met1 to met2. Its long runs then lie on a layer whose etch
-already joins the driver. A net that still breaks the rule fails the stage,
-and the change script connects a spare diode to it and calls the stage
-again.
+then on met1 to met2, met2 to met4 and met2 to met3, until it passes. Without
+met4 its long runs lie on a layer whose etch already joins the driver, and
+without met1 they leave the layer that the cell pins reach first. A net that
+still breaks the rule fails the stage, and the change script connects a
+spare diode to it and calls the stage again. A listed net of one pin gets
+no wiring.
 
 Only the listed nets' wiring is copied from the session into the input DEF,
 under the input's own connection lines. Fill shapes within 3 um of a new
@@ -574,9 +577,9 @@ Closest new wire to the trunk           0.930 um
 Fill removed                            1,354 shapes (met2 30, met3 692,
                                         met4 632)
 Held nets byte for byte                 40,041 of 40,041
-Run time at 4 threads                   51 s (routing 6.5 s, antenna
-                                        repair 6.8 s, DEF work 33 s,
-                                        checks 5.1 s)
+Run time at 4 threads                   40 to 51 s (routing 5 to 7 s,
+                                        antenna repair 5 to 7 s, DEF work
+                                        25 to 33 s, checks 3 to 5 s)
 Same output in three runs               yes
 ======================================  ====================================
 

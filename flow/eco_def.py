@@ -439,7 +439,14 @@ def splice(args):
         if connections != sorted(re.findall(r"\( [^()]* \)", " ".join(routed_header))):
             raise DefError(f"net {name}: the routing session changed its connections")
         if not routing:
-            raise DefError(f"net {name} has no wiring after routing")
+            if len(connections) > 1:
+                raise DefError(f"net {name} has no wiring after routing")
+            # a net of one pin needs none, and any old wiring goes
+            head = list(header)
+            head[-1] = head[-1].rstrip().rstrip(";").rstrip() + " ;"
+            new_lines[name] = head
+            report.append((name, {}, 0))
+            continue
         rule = net_rule(header)
         wires, vias = net_geometry(routing, rule, tech, name)
         lengths = {}
@@ -620,9 +627,11 @@ def compare(args):
             header_before, _ = split_routing(lines_before)
             header_after, routing = split_routing(lines_after)
             header_before = [line.rstrip().rstrip(";").rstrip() for line in header_before]
+            if not routing:
+                header_after = [line.rstrip().rstrip(";").rstrip() for line in header_after]
             if header_before != header_after:
                 faults.append(f"routed net {name}: connections or attributes changed")
-            if not routing:
+            if not routing and len(re.findall(r"\( [^()]* \)", " ".join(header_before))) > 1:
                 faults.append(f"routed net {name} has no wiring in the output")
             words = " ".join(routing).split()
             for word in words:

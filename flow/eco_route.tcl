@@ -125,8 +125,9 @@ detailed_route -output_drc $work/route_drc.rpt {*}$::eco_detailed_route_args
 lap "route"
 
 # antennas, mended by layer changes
-# A net that breaks the rule is routed again below met4 and then below met3.
-# Its long runs then lie on a layer that joins the driver in the same etch.
+# A net that breaks the rule is routed again on each layer range in turn, so
+# that its long runs move to a layer that joins the driver in the same etch
+# or off the layer whose side area was too large.
 proc antenna_failures {nets} {
     set failing {}
     foreach name $nets {
