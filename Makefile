@@ -204,6 +204,8 @@ ci:
 	$(MAKE) def
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF = $(BUILD)/handoff
@@ -513,3 +515,41 @@ $(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
 	DB_IN=$(abspath $(RESULTS)/6_final.odb) EDITS_IN=$(abspath $<) NETS_OUT=$(abspath $(@D))/nets.txt DEF_OUT=$(abspath $@) \
 	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
 	grep "^eco change" $(@D)/change.log
+
+# the touched nets routed with every other net held, from a copy that no
+# other step rewrites while the router reads it
+$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
+	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
+	cp $< $(ECO)/route/changed.def
+	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
+	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
+	    ECO_DEF_OUT=$(abspath $@) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_route.txt \
+	    ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+	    ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
+	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
+	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) \
+	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
+
+# views of the changed layout: the database, the DEF and the merged GDS
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def flow/eco_database.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(abspath $(SRAM_LEF)) DEF_IN=$(abspath $<) DB_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_database.tcl > $(ECO)/route/database.log 2>&1 || { tail -5 $(ECO)/route/database.log; exit 1; }
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO)/logs
+	$(ORFS_RUN) do-gds-merged RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO))/logs GDS_MERGED_FILE=$(abspath $@) \
+	    > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
+
+$(ECO)/final/cfe.def: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
+	mkdir -p $(@D)
+	python3 flow/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@
+
+.PHONY: eco
+eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb

@@ -300,10 +300,12 @@ class Plan:
                 for pin in targets:
                     self.connect(gate["spare"], pin, net)
             if gate["output_net"] is not None:
-                # a port net gives up the tie that held it low
+                # a port net gives up the tie that held it low, which keeps a
+                # net of its own so that it stays in the netlist
                 for inst, pin in list(self.layout.nets[gate["output_net"]]):
                     if inst != "PIN" and pin in ("LO", "HI", "X", "Y"):
-                        self.edits.append(f"disconnect {inst} {pin} {gate['output_net']}")
+                        self.edits.append(f"net eco_{name}_tie")
+                        self.connect(inst, pin, f"eco_{name}_tie")
             self.connect(gate["spare"], output, gate["net"])
 
     # repeaters on change nets that run too far for a drive-2 cell, toward the
@@ -474,8 +476,7 @@ def stitch(plan, layout, chains_in, chains_out):
                 before, after = flops[position], flops[position + 1]
                 if before.startswith("spare_") or after.startswith("spare_"):
                     continue
-                extra = distance(layout.where(before), where) + distance(where, layout.where(after)) \
-                    - distance(layout.where(before), layout.where(after))
+                extra = distance(layout.where(before), where) + distance(where, layout.where(after))
                 if best is None or extra < best[0]:
                     best = (extra, index, position)
         extra, index, position = best
@@ -546,7 +547,7 @@ def main():
                          f" ss {slow['transition']:.4f} late {slow['late']:.4f} gate {slow['gate']}")
             stream.write(line + "\n")
         for spare, index, before, after, extra in stitched:
-            stream.write(f"stitch {spare} chain {index} after {before} before {after} extra {extra:.1f}\n")
+            stream.write(f"stitch {spare} chain {index} after {before} before {after} links {extra:.1f} um\n")
         clusters = collections.Counter(plan.spares[spare][0] for spare in plan.used)
         stream.write(f"clusters used {len(clusters)}\n")
         for net in sorted(plan.touched):
