@@ -169,6 +169,7 @@ CHECK_CHAINS ?= $(SCAN_CHAINS)
 CHECK_SYNTH ?= $(NETLIST)
 CHECK_REPORTS ?= $(REPORTS)
 CHECK_OUT ?= build/checks
+CHECK_DESIGN ?= $(DESIGN)
 check-floorplan: $(CHECK_LAYOUT)
 	CHECK_DEF=$(abspath $(CHECK_LAYOUT)) CHECK_CHAINS=$(abspath $(CHECK_CHAINS)) CHECK_OUTLINE=$(abspath $(REPORTS)/outline.txt) \
 	    CHECK_CONFIG=$(abspath flow/config.mk) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
@@ -187,7 +188,7 @@ check-grade: $(CHECK_SYNTH)
 	CHECK_NETLIST=$(CHECK_SYNTH) GRADE_DIR=$(GRADE_DIR) $(STA) -no_init -exit scripts/check_grade.tcl
 
 xcheck: $(CHECK_SYNTH)
-	SYNTH_NETLIST=$(CHECK_SYNTH) XCHECK_DIR=$(CHECK_OUT)/xcheck SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
+	DESIGN_JSON=$(CHECK_DESIGN) SYNTH_NETLIST=$(CHECK_SYNTH) XCHECK_DIR=$(CHECK_OUT)/xcheck SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) scripts/xcheck.sh
 
 scan-shift: $(CHECK_DEF)
 	SCAN_DIR=$(CHECK_OUT)/scan SIM_RUN="$(SIM_RUN)" FLOW_HOME=$(FLOW_HOME) SRAM_LEF=$(abspath $(SRAM_LEF)) \
@@ -441,12 +442,30 @@ base-fingerprint-check:
 
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
+LAYOUT_CHECKS = check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade
+ECO_CHECKS = CHECK_LAYOUT=$(ECO)/final/cfe.def CHECK_DEF=$(ECO)/final/cfe.def CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+    CHECK_CHAINS=$(ECO)/scan_chains.txt CHECK_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=eco/design.json CHECK_REPORTS=$(ECO_REPORTS) \
+    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=build/signoff/cfe-eco/parasitics TRUNK_SPEF_DIR=build/signoff/cfe-eco/parasitics
+
+# the change's own checks on its layout, after its sign-off run
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: signoff
-signoff: gds
+signoff: gds eco
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
-	for check in check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade; do \
+	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
+	done; \
+	$(SIGNOFF) run signoff/cfe_eco.toml || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
 	exit $$status
 
@@ -508,7 +527,8 @@ $(ECO)/plan/edits.txt: $(ECO)/base_fingerprint.ok $(ECO)/plan/leaves_ss_100C_1v6
 	python3 flow/eco_plan.py --def-in $(BUILD)/final/cfe.def \
 	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
 	    --leaves-slow $(ECO)/plan/leaves_ss_100C_1v60.txt --leaves-typical $(ECO)/plan/leaves_tt_025C_1v80.txt \
-	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt
+	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt \
+	    --layers-out $(ECO)/plan/layers.txt
 
 $(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
 	mkdir -p $(@D)
@@ -522,7 +542,8 @@ $(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def flow/eco_route.tcl flow/ec
 	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
 	cp $< $(ECO)/route/changed.def
 	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
-	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
+	cp $(ECO)/plan/layers.txt $(ECO)/route/layers.txt
+	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_NET_LAYERS=$(abspath $(ECO))/route/layers.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
 	    ECO_DEF_OUT=$(abspath $@) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_route.txt \
 	    ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
 	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \

@@ -8,7 +8,12 @@ import re
 import sys
 
 # a change net longer than this gets a repeater from the spare cells
-REPEATER_REACH = 380.0
+REPEATER_REACH = 300.0
+# a spare flop's own output drives its cluster only
+FLOP_REACH = 60.0
+# a port driver this near its pin; a longer change net is routed on met3 and met4
+PORT_REACH = 450.0
+LONG_NET = 400.0
 # a new register's clock stub and the room that its leaf must keep
 STUB_REACH = 40.0
 LEAF_TT_TRANSITION = 0.135
@@ -27,9 +32,12 @@ KINDS = {
     "or": [("or2", {"a": "A", "b": "B"}, "X")],
     "inv": [("inv", {"a": "A"}, "Y"), ("nor2", {"a": ("A", "B")}, "Y")],
     "buf": [("buf", {"a": "A"}, "X"), ("and2", {"a": ("A", "B")}, "X"), ("or2", {"a": ("A", "B")}, "X"),
-            ("mux2", {"a": "A0"}, "X")],
+            ("mux2", {"a": "A0"}, "X"), ("xor2", {"a": "A"}, "X")],
     "mux": [("mux2", {"s": "S", "a0": "A0", "a1": "A1"}, "X")],
     "dff": [("sdff", {"d": "D"}, "Q")],
+    "port_buf": [("buf", {"a": "A"}, "X")],
+    "port_inv": [("inv", {"a": "A"}, "Y")],
+    "invert": [("inv", {"a": "A"}, "Y"), ("nand2", {"a": ("A", "B")}, "Y"), ("nor2", {"a": ("A", "B")}, "Y")],
 }
 # a kind other than the first costs this much distance
 FALLBACK_COST = 25.0
@@ -178,6 +186,7 @@ class Plan:
             if match and match.group(2) not in ("tie", "diode"):
                 self.spares[inst] = (match.group(1), match.group(2))
         self.used = {}
+        self.ports = collections.OrderedDict()
         self.edits = []
         self.new_nets = []
         self.touched = set()
@@ -349,6 +358,73 @@ class Plan:
                 changed = True
         return added
 
+    # each new flop drives its own cluster, and a buffer beside it the rest
+    def buffer_flops(self):
+        added = 0
+        for name in [name for name, gate in self.gates.items() if gate["function"] == "dff"]:
+            start = self.layout.where(self.gates[name]["spare"])
+            far = [(other, role) for other, other_gate in self.gates.items()
+                   for role, signal in other_gate["inputs"].items()
+                   if signal == name and distance(start, self.layout.where(other_gate["spare"])) > FLOP_REACH]
+            if not far:
+                continue
+            buffer = f"{name}_buffer"
+            self.gates[buffer] = {"function": "buf", "inputs": {"a": name}, "anchor": start, "clock": None,
+                                  "output_net": None, "spare": None, "kind": None}
+            self.place_gate(buffer)
+            for other, role in far:
+                self.gates[other]["inputs"][role] = buffer
+            added += 1
+        return added
+
+    # port drivers: a buffer near the pin, else an inverter pair
+    def place_ports(self, ports):
+        for name, (signal, port) in ports.items():
+            pin = self.layout.ports[port]
+            free = collections.defaultdict(list)
+            for spare, (cluster, kind) in self.spares.items():
+                if spare not in self.used:
+                    free[cluster].append((kind, spare))
+            nearest = sorted(free, key=lambda cluster: distance(self.layout.where(free[cluster][0][1]), pin))
+            for cluster in nearest:
+                kinds = [kind for kind, spare in free[cluster]]
+                if distance(self.layout.where(free[cluster][0][1]), pin) > PORT_REACH:
+                    sys.exit(f"eco plan: no buffer or inverter pair within reach of {port}")
+                if "buf" in kinds:
+                    self.gate(name, "port_buf", {"a": signal}, anchor=pin, output_net=port)
+                    self.place_in(name, [spare for kind, spare in free[cluster] if kind == "buf"][0])
+                    break
+                inverting = sorted((spare for kind, spare in free[cluster] if kind in ("nand2", "nor2", "inv")),
+                                   key=lambda spare: self.spares[spare][1] == "inv")
+                if "inv" in kinds and len(inverting) >= 2:
+                    last = [spare for kind, spare in free[cluster] if kind == "inv"][0]
+                    first = [spare for spare in inverting if spare != last][0]
+                    self.gate(f"{name}_n", "invert", {"a": signal}, anchor=pin)
+                    self.place_in(f"{name}_n", first)
+                    self.gate(name, "port_inv", {"a": f"{name}_n"}, anchor=pin, output_net=port)
+                    self.place_in(name, last)
+                    break
+
+    def place_in(self, name, spare):
+        kind = self.spares[spare][1]
+        gate = self.gates[name]
+        gate["spare"] = spare
+        gate["kind"] = [entry for entry in KINDS[gate["function"]] if entry[0] == kind][0]
+        self.used[spare] = name
+
+    # nets whose farthest load is past LONG_NET, for the router's upper layers
+    def long_nets(self):
+        nets = []
+        for name, gate in self.gates.items():
+            start = self.layout.where(gate["spare"])
+            loads = [self.layout.where(other_gate["spare"]) for other_gate in self.gates.values()
+                     if name in other_gate["inputs"].values()]
+            if gate["output_net"] is not None:
+                loads.append(self.layout.ports[gate["output_net"]])
+            if loads and max(distance(start, load) for load in loads) > LONG_NET:
+                nets.append(gate["net"])
+        return nets
+
     # the buffer-capable spare within reach of the driver that comes nearest the load
     def place_gate_at(self, name, point, start, goal):
         gate = self.gates[name]
@@ -429,9 +505,7 @@ def clipped_flags(plan, layout):
         plan.gate(f"flag{channel}_d", "mux", {"s": "take", "a0": f"flag{channel}", "a1": f"clipped{channel}"})
         plan.gate(f"beat{channel}_header", "and", {"a": "header", "b": f"flag{channel}"})
         plan.gate(f"beat{channel}_d", "mux", {"s": "load", "a0": f"beat{channel}", "a1": f"beat{channel}_header"})
-        port = f"ev_data[{60 + channel}]"
-        plan.gate(f"port{channel}", "buf", {"a": f"beat{channel}"}, anchor=layout.ports[port],
-                  output_net=port)
+        plan.ports[f"port{channel}"] = (f"beat{channel}", f"ev_data[{60 + channel}]")
 
     # block revision: ID bit 0 joins the read data ahead of its port buffer
     read_port = "ahb_hrdata[0]"
@@ -509,6 +583,7 @@ def main():
     parser.add_argument("--chains-out", required=True)
     parser.add_argument("--edits-out", required=True)
     parser.add_argument("--report-out", required=True)
+    parser.add_argument("--layers-out", required=True)
     args = parser.parse_args()
 
     layout = Layout(args)
@@ -518,13 +593,19 @@ def main():
     for name, gate in plan.gates.items():
         if gate["function"] == "dff":
             plan.place_register(name)
-    for name, gate in plan.gates.items():
+    for name, gate in list(plan.gates.items()):
         if gate["function"] != "dff":
             plan.place_gate(name)
-    repeaters = plan.add_repeaters()
+    plan.place_ports(plan.ports)
+    repeaters = plan.buffer_flops() + plan.add_repeaters()
     plan.wire()
     plan.connect(port_buffer, "A", plan.gates["read0_id"]["net"])
     stitched = stitch(plan, layout, args.chains_in, args.chains_out)
+
+    with open(args.layers_out, "w") as stream:
+        stream.write("# generated by flow/eco_plan.py: change nets routed on the upper signal layers\n")
+        for net in plan.long_nets():
+            stream.write(f"{net} met3-met4\n")
 
     with open(args.edits_out, "w") as stream:
         stream.write("# generated by flow/eco_plan.py: connection edits of the change, applied by flow/eco_change.tcl\n")

@@ -118,8 +118,20 @@ proc add_keepouts {bands} {
 set keepouts [add_keepouts $bands]
 puts "eco route: [llength $keepouts] keep-outs beside [llength $trunk_nets] trunk nets"
 
-# route
+# route, the change's long nets on the upper layers
 set_routing_layers -signal met1-met4
+set held_layers 0
+if {[info exists ::env(ECO_NET_LAYERS)] && $::env(ECO_NET_LAYERS) ne ""} {
+    foreach line [read_lines $::env(ECO_NET_LAYERS)] {
+        lassign $line name layers
+        if {[$block findNet $name] eq "NULL"} {
+            error "eco route: layer range for $name, which is not in the layout"
+        }
+        eco_route_layers [list $name] $layers
+        incr held_layers
+    }
+}
+puts "eco route: $held_layers nets held to their layer range"
 global_route
 detailed_route -output_drc $work/route_drc.rpt {*}$::eco_detailed_route_args
 lap "route"

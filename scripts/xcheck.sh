@@ -32,7 +32,7 @@ failures=0
 summary=()
 
 rtl_files() {
-  python3 -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "${DESIGN_JSON:-design.json}"
 }
 
 # kit models without timing
