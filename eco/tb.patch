@@ -1,5 +1,5 @@
 diff --git a/tb/cfe_tb.sv b/tb/cfe_tb.sv
-index 765dec5..5386f4d 100644
+index 765dec5..f5d4a05 100644
 --- a/tb/cfe_tb.sv
 +++ b/tb/cfe_tb.sv
 @@ -211,7 +211,7 @@ module cfe_tb;
@@ -75,7 +75,16 @@ index 765dec5..5386f4d 100644
        fail($sformatf("tag %h record beat %0d is %h, expected %h", expected[0][15:0], record_beat, s_ev_data,
                       expected[record_beat]));
      if (record_beat == RECORD_BEATS - 1) begin
-@@ -1887,6 +1921,243 @@ module cfe_tb;
+@@ -799,6 +833,8 @@ module cfe_tb;
+                          mirror_read(x.addr) & lanes));
+       if ((x.addr & 12'hFFC) == COMMIT && (reply.rdata & lanes & ~32'h3) != 0)
+         fail($sformatf("read of COMMIT returned %h in bits that it does not name", reply.rdata));
++      if ((x.addr & 12'hFFC) == STATUS && x.size == 2 && !reply.rdata[17] && reply.rdata[15:8] != 0)
++        fail($sformatf("STATUS %h gives a snapshot sequence while the pixel side holds none", reply.rdata));
+     end
+   endfunction
+ 
+@@ -1887,6 +1923,288 @@ module cfe_tb;
      check_counters();
    endtask
  
@@ -228,6 +237,7 @@ index 765dec5..5386f4d 100644
 +    Tile tile;
 +    bit [31:0] value;
 +    bit [15:0] tag;
++    int held_none;
 +    tag = 16'hC100;
 +    clip_config(300, 20, 8'h30);
 +
@@ -281,6 +291,50 @@ index 765dec5..5386f4d 100644
 +    send_clipped(tag + 2, 4'h0);
 +    tag += 3;
 +    wait_quiet();
++
++    // The last beat of a record is taken at the third edge after the reset asserts. The record is cut
++    // all the same, and the first record after the reset has index 0.
++    ev_block_at = ev_beats + RECORD_BEATS - 1;
++    send_clipped(tag, 4'h3);
++    wait_header_offered();
++    @(posedge pix_clk);
++    #(pix_period * 0.1);
++    pix_rst_n = 0;
++    pix_cycles(2);
++    ev_block_at = -1;
++    pix_cycles(4);
++    #(pix_period * 0.8);
++    pix_rst_n = 1;
++    send_clipped(tag + 1, 4'h8);
++    tag += 2;
++    wait_quiet();
++    check_counters();
++
++    // A pixel reset inside a fabric reset that ends while the first request is up leaves the pixel side
++    // without a snapshot for about 3 us after status flows again.
++    fab_rst_n = 0;
++    last_fab_reset = $realtime;
++    mirror_reset();
++    pix_cycles(20);
++    pixel_reset(5, 0.4);
++    pix_cycles(60);
++    @(posedge fab_clk);
++    #1;
++    fab_rst_n = 1;
++    fab_cycles(24);
++    held_none = 0;
++    for (int i = 0; i < 25; i++) begin
++      reg_read(STATUS, value);
++      if (!value[17])
++        held_none += 1;
++      fab_cycles(4);
++    end
++    if (held_none == 0)
++      fail("no STATUS read fell in the interval without a snapshot");
++    wait_snapshot();
++    send_clipped(tag, 4'h4);
++    tag += 1;
++    wait_quiet();
 +    check_counters();
 +
 +    // ID at the first edge after a fabric reset, with a clipped tile in its pass
@@ -319,7 +373,7 @@ index 765dec5..5386f4d 100644
    // watchdog
  
    initial begin
-@@ -1917,6 +2188,8 @@ module cfe_tb;
+@@ -1917,6 +2235,8 @@ module cfe_tb;
        "texture": test_texture();
        "threshold": test_threshold();
        "random": test_random();
