@@ -265,6 +265,150 @@ bit 8 of bin (4, 4) of channel 1 stuck at 0    ``test=texture``    uniform tile 
 From a start state of all ones, as in sign-off's mutant check, ``ev_last``
 powers up high and the ``ev_last`` mutant fails every run.
 
+Release 1.3 bench
+=================
+
+The release 1.3 change keeps ``tb/`` and ``model/`` as they are. The bench and
+the model of release 1.3 are their copies in ``build/eco/src/`` with the
+bench and model patches of ``eco/`` applied, which ``make eco-sources``
+writes, and ``eco/design.json`` lists their runs. Both follow the
+specification's *Clipped pixels* and the ``ID`` revision field of *cfe
+interface*.
+
+The bench model sets flag ``c`` of a tile when any of its 1,024 pixels of
+channel ``c`` is 4,095, and puts the flags in bits 63:60 of the header, so
+every record of every run is compared with them. Beats 1 to 12 are also
+checked at the port for zero in bits 63:60. Record beats are compared with
+case equality, so an unknown flag fails in the four-state simulator as well.
+Every read of ``ID`` expects revision 1, and a word read of ``STATUS`` whose
+bit 17 is clear must read zero in bits 15:8.
+
+``tests/cases/workload.hex`` holds the records of release 1.2, which the
+release 1.2 bench still reads. The release 1.3 bench takes its beats as they
+are and the header flags of the ten workload tiles from a list typed in the
+bench (0x1 for the third tile, 0xE for the seventh, zero for the others). The
+model's unit tests check the same list and that the file differs from the
+model's output in the header flags alone.
+
+Two runs are added. A clipped tile is a cell tile below 3,200 with chosen
+pixels set to 4,095. Each record of these runs is also checked against the
+flags that the test intended, and, where the test says so, against whether
+the clipped pixel was masked.
+
+=================================  ===================================================================
+run                                scenarios
+=================================  ===================================================================
+``test=clipped +seed=13``          With every threshold saturated at 4,095, so that no pixel is masked,
+                                   and again with a threshold of 360, so that every clipped pixel is:
+                                   a clipped pixel in each channel alone at a random place, each
+                                   channel clipped at the tile's first or last pixel, all channels at
+                                   both, and a tile with 4,094 at the first, the last and 40 random
+                                   pixels of every channel (no flag). Clipped and clean tiles back to
+                                   back, and whole tiles at 4,095 and 4,094. Eight tiles of different
+                                   flags with the event processor stalled for 2,500 cycles at the last
+                                   beat of a record and then at a header, so that two records wait
+                                   while the next pass runs, exactly two passes ahead of the records
+                                   taken.
+``test=clipped_resets +seed=14``   Pixel reset in mid-pass after the clipped pixels of every channel,
+                                   and while a clipped tile lands, each followed by a clean tile. Pixel
+                                   reset with a clipped record's header waiting, and after beat 5 of
+                                   another, then a clipped and a clean tile. A record whose last beat
+                                   is taken at the third edge after the reset asserts, then a record
+                                   that must have index 0. A pixel reset inside a fabric reset that
+                                   ends while the first request is up, with ``STATUS`` read 25 times
+                                   while the pixel side holds no snapshot. ``ID`` read as a word, a
+                                   byte and a halfword from the first edge after a fabric reset,
+                                   which is asserted while a clipped tile is in its pass.
+=================================  ===================================================================
+
+The model's tests run from the repository root after ``make eco-sources``
+(``python3 -m unittest build/eco/src/model/test_cfe_model.py``), because the
+copy has no ``tests/``. They cover each channel masked and unmasked, the first
+and last pixel, 4,094, a clipped tile followed by a clean one, revision 1 and
+the workload's flags.
+
+Results of release 1.3
+----------------------
+
+With ``COOC_LEVELS`` = 6, on the patched RTL:
+
+======================================  ==========================================================
+run                                     result
+======================================  ==========================================================
+model unit tests                        13 tests pass
+bench, Verilator through sign-off       12 runs pass (``signoff run signoff/cfe_eco.toml --only
+                                        design,bench``), 5.4 s of simulation in all
+bench, four-state simulator             12 runs pass
+``tile_cycles``, ``pass_latency``       1,055 and 5, as in release 1.2
+mutants, sign-off's draw                29 of 30 (one proved equivalent and replaced)
+mutants, control                        20 of 20
+release 1.2 bench on release 1.2 RTL    10 runs pass (``signoff run signoff/cfe.toml --only bench``)
+release 1.2 bench on the patched RTL    7 of 10 runs fail on the header flags or the ``ID`` read,
+                                        as they must
+======================================  ==========================================================
+
+The mutants were run with ``signoff run signoff/cfe_eco.toml --only
+mutants``. The survivor is the fabric acknowledge without reset described
+under *Results*, and no mutant of that draw falls in the new logic. A second
+draw (``--seed 2``) was run to reach more of the design. Its one mutant in the
+new logic, a bit of the full-scale compare inverted, fails ``test=workload``.
+It misses the bar with 25 of 30 caught (two proved equivalent), while 18 of
+20 in control logic pass theirs. Its survivors all lie in release 1.2 logic:
+
+- a bit of the ingest beat count stuck at 1 in the count of beats received;
+- the pass releasing its bank at position 1,020 instead of 1,022;
+- the test enable of a co-occurrence row's clock gate inverted;
+- the co-occurrence idle condition of the pass start stuck at 1;
+- the pixel-side snapshot register and the delayed record-sent flag without
+  reset;
+- the request term of the snapshot capture stuck at 1.
+
+``test=clipped_resets`` reads ``STATUS`` while the pixel side holds no
+snapshot and takes a record's last beat at the third edge of a pixel reset.
+With the reset of the snapshot register or of the record-sent flag taken out
+of the RTL by hand, these cases fail in Verilator and in the four-state
+simulator. Sign-off's mutants of the same registers still survive, so the lost
+reset of its draw acts otherwise than a reset branch taken out of the source,
+and the case that would catch it is not yet known. These survivors stand as
+open items of the bench.
+
+Faults in the new logic were planted by hand, one at a time, each in a copy
+of ``build/eco/src/`` with one line of ``rtl/`` changed. Every copy was run
+with the twelve runs in Verilator from a start of zeros, as sign-off runs the
+bench (``verilator --binary --timing --x-initial unique --x-assign unique``
+with the kit's cell and SRAM models, then each run as
+``+verilator+seed+1 +test=NAME +seed=N +period_ns=12.5`` from the repository
+root), and in the four-state simulator.
+
+==========================================  ===============================  ==========================================
+fault                                       runs that fail in Verilator      first error
+==========================================  ===============================  ==========================================
+flag not restarted at the pass's first      eight                            ``clipped``: a tile clipped in channel 1
+pixel (``clipped_q`` always ORs in)                                          after one clipped in channel 0 gives 0011
+compare with 4,094 instead of 4,095         eight                            ``clipped``: a pixel clipped in channel 0
+                                                                             gives no flag
+only masked pixels counted                  ``clipped``, ``threshold``       ``clipped``: an unmasked clipped pixel
+                                                                             gives no flag
+flags in beat 1 instead of beat 0           eight                            header without its flags
+record buffer does not take the flags       eight                            ``clipped``: header keeps the flags of
+                                                                             its start state (zero)
+``ID`` revision 0                           ``ahb``, ``clipped_resets``      ``ID`` reads 0xCFE1_0060
+==========================================  ===============================  ==========================================
+
+"Eight" is ``workload``, ``stalls``, ``config``, ``resets``, ``threshold``,
+``random`` with seed 12, ``clipped`` and ``clipped_resets``, the runs with a
+clipped tile. The runs with no clipped tile pass, as they must.
+
+In the four-state simulator the first and the fifth fault fail every run,
+because the flag then starts unknown and stays so. One change is not seen by
+any run: a beat select that reads the accumulators' flags directly instead of
+the record buffer's copy. The header is loaded into the port register before
+the next pass's first pixel reaches the accumulators, at least five cycles
+after the record buffer takes the record, and a waiting header stays in the
+port register. No sequence at the ports can tell the two apart,
+so the copy is a margin of the design and not a behaviour that the bench can
+hold.
+
 Not covered
 ===========
 
