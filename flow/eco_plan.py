@@ -14,6 +14,17 @@ FLOP_REACH = 60.0
 # a port driver this near its pin; a longer change net is routed on met3 and met4
 PORT_REACH = 450.0
 LONG_NET = 400.0
+# wire that a drive-2 spare drives within the transition limit at ss, as a
+# spanning tree; loads this near each other share a repeater; a tap this long
+# on a released net goes through a buffer
+GROUP_REACH = 120.0
+TAP_REACH = 60.0
+# wire in um that each spare kind drives within the transition limit at ss,
+# as the spanning tree over its loads; a weaker kind drives its own cluster
+# and a buffer beside it
+DRIVE_BUDGET = {"buf": 400.0, "and2": 400.0, "or2": 400.0, "mux2": 400.0, "inv": 400.0,
+                "nand2": 250.0, "nor2": 150.0, "a21oi": 150.0, "xor2": 120.0, "sdff": 60.0}
+LOCAL_REACH = 60.0
 # a new register's clock stub and the room that its leaf must keep
 STUB_REACH = 40.0
 LEAF_TT_TRANSITION = 0.135
@@ -32,7 +43,7 @@ KINDS = {
     "or": [("or2", {"a": "A", "b": "B"}, "X")],
     "inv": [("inv", {"a": "A"}, "Y"), ("nor2", {"a": ("A", "B")}, "Y")],
     "buf": [("buf", {"a": "A"}, "X"), ("and2", {"a": ("A", "B")}, "X"), ("or2", {"a": ("A", "B")}, "X"),
-            ("mux2", {"a": "A0"}, "X"), ("xor2", {"a": "A"}, "X")],
+            ("mux2", {"a": "A0"}, "X")],
     "mux": [("mux2", {"s": "S", "a0": "A0", "a1": "A1"}, "X")],
     "dff": [("sdff", {"d": "D"}, "Q")],
     "port_buf": [("buf", {"a": "A"}, "X")],
@@ -118,6 +129,18 @@ def read_leaves(path):
 
 def distance(a, b):
     return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+def tree_length(points):
+    inside = [points[0]]
+    outside = list(points[1:])
+    total = 0.0
+    while outside:
+        length, index = min((min(distance(point, other) for other in inside), index)
+                            for index, point in enumerate(outside))
+        total += length
+        inside.append(outside.pop(index))
+    return total
 
 
 class Layout:
@@ -257,6 +280,8 @@ class Plan:
     def place_gate(self, name):
         gate = self.gates[name]
         points = [self.place_of(signal) for signal in gate["inputs"].values()]
+        points += [self.layout.where(other["spare"]) for other in self.gates.values()
+                   if other["spare"] is not None and name in other["inputs"].values()]
         if gate["output_net"] is not None:
             points = [gate["anchor"]]
         elif gate["anchor"] is not None:
@@ -317,8 +342,16 @@ class Plan:
                         self.connect(inst, pin, f"eco_{name}_tie")
             self.connect(gate["spare"], output, gate["net"])
 
-    # repeaters on change nets that run too far for a drive-2 cell, toward the
-    # farthest load first; the loads nearer the repeater move onto it
+    def loads_of(self, name):
+        return [(other, role) for other, other_gate in self.gates.items()
+                for role, signal in other_gate["inputs"].items() if signal == name]
+
+    def load_place(self, other):
+        return self.layout.where(self.gates[other]["spare"])
+
+    # Each change net is held to a wire budget, taken as the spanning tree over
+    # its driver and loads. A net over it gives its farthest group of loads to
+    # a repeater beside them, or one step toward them where none is in reach.
     def add_repeaters(self):
         added = 0
         self.unrepeated = []
@@ -331,31 +364,95 @@ class Plan:
                 if gate["output_net"] is not None or name in skipped:
                     continue
                 start = self.layout.where(gate["spare"])
-                far = [(distance(start, self.layout.where(other_gate["spare"])), other, role)
-                       for other, other_gate in self.gates.items()
-                       for role, signal in other_gate["inputs"].items() if signal == name]
-                far = [entry for entry in far if entry[0] > REPEATER_REACH]
-                if not far:
+                loads = self.loads_of(name)
+                if not loads:
                     continue
-                length, farthest, role = max(far)
-                goal = self.layout.where(self.gates[farthest]["spare"])
-                step = (REPEATER_REACH * 0.85) / length
-                point = (start[0] + (goal[0] - start[0]) * step, start[1] + (goal[1] - start[1]) * step)
+                budget = DRIVE_BUDGET[gate["kind"][0]]
+                if tree_length([start] + [self.load_place(other) for other, role in loads]) <= budget:
+                    continue
+                if budget < 200:
+                    if self.buffer_locally(name, start, loads):
+                        added += 1
+                        changed = True
+                        continue
+                farthest = max(loads, key=lambda load: distance(start, self.load_place(load[0])))
+                goal = self.load_place(farthest[0])
+                group = [load for load in loads if distance(self.load_place(load[0]), goal) <= GROUP_REACH]
+                if len(group) == len(loads) and len(loads) > 1:
+                    group = [farthest]
+                centre = (sum(self.load_place(other)[0] for other, role in group) / len(group),
+                          sum(self.load_place(other)[1] for other, role in group) / len(group))
                 repeater = f"{name}_rep{added}"
-                self.gates[repeater] = {"function": "buf", "inputs": {"a": name}, "anchor": point, "clock": None,
+                self.gates[repeater] = {"function": "buf", "inputs": {"a": name}, "anchor": centre, "clock": None,
                                         "output_net": None, "spare": None, "kind": None}
-                if not self.place_gate_at(repeater, point, start, goal):
+                if distance(start, centre) <= REPEATER_REACH:
+                    placed = self.place_gate_at(repeater, centre, start, centre, near=True)
+                else:
+                    length = distance(start, centre)
+                    step = (REPEATER_REACH * 0.85) / length
+                    point = (start[0] + (centre[0] - start[0]) * step, start[1] + (centre[1] - start[1]) * step)
+                    placed = self.place_gate_at(repeater, point, start, centre)
+                if not placed:
                     del self.gates[repeater]
                     skipped.add(name)
-                    self.unrepeated.append((name, farthest, length))
+                    self.unrepeated.append((name, farthest[0], distance(start, goal)))
                     continue
                 where = self.layout.where(self.gates[repeater]["spare"])
-                for load_length, other, load_role in far:
-                    load_place = self.layout.where(self.gates[other]["spare"])
-                    if distance(where, load_place) < load_length:
-                        self.gates[other]["inputs"][load_role] = repeater
+                for other, role in loads:
+                    if (other, role) in group or distance(where, self.load_place(other)) < distance(start, self.load_place(other)) - 50:
+                        self.gates[other]["inputs"][role] = repeater
                 added += 1
                 changed = True
+        return added
+
+    def buffer_locally(self, name, start, loads):
+        far = [(other, role) for other, role in loads if distance(start, self.load_place(other)) > LOCAL_REACH]
+        if not far:
+            return False
+        buffer = f"{name}_local"
+        if buffer in self.gates:
+            return False
+        self.gates[buffer] = {"function": "buf", "inputs": {"a": name}, "anchor": start, "clock": None,
+                              "output_net": None, "spare": None, "kind": None}
+        self.place_gate(buffer)
+        for other, role in far:
+            self.gates[other]["inputs"][role] = buffer
+        return True
+
+    # a load far from every point of a released net takes it through a buffer
+    # placed at the net, so that the net's own driver sees a short tap
+    def buffer_taps(self):
+        added = 0
+        for signal, (kind, net, place) in list(self.sources.items()):
+            if kind == "fixed":
+                continue
+            copies = self.layout.buffered_copies(net)
+            points = [point for copy in copies for point in self.layout.net_points(copy)]
+            shared = {}
+            for other, role in self.loads_of(signal):
+                load = self.load_place(other)
+                reach = min(distance(load, point) for point in points)
+                if reach <= TAP_REACH:
+                    continue
+                tap = min(points, key=lambda point: distance(load, point))
+                best = None
+                for spare, (cluster, spare_kind) in self.spares.items():
+                    if spare in self.used or spare_kind not in ("buf", "and2", "or2", "mux2"):
+                        continue
+                    cost = distance(self.layout.where(spare), tap)
+                    if best is None or cost < best[0]:
+                        best = (cost, spare)
+                if best is None or best[0] >= reach:
+                    continue
+                cluster = self.spares[best[1]][0]
+                if cluster not in shared:
+                    name = f"{signal}_tap{added}"
+                    self.gates[name] = {"function": "buf", "inputs": {"a": signal}, "anchor": tap, "clock": None,
+                                        "output_net": None, "spare": None, "kind": None}
+                    self.place_in(name, best[1])
+                    shared[cluster] = name
+                    added += 1
+                self.gates[other]["inputs"][role] = shared[cluster]
         return added
 
     # each new flop drives its own cluster, and a buffer beside it the rest
@@ -426,7 +523,7 @@ class Plan:
         return nets
 
     # the buffer-capable spare within reach of the driver that comes nearest the load
-    def place_gate_at(self, name, point, start, goal):
+    def place_gate_at(self, name, point, start, goal, near=False):
         gate = self.gates[name]
         best = None
         for rank, (kind, pins, output) in enumerate(KINDS[gate["function"]]):
@@ -434,9 +531,14 @@ class Plan:
                 if spare_kind != kind or spare in self.used:
                     continue
                 where = self.layout.where(spare)
-                if distance(start, where) > REPEATER_REACH or distance(where, goal) > distance(start, goal) - 100:
+                if near:
+                    if distance(start, where) > REPEATER_REACH:
+                        continue
+                    cost = distance(where, point) + rank * FALLBACK_COST
+                elif distance(start, where) > REPEATER_REACH or distance(where, goal) > distance(start, goal) - 100:
                     continue
-                cost = distance(where, goal) + rank * FALLBACK_COST
+                else:
+                    cost = distance(where, goal) + rank * FALLBACK_COST
                 if best is None or cost < best[0]:
                     best = (cost, spare, (kind, pins, output))
         if best is None:
@@ -476,7 +578,10 @@ def clipped_flags(plan, layout):
         plan.gate(f"clipped{channel}", "dff", {"d": f"clipped{channel}_d"}, anchor=peak,
                   clock=[f"u_accum_c{channel}.u_gate.u_cell", "pixel"])
     copy_peaks = centre(layout.registers(r"u_record\.accum_q\[\d+\]"))
-    beat = centre(layout.registers(r"u_record\.ev_data_q\[\d+\]"))
+    # the port bits stand between ev_data_q and the pins, so that the port path stays short
+    beat_registers = centre(layout.registers(r"u_record\.ev_data_q\[\d+\]"))
+    pins = [layout.ports[f"ev_data[{60 + channel}]"] for channel in range(4)]
+    beat = ((beat_registers[0] + sum(p[0] for p in pins) / 4) / 2, (beat_registers[1] + sum(p[1] for p in pins) / 4) / 2)
     for channel in range(4):
         plan.gate(f"flag{channel}", "dff", {"d": f"flag{channel}_d"}, anchor=copy_peaks, clock=["pixel"])
         plan.gate(f"beat{channel}", "dff", {"d": f"beat{channel}_d"}, anchor=beat, clock=["pixel"])
@@ -597,7 +702,7 @@ def main():
         if gate["function"] != "dff":
             plan.place_gate(name)
     plan.place_ports(plan.ports)
-    repeaters = plan.buffer_flops() + plan.add_repeaters()
+    repeaters = plan.buffer_taps() + plan.add_repeaters()
     plan.wire()
     plan.connect(port_buffer, "A", plan.gates["read0_id"]["net"])
     stitched = stitch(plan, layout, args.chains_in, args.chains_out)

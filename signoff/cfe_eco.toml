@@ -142,3 +142,9 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# the change's script lists 336 nets that it connects or routes again
+# (build/eco/change/nets.txt); no other net may be rerouted
+[[goal]]
+figure = "nets_rerouted"
+max = 336
