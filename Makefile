@@ -209,9 +209,13 @@ ci:
 	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
 
 # hand-off views from the routed database, with no stage rebuilt in between
-HANDOFF = $(BUILD)/handoff
-HANDOFF_DB = $(RESULTS)/6_final.odb
-HANDOFF_INPUTS = $(HANDOFF_DB) $(BUILD)/final/cfe.gds $(BUILD)/final/cfe.def $(SCAN_CHAINS) $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl
+HANDOFF ?= $(BUILD)/handoff
+HANDOFF_DB ?= $(RESULTS)/6_final.odb
+HANDOFF_GDS ?= $(BUILD)/final/cfe.gds
+HANDOFF_DEF ?= $(BUILD)/final/cfe.def
+HANDOFF_CHAINS ?= $(SCAN_CHAINS)
+HANDOFF_REPORTS ?= $(REPORTS)
+HANDOFF_INPUTS = $(HANDOFF_DB) $(HANDOFF_GDS) $(HANDOFF_DEF) $(HANDOFF_CHAINS) $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl
 # corner, its grade role and the extraction rules of its parasitics
 HANDOFF_CORNERS = ss_100C_1v60:slow:max tt_025C_1v80:typical:nom ff_n40C_1v95:fast:min
 KIT_SRAM_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -225,7 +229,7 @@ handoff:
 	mkdir -p $(HANDOFF)/logs $(HANDOFF)/grade
 	HANDOFF_DIR=$(abspath $(HANDOFF)) DB_IN=$(abspath $(HANDOFF_DB)) $(PNR_SCRIPT) flow/handoff_layout.tcl > $(HANDOFF)/logs/layout.log
 	for rules in min nom max; do \
-	    LEF_FILES="$(EXTRACT_LEFS)" DEF_IN=$(abspath $(BUILD)/final/cfe.def) VIA_OHMS="$(EXTRACT_VIA_OHMS)" \
+	    LEF_FILES="$(EXTRACT_LEFS)" DEF_IN=$(abspath $(HANDOFF_DEF)) VIA_OHMS="$(EXTRACT_VIA_OHMS)" \
 	        RCX_RULES=$(EXTRACT_RULES_DIR)/rules.openrcx.sky130A.$$rules.calibre SPEF_OUT=$(abspath $(HANDOFF))/cfe.$$rules.spef \
 	        $(OPENROAD_SCRIPT) flow/extract.tcl > $(HANDOFF)/logs/extract_$$rules.log 2>&1 || { tail -5 $(HANDOFF)/logs/extract_$$rules.log; exit 1; }; \
 	done
@@ -252,11 +256,12 @@ handoff:
 	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(KIT_SRAM_LIB)" \
 	    $(PNR_SCRIPT) flow/handoff.tcl > $(HANDOFF)/logs/view_$$corner.log; \
 	done
-	cp $(BUILD)/final/cfe.gds $(SCAN_CHAINS) $(HANDOFF)/
+	cp $(HANDOFF_GDS) $(HANDOFF)/cfe.gds
+	cp $(HANDOFF_CHAINS) $(HANDOFF)/scan_chains.txt
 	cp flow/grade_setup.tcl $(GRADE_DIR)/grade.tcl $(GRADE_DIR)/clock_trunk.tcl $(HANDOFF)/grade/
-	test -s $(REPORTS)/clock_insertion.txt || { echo "handoff: $(REPORTS)/clock_insertion.txt is missing"; exit 1; }
-	cp $(REPORTS)/clock_insertion.txt $(HANDOFF)/
-	$(MAKE) --no-print-directory handoff-check
+	test -s $(HANDOFF_REPORTS)/clock_insertion.txt || { echo "handoff: $(HANDOFF_REPORTS)/clock_insertion.txt is missing"; exit 1; }
+	cp $(HANDOFF_REPORTS)/clock_insertion.txt $(HANDOFF)/
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(HANDOFF)
 	ls -l $(HANDOFF)
 
 # the hand-off read back as the chip's integrator reads it; HANDOFF_LEF_EDIT,
@@ -574,3 +579,9 @@ $(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
 
 .PHONY: eco
 eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb
+
+# hand-off views of release 1.3 from the changed database
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
+	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)

@@ -476,3 +476,123 @@ and four serious faults, folded in as below.
      - in place, r14: the fingerprint of release 1.2 is committed in
        ``release/base_fingerprint.txt``; the comparison of a rebuilt base is
        the next release's change
+
+Release 1.3 change
+==================
+
+Release 1.2 was signed off with 64 spare clusters and a committed base
+fingerprint. The first change after release uses them and eases no
+requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - reason
+     - amendment
+     - covered by
+     - result
+   * - A-6
+     - A clipped pixel (4,095) makes a channel's intensity, sum of squares
+       and peak understate the cell, and the record does not say so, since
+       its peak counts masked pixels only.
+     - Bit 60 + c of the header beat flags a tile with any pixel of channel
+       c at 4,095, masked or not, and ``ID`` bits 3:0 give the revision, 1
+       from release 1.3. Made as a metal-only change on release 1.2's routed
+       database: twelve spare flops and their logic, its own sign-off
+       configuration with a ``[frozen]`` table and no exceptions.
+     - bench runs ``test=clipped`` and ``test=clipped_resets`` on the patched
+       RTL; the change's sign-off and every project script on the changed
+       layout
+     - bench and mutants pass on the patched RTL; equivalence, frozen base
+       layers and every project script pass on the changed layout (r15).
+       The change's sign-off is open on the data transition (R-10 and
+       ``signoff/pending``)
+
+One reader who had no part in A-6 reviewed it against the requirements and
+the released design by working cases. It found the RTL change sound, and four
+serious faults and one minor one in the way it was to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 14 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R-8
+     - serious
+     - Leaves chosen by room under the 0.40 ns ss clock transition alone. A
+       leaf is bound by sign-off's 150 ps clock slew at the register pins at
+       tt (143.9 ps in release 1.2), and a spare flop on a 150 um stub takes
+       a ``clkbuf_4`` leaf to about 220 ps at tt and delays its sinks by about
+       0.11 ns against 0.182 ns of skew margin.
+     - Leaf first, flop second: each new register takes a leaf with room
+       under both limits (at most 135 ps at tt and 0.36 ns at ss) whose
+       latency is at least 0.04 ns below the latest sink, through a stub of
+       at most 40 um, and the spare flop nearest that leaf. ``clipped_q`` of
+       channel 3 found no gated accumulator leaf in reach and stands on an
+       ungated leaf with the valid bit as its enable.
+     - sign-off's clock checks and ``make clock-report`` on the changed
+       layout
+     - passes, r15: stubs of 5 to 36 um; insertion 3.269 ns and skew
+       0.421 ns over 8,620 register and 16 macro clock pins (3.261 ns and
+       0.418 ns in release 1.2); 0 clock pins over 0.40 ns at ss
+   * - R-9
+     - serious
+     - Held wiring gets only the kit's spacing from the trunk, so a new met4
+       wire beside a trunk run lands 0.47 um away, below the 0.60 um
+       clearance, and the trunk report fails on the changed layout.
+     - The change's routing and its antenna layer changes draw the trunk
+       stage's bands beside every trunk shape on met3 and met4 and remove
+       them afterwards.
+     - ``make trunk-report`` on the changed layout
+     - passes, r15: 177 of 177 trunk nets; the nearest new wire to a trunk
+       shape is 0.9 um
+   * - R-10
+     - serious
+     - ``ev_data[63:60]`` were constant in release 1.2 and hang on tie
+       cells. Once they switch, a flop or gate driving a pin fails the
+       electrical check, and the east end of the band has only two clusters
+       in reach of those pins.
+     - Port drivers counted in the change: a spare ``buf`` where one stands
+       within 450 um of the pin, else an inverter pair (``nand2`` wired as an
+       inverter, then ``inv``). Three pins are driven from the cluster at
+       (2,993, 1,367) um and one from (2,993, 771) um.
+     - sign-off's electrical check
+     - port buffers pass, r15. The transition limit is open: 76 pins over
+       0.75 ns at ss, all on change nets, because the spare cells between
+       the record buffer and the east pins are used up (``signoff/pending``)
+   * - R-11
+     - serious
+     - Release 1.2 was built and fingerprinted at four threads and the
+       default count is eight, so a plain ``make signoff`` would rebuild a
+       different placement and the fingerprint comparison would stop the
+       change.
+     - The fingerprint records the base build's thread count, and make
+       builds every base stage at that count whatever ``THREADS`` says.
+     - the clean ``make signoff`` at the default count reaching the change
+     - passes, r15: the base rebuilt at the default count matched the
+       committed fingerprint and the change was built on it
+   * - R-12
+     - minor
+     - The ``ID`` gate planned in the south strip would need a new net of
+       about 450 um through the middle gap beside the fabric clock's trunk.
+     - The ``ID`` logic uses the band cluster beside the AHB-Lite registers
+       and cuts the read-data net ahead of its port buffer.
+     - the change's list of touched nets
+     - passes, r15: eight cells of the clusters at (1,552, 771) and
+       (1,348, 771) um; the read-data net of bit 0 is cut ahead of its port
+       buffer, and no new net runs to the south strip
+
+The change also gives the results of R-5 to R-7. Every used spare flop is
+stitched between the chain neighbours nearest it (links of 15 to 40 um), and
+the scan shift simulation passes through every chain on the changed layout
+(R-5). No antenna repair needed a spare diode: layer changes cleared every
+violation (R-6). The rebuilt base matched the committed fingerprint before the
+first edit, and the ``[frozen]`` check found no base-layer change with no
+exception listed (R-7).

@@ -27,7 +27,7 @@ DRIVE_BUDGET = {"buf": 400.0, "and2": 400.0, "or2": 400.0, "mux2": 400.0, "inv":
 LOCAL_REACH = 60.0
 # a new register's clock stub and the room that its leaf must keep
 STUB_REACH = 40.0
-LEAF_TT_TRANSITION = 0.135
+LEAF_TT_TRANSITION = 0.125
 LEAF_SS_TRANSITION = 0.36
 LEAF_LATENCY_ROOM = 0.04
 # how far from its anchor a new register may stand

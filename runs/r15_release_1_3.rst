@@ -1,0 +1,80 @@
+Release 1.3: clipped-pixel flags as a metal-only change
+=======================================================
+
+Release 1.3 adds the clipped-pixel flags and the block revision to release
+1.2 by connecting spare cells in the metal and via layers alone. The RTL
+change is ``eco/rtl.patch`` on the frozen a98ff77, which make applies to a
+copy and synthesizes as the netlist that equivalence compares with. The base
+is release 1.2 rebuilt by make at the fingerprint's four threads, compared
+with ``release/base_fingerprint.txt`` before any edit. The change script
+(``flow/eco_plan.py``, ``flow/eco_change.tcl``, ``flow/eco_route.tcl``)
+maps the patch onto spare cells, edits the connections and routes only the
+nets it lists. Mappings were judged with ``signoff run signoff/cfe_eco.toml
+--only slack,electrical`` on the routed change, since every other check
+(equivalence, frozen base layers, routing, antennas) passed from the first
+build.
+
+Mapping
+-------
+
+The patch's twelve registers and their logic were written as a table of
+two-input functions (``nand``, ``nor``, ``and``, ``or``, a multiplexer and a
+flop) and each function put on a spare kind that gives it with the unused
+inputs left on the cluster's tie: an ``a21oi`` is a ``nand2`` with ``B1``
+low, a ``mux2`` with ``A0`` low is an ``and2``, a ``mux2`` with ``S`` low a
+buffer. The registers were placed first, leaf first, then each gate at the
+spare of its kind nearest the middle of its inputs and loads.
+
+The first build (r15a) routed 272 nets with no routing or antenna violation,
+and equivalence and the ``[frozen]`` check passed on it. Sign-off's
+electrical check found 111 pins over the 0.75 ns data transition at ss and
+two port drivers that were gates wired as buffers, and the port bit of
+channel 3 missed its output budget by 1.593 ns::
+
+    fail slew/func/ss_100C_1v60: 111 pins over; worst spare_4_7_and2_0/A 1.425 ns (at most 0.75)
+    fail port_buffers: 2 ports meet logic with no buffer or pad between: ev_data[61], ev_data[63]
+    fail output_setup/func/ss_100C_1v60: -1.5929 ns (at least 0), spare_5_7_sdff_0/Q to ev_data[63]
+
+The worst nets were spare flops (``sdfxtp_1``) driving 200 to 600 um and
+the flop after each stitched spare, whose scan input hung on the same net.
+Each later mapping put one cause right:
+
+=====  ========  ================================================  =========  ========  ================  ==========
+run    commit    mapping                                           setup ns   hold ns   pins over, ss     worst ns
+=====  ========  ================================================  =========  ========  ================  ==========
+r15a   40f31f3   nearest spares, repeaters past 380 um              -1.593     +0.095    111               1.425
+r15b   40c70d4   flops buffered in their cluster, port buffers      -2.130     +0.094    103               1.388
+r15c   n/r       spanning-tree budget, buffered taps, xor2 buffers  +0.093     +0.094    105               2.493
+r15d   n/r       drive budget per spare kind, no xor2 buffers       +0.072     +0.094    95                2.873
+r15e   8b22575   port bits between ev_data_q and the pins           +0.199     +0.096    76                1.520
+=====  ========  ================================================  =========  ========  ================  ==========
+
+r15c and r15d are working trees between 40c70d4 and 8b22575. Measured on the
+routed change, a ``buf_2``, ``and2_2``, ``or2_2`` or ``mux2_2`` drives about
+600 um within 0.75 ns at ss, a ``nand2_2`` about 300 um, and a ``nor2_2``,
+``a21oi_2`` or ``xor2_2`` only 150 to 200 um. Repeaters took from 32 (r15a)
+to 86 (r15e) spare cells, and the change's 188 cells use up the buffer kinds
+of the 37 clusters around the accumulators, the record buffer and the east
+pins. The 31 nets left over their budget are those where no spare of a
+buffer kind stands nearer the load. Three of them are unavoidable: no spare
+stands between x = 2,374 and 2,993 um north of the band's middle, so the
+three port bits whose pins lie at y = 1,465 um enter the cluster at
+(2,993, 1,367) um over at least 596 um. Going further needs a buffer in the
+base layers, which a metal-only change can't add, so the transition misses
+stand in ``signoff/pending`` with the figures of r15e.
+
+Clock loads
+-----------
+
+Each new register takes its leaf first. A leaf qualifies with at most
+135 ps at tt and 0.36 ns at ss on the release 1.2 parasitics, latency at
+least 0.04 ns below the latest sink and a stub of at most 40 um. The change
+routes a leaf net again as a whole, and on the full sign-off of r15e one leaf
+(``clknet_leaf_206_pix_clk``, 36 sinks, 134.1 ps at tt in release 1.2) came
+out at 158.3 ps against sign-off's 150 ps clock slew, with a 19 um stub::
+
+    fail slew/func/tt_025C_1v80: 158.31 ps (at most 150), u_cooc_c1.contrast_term_q[11]$_DFF_P_/CLK; 37 of 9455 pins over
+
+The same leaf measured 158.6 ps with the project's extraction, and the other
+eleven used leaves rose by 2 to 13 ps. The leaf bound was lowered to 125 ps
+at tt, which leaves 25 ps for the new route of the whole leaf.
