@@ -485,6 +485,59 @@ balance. Antennas on the new nets are repaired only with the cluster's
 diodes and by moving wire to another layer, since a diode inserted by the
 router would be a change of the base layers.
 
+Mapping a change
+~~~~~~~~~~~~~~~~
+
+Release 1.3 is the first such change. ``make eco`` rebuilds release 1.2,
+stops unless its base layers equal ``release/base_fingerprint.txt``, and then
+runs three steps on the routed database. ``flow/eco_leaves.tcl`` lists every
+pixel-clock leaf with its worst sink transition and latency at ss and tt on
+the released layout's parasitics, and the clock gate behind it.
+``flow/eco_plan.py`` maps the patch onto spare cells and writes the
+connection edits, the new scan chains and a report
+(``build/eco/reports/eco_plan.txt``). ``flow/eco_change.tcl`` applies the
+edits to the database, checks that every changed net keeps one driver and
+that no instance was added or removed, and lists the nets it touched.
+
+The patch's logic is written in ``flow/eco_plan.py`` as two-input
+functions, registers and port drivers, found by query in the released
+netlist: registers by name, the read-data net of ``ahb_hrdata[0]`` by its
+port buffer, leaves by the pins they drive. Each function goes to a spare
+kind that gives it with its unused inputs left on the cluster's tie:
+
+========  ==============================================================
+function  spare kinds
+========  ==============================================================
+nand      ``nand2``, ``a21oi`` (``B1`` low)
+and       ``and2``, ``mux2`` (``A0`` low, ``S`` and ``A1`` as inputs)
+and-not   ``mux2`` (``A1`` low, ``A0`` and ``S`` as inputs)
+buffer    ``buf``, ``and2`` or ``or2`` with both inputs joined, ``mux2``
+          (``S`` low)
+inverter  ``inv``, ``nand2`` or ``nor2`` with both inputs joined
+========  ==============================================================
+
+New registers are placed first, leaf first: a leaf with at most 125 ps at tt
+and 0.36 ns at ss in release 1.2, latency at least 0.04 ns below the latest
+sink and a stub of at most 40 um, then the spare flop nearest it. The change
+routes each leaf net again as a whole, and that alone moved a leaf by up to
+25 ps at tt. Gates then go to the nearest spare of their kind to the middle
+of their inputs and placed loads. A port bit is driven by a ``buf`` within
+450 um of its pin, or else by an inverter pair. Every change net is then held
+to what its driver can drive within the data transition limit at ss, taken
+as the spanning tree over its loads: about 400 um for a ``buf``, ``and2``,
+``or2``, ``mux2`` or ``inv``, 250 um for a ``nand2``, and 60 to 150 um for a
+flop, ``nor2``, ``a21oi`` or ``xor2``, which drive only their own cluster and
+a buffer beside it. A net over its budget gives its farthest group of loads
+to a repeater, and a load more than 60 um from a released net takes it
+through a buffer placed at that net. Nets whose farthest load is over 400 um
+away are routed on met3 and met4.
+
+Used spare flops are stitched between the two neighbours of a pixel-clock
+chain nearest them, with the scan enable of the first, and the new chain
+list is written for the scan shift check. A net that no repeater can reach
+is named in the report. Release 1.3 uses 191 spare cells of 37 clusters; its
+results are in the run record *Release 1.3*.
+
 Routing a change
 ~~~~~~~~~~~~~~~~
 

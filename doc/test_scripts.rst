@@ -16,6 +16,27 @@ check compares the base layers of the routed layout with the fingerprint
 committed at release. Each check is seen to fail on a deliberately broken
 input, kept in ``tests/cases/``.
 
+The same checks run on the layout of the release 1.3 change. ``make
+eco-checks`` (and the second half of ``make signoff``) sets the variables
+below to the change's files, and the checks write their results under
+``build/eco/reports`` and ``build/checks/eco``.
+
+==================  ================================  ==========================================
+variable            release 1.2 (default)             release 1.3 change
+==================  ================================  ==========================================
+``CHECK_LAYOUT``    ``build/cfe/cfe_placed.def``      ``build/eco/final/cfe.def``
+``CHECK_DEF``       ``build/cfe/final/cfe.def``       ``build/eco/final/cfe.def``
+``CHECK_DB``        the final database of the flow    the database of the changed DEF
+``CHECK_CHAINS``    ``build/cfe/scan_chains.txt``     ``build/eco/scan_chains.txt``
+``CHECK_SYNTH``     ``build/cfe/synth/cfe.v``         ``build/eco/synth/cfe.v`` (patched RTL)
+``CHECK_DESIGN``    ``design.json``                   ``eco/design.json`` (patched RTL files)
+``CLOCK_SPEF_DIR``  ``build/signoff/cfe/parasitics``  ``build/signoff/cfe-eco/parasitics``
+==================  ================================  ==========================================
+
+On a changed layout the floorplan check counts the spare cells in use (a
+spare with an input off its tie or a connected output) and holds the unused
+ones to the rules of an untouched cluster.
+
 The first two run their check and then the broken input, and exit non-zero
 when the check misses or when the broken input is not caught. Both use the
 four-state simulator, whose command and options ``SIM_RUN`` gives, as
