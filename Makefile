@@ -27,6 +27,8 @@ $(error no thread count in $(BASE_FINGERPRINT))
 endif
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+# the frozen sources, which the change's target-specific RTL_FILES must not replace
+FROZEN_RTL_FILES := $(RTL_FILES)
 RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -481,7 +483,7 @@ ECO_SRC = $(ECO)/src
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
 
 $(ECO)/stamps/src.key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(RTL_FILES) $(wildcard model/*.py tb/*.sv))
+	$(call content_key,$(ECO_PATCHES) $(FROZEN_RTL_FILES) $(wildcard model/*.py tb/*.sv))
 
 $(ECO_SRC)/done: $(ECO)/stamps/src.key
 	rm -rf $(ECO_SRC)
@@ -494,7 +496,7 @@ $(ECO_SRC)/done: $(ECO)/stamps/src.key
 eco-sources: $(ECO_SRC)/done
 
 # the patched RTL, synthesized as the netlist that equivalence compares with
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(RTL_FILES))
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
 ECO_NETLIST = $(ECO)/synth/cfe.v
 
 $(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)

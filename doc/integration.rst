@@ -154,6 +154,45 @@ hold check of ``of_valid`` fails at every corner by about the block's early
 register arrival. A neighbour clocked near the block's mean arrival has that
 margin back.
 
+Release 1.3
+-----------
+
+Release 1.3 is a change in the metal and via layers of release 1.2, with its
+own hand-off written from the changed database by ``make eco-handoff`` into
+``build/eco/handoff``. The die, pins, supply grid and every base layer are
+those of release 1.2, so the abstract and the chip's floorplan stand as they
+are. Two things change at the ports:
+
+==========================  =========================================================
+item                        release 1.3
+==========================  =========================================================
+``ev_data[63:60]``, beat 0  clipped flag of channels 3 to 0: set when any of the
+                            tile's 1,024 pixels of that channel is 4,095, masked or
+                            not; zero in beats 1 to 12 (zero in every beat up to 1.2)
+``ID[3:0]``                 block revision, 1 (0 up to release 1.2)
+==========================  =========================================================
+
+The four ``ev_data[63:60]`` outputs now switch and have port drivers like
+the other outputs. Software tells the releases apart by the revision. The
+clock figures of the changed layout, with sign-off's parasitics of the
+layout of the run record *Release 1.3*, are:
+
+.. figures of the layout of the run record "Release 1.3"
+
+=================================================================  =================
+figure                                                             value
+=================================================================  =================
+``pix_clk`` arrival over every sink, ss aged, routed                2.848 to 3.268 ns
+``pix_clk`` skew over every sink, ss aged, routed                   0.420 ns
+``pix_clk`` mean arrival over the registers, ss aged, routed      3.096 ns
+``pix_clk`` arrival over every sink, tt, routed                     1.504 to 1.744 ns
+``pix_clk`` arrival over every sink, ff, routed                     1.050 to 1.210 ns
+``fab_clk`` arrival over every register, ss                         1.274 to 1.309 ns
+=================================================================  =================
+
+Release 1.3 is not signed off: sign-off's data transition check is open on
+nets of the change (see the README).
+
 Constraints
 ===========
 
