@@ -13,7 +13,7 @@ the amendments as given here include those findings.
 
 Each row gives the failing case, its severity, the fix or the reason for none,
 the test or run that covers it, and the result. Bench runs (``test=NAME``) are
-those of *cfe verification*. Runs r01 to r14 are the runs in the table of
+those of *cfe verification*. Runs r01 to r15 are the runs in the table of
 *Runs*, and a result names the run that showed it. A result is open where no
 run has shown it yet.
 
@@ -532,16 +532,18 @@ serious faults and one minor one in the way it was to be made.
        a ``clkbuf_4`` leaf to about 220 ps at tt and delays its sinks by about
        0.11 ns against 0.182 ns of skew margin.
      - Leaf first, flop second: each new register takes a leaf with room
-       under both limits (at most 135 ps at tt and 0.36 ns at ss) whose
+       under both limits (at most 125 ps at tt and 0.36 ns at ss) whose
        latency is at least 0.04 ns below the latest sink, through a stub of
        at most 40 um, and the spare flop nearest that leaf. ``clipped_q`` of
        channel 3 found no gated accumulator leaf in reach and stands on an
        ungated leaf with the valid bit as its enable.
      - sign-off's clock checks and ``make clock-report`` on the changed
        layout
-     - passes, r15: stubs of 5 to 36 um; insertion 3.269 ns and skew
-       0.421 ns over 8,620 register and 16 macro clock pins (3.261 ns and
-       0.418 ns in release 1.2); 0 clock pins over 0.40 ns at ss
+     - passes, r15: stubs of 5 to 36 um; insertion 3.268 ns and skew
+       0.420 ns over 8,620 register and 16 macro clock pins (3.261 ns and
+       0.418 ns in release 1.2); 0 clock pins over 0.40 ns at ss. With a
+       bound of 135 ps (r15e) one leaf routed again came out at 158.3 ps at
+       tt against sign-off's 150 ps, which set the 125 ps bound
    * - R-9
      - serious
      - Held wiring gets only the kit's spacing from the trunk, so a new met4
@@ -564,9 +566,11 @@ serious faults and one minor one in the way it was to be made.
        inverter, then ``inv``). Three pins are driven from the cluster at
        (2,993, 1,367) um and one from (2,993, 771) um.
      - sign-off's electrical check
-     - port buffers pass, r15. The transition limit is open: 76 pins over
-       0.75 ns at ss, all on change nets, because the spare cells between
-       the record buffer and the east pins are used up (``signoff/pending``)
+     - port buffers pass, r15. The transition limit is open: 84 pins over
+       0.75 ns at ss on 16 change nets and 6 released nets that the change
+       taps, because the buffer kinds of the spare clusters between the
+       accumulators, the record buffer and the east pins are used up
+       (``signoff/pending``)
    * - R-11
      - serious
      - Release 1.2 was built and fingerprinted at four threads and the
@@ -585,14 +589,17 @@ serious faults and one minor one in the way it was to be made.
      - The ``ID`` logic uses the band cluster beside the AHB-Lite registers
        and cuts the read-data net ahead of its port buffer.
      - the change's list of touched nets
-     - passes, r15: eight cells of the clusters at (1,552, 771) and
-       (1,348, 771) um; the read-data net of bit 0 is cut ahead of its port
-       buffer, and no new net runs to the south strip
+     - passes, r15: the eight gates stand in the band cluster at (1,552,
+       771) um beside the AHB-Lite registers, with an ``and2`` and eight
+       buffers in the band clusters west and south of it; the read-data net
+       of bit 0 is cut ahead of its port buffer, and no new net runs to the
+       south strip
 
 The change also gives the results of R-5 to R-7. Every used spare flop is
-stitched between the chain neighbours nearest it (links of 15 to 40 um), and
-the scan shift simulation passes through every chain on the changed layout
-(R-5). No antenna repair needed a spare diode: layer changes cleared every
+stitched between the chain neighbours nearest it (both links together 15 to
+87 um), so the pixel chains hold 1,230 to 1,233 flops (1,229 to 1,230 in
+release 1.2), and the scan shift simulation runs through every chain on the
+changed layout (R-5). No antenna repair needed a spare diode: layer changes cleared every
 violation (R-6). The rebuilt base matched the committed fingerprint before the
 first edit, and the ``[frozen]`` check found no base-layer change with no
 exception listed (R-7).

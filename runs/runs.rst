@@ -16,7 +16,12 @@ clock slew check failed. Rows r14b and r14c are the two signing runs of the
 first build of release 1.2 (the flow of bbf92ce; c2c549b adds only records),
 which failed on the clock transition; row r14 is the signing run of the
 second build (the flow of 3c77836), which is release 1.2. The trials before
-r14 ran in scratch copies and are listed in its record. Every SRAM path figure is an estimate, since the macro has only a
+r14 ran in scratch copies and are listed in its record. Rows r15a to r15f
+are mappings of the release 1.3 change on the rebuilt release 1.2 layout,
+timed by sign-off's slack and electrical checks (r15e by a whole sign-off of
+the change, r15f with its clock checks too), and row r15 is the signing run
+of release 1.3. Their routing and DRC columns are the change's own router
+and its check of the touched nets. Every SRAM path figure is an estimate, since the macro has only a
 typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -41,4 +46,10 @@ r14a   e7456ee   sign-off, part   n/r       n/r       n/r        0         0    
 r14b   bbf92ce   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
 r14c   c2c549b   sign-off         +0.488    0         +0.103     0         0      497,108      ``r14_release_1_2.rst``
 r14    3f61805   sign-off         +0.619    0         +0.099     0         0      500,689      ``r14_release_1_2.rst``
+r15a   40f31f3   change, timed    -1.593    n/r       +0.095     0         0      n/r          ``r15_release_1_3.rst``
+r15b   40c70d4   change, timed    -2.130    n/r       +0.094     0         0      n/r          ``r15_release_1_3.rst``
+r15c   n/r       change, timed    +0.093    0         +0.094     0         0      n/r          ``r15_release_1_3.rst``
+r15d   n/r       change, timed    +0.072    0         +0.094     0         0      n/r          ``r15_release_1_3.rst``
+r15e   8b22575   change, signed   +0.199    0         +0.096     0         0      500,689      ``r15_release_1_3.rst``
+r15f   c3efcaa   change, timed    +0.221    0         +0.095     0         0      n/r          ``r15_release_1_3.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
