@@ -75,14 +75,16 @@ for run in "${runs[@]}"; do
         name=bad_$(basename "$case_file" .patch)
         rm -rf "${out:?}/$name"
         mkdir -p "$out/$name"
-        cp -r rtl "$out/$name/"
+        # the bad case patches a copy of the folder that the design's files come from
+        rtl_dir=$(dirname "$(rtl_files | head -1)")
+        cp -r "$rtl_dir" "$out/$name/rtl"
         if ! patch -s -p1 -d "$out/$name" < "$case_file" > "$out/$name.patch.log" 2>&1; then
           echo "xcheck: $case_file does not apply to the RTL" >&2
           summary+=("$(printf '%-40s %-28s %8s %8s' "$name" "FAIL (patch does not apply)" - -)")
           failures=$((failures + 1))
           continue
         fi
-        { kit_files; rtl_files | sed "s#^rtl/#$out/$name/rtl/#"; echo "$bench"; } > "$out/$name.f"
+        { kit_files; rtl_files | sed "s#^$rtl_dir/#$out/$name/rtl/#"; echo "$bench"; } > "$out/$name.f"
         seconds=$(simulate "$name" "$out/$name.f")
         if [ "$(cat "$out/$name.status")" != 0 ] && grep -q "XCHECK MISS" "$out/$name.log"; then
           result="caught, as it must be"
