@@ -78,3 +78,43 @@ out at 158.3 ps against sign-off's 150 ps clock slew, with a 19 um stub::
 The same leaf measured 158.6 ps with the project's extraction, and the other
 eleven used leaves rose by 2 to 13 ps. The leaf bound was lowered to 125 ps
 at tt, which leaves 25 ps for the new route of the whole leaf.
+
+Mapping of the release
+----------------------
+
+The mapping of c3efcaa (r15f) is the release's. It uses 191 spare cells of 37
+clusters (31 ``and2``, 37 ``buf``, 30 ``mux2``, 30 ``or2``, 27 ``nand2``, 16
+``nor2``, 5 ``a21oi``, 3 ``inv`` and 12 of 64 flops), 89 of them repeaters,
+and touches 339 nets: 191 new ones, the twelve clock leaves, the tie nets of
+the used clusters, the chain links that the stitched flops cut, the taps on
+released nets, the four port nets and the read-data net of ``ahb_hrdata[0]``.
+The change's routing routed them with no violation and no open, every other
+net identical to the input, and removed the metal fill within 3 um of the
+new wiring. No antenna needed a spare diode: layer changes cleared every
+violation.
+
+========================================  ==========================  ==========================
+figure                                    release 1.2 (r14)           release 1.3 (r15f)
+========================================  ==========================  ==========================
+setup at ss, worst                        +0.619 ns                   +0.221 ns
+hold, worst over modes and corners        +0.099 ns                   +0.095 ns
+data transition at ss, pins over          0                           84 (worst 1.434 ns)
+clock slew at the registers, tt           143.9 ps                    144.1 ps
+pix_clk insertion over every sink, ss     3.261 ns                    3.268 ns
+pix_clk skew over every sink, ss          0.418 ns                    0.420 ns
+clock transition, ss                      0.395 ns                    0.396 ns
+read-port hold (A-1), ff and ss           +0.081 ns, +0.366 ns        +0.081 ns, +0.366 ns
+pixel chains                              1,229 to 1,230 flops        1,230 to 1,233 flops
+========================================  ==========================  ==========================
+
+The worst setup path of the change runs from ``u_window_c0.current_left_q[8]``
+through the full-scale compare of channel 0 into ``spare_4_8_sdff_0``
+(``clipped_q`` of channel 0), +0.221 ns at ss; it crosses three spare cells
+whose inputs are over the transition limit. The worst hold path is the
+stitched scan link from ``u_cooc_c2.line_q[28][3]`` into
+``spare_2_9_sdff_0``, +0.095 ns at ff, in both modes. Release 1.2's worst
+paths are unchanged.
+
+Not run in this session: sign-off's ``--release`` on either configuration
+(the change's would fail on its open item), and a new picture of the layout;
+the committed picture is release 1.2's, whose base layers release 1.3 keeps.

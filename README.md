@@ -14,100 +14,119 @@ configures it over AHB-Lite. It is one flat level on sky130hd with eight
 
 ## Status
 
-Release 1.2 is the build of commit 3f61805 (the flow of commit 3c77836; the
-commits after it add only records, documents, pictures and the base
-fingerprint), made at four threads. It adds 64 clusters of spare cells
-(1,024 cells, 2.6% of the placed cells) and a clock tree balanced once more
-after routing, judged on sign-off's own parasitics: `pix_clk` skew 0.418 ns
-over every sink, 0.182 ns under the 0.6 ns cap. **The block is signed off.**
+Release 1.3 adds clipped-pixel flags to the record header (bit 60 + c of
+beat 0 is set when any pixel of channel c in the tile is 4,095) and the
+block revision in `ID` bits 3:0 (1 from release 1.3). It is made as a
+metal-only change on the rebuilt release 1.2 layout: 191 spare cells of 37
+clusters are connected and 339 nets routed, with no cell added, removed,
+moved or resized and every base layer as released. The RTL change is
+`eco/rtl.patch` on the frozen RTL, with the model and bench patches beside
+it; `rtl/` and the release 1.2 flow are unchanged, so make rebuilds that
+base. **Release 1.3 is not signed off**: sign-off's data transition check
+stays open on nets of the change, because the spare cells near it run out
+of buffers (`signoff/pending`, `runs/r15_release_1_3.rst`). **Release 1.2
+remains signed off.**
 
-- Signing run (`make signoff THREADS=4` in a clean clone of 3f61805 with
-  `build/` empty, record `runs/r14_release_1_2.rst`): SIGNOFF PASS, 30
-  checks passed (frozen, rebuilt, levels and faults not applicable),
-  `record` 17 of 17 against `runs/signoff.csv`, and every project script
-  passed; `signoff/pending` is empty.
-- Release run (`signoff run signoff/cfe.toml --release` on the same build,
-  22 min 36 s): SIGNOFF PASS, 30 checks passed.
-- `make handoff` and `make handoff-check` on the same build: every read
-  passed (the grade set-up in a bare folder, GDS labels, three views,
-  6 x 726 constraint figures, `cfe.pg.v` linked with every supply pin
-  checked); the ss view gives sign-off's +0.619 ns of setup.
-- Base fingerprint of the same build committed in
-  `release/base_fingerprint.txt`; `make base-fingerprint-check` passes on
-  it and fails on the committed moved-cell case.
-- CI (`.ci/run` with an empty HOME, four threads) passed in a clean clone of
-  commit b0bbfe5, which added these figures, in 6 min 10 s; its placement
-  check counts the 64 spare clusters.
+- Change sign-off of the mapping in the build of commit c3efcaa (run r15f,
+  `build/` of the working checkout): `signoff run signoff/cfe_eco.toml
+  --only clocks,slack,electrical` gives clocks 16 of 16, slack 48 of 48
+  (setup +0.221 ns, hold +0.095 ns) and electrical open on the pending row.
+  Every project script on that layout passed: floorplan check (191 spare
+  cells in use, 833 unused), clock report at ss, tt and ff, trunk report
+  177 of 177, trunk parasitics, scan shift through all eight chains,
+  four-state check and grade check.
+- The whole sign-off of the change ran on the previous mapping (run r15e,
+  commit 8b22575, `--record`): 28 checks passed, among them bench and
+  mutants on the patched RTL, equivalence, `[frozen]` (no exception, no
+  cell added, removed, moved or resized, 333 nets rerouted), routing,
+  antennas, DRC and LVS; electrical was open and `clocks` failed on one
+  leaf at 158.3 ps against 150 ps at tt, which the mapping of c3efcaa
+  mends (r15f above).
+- A clean `make signoff` at the default thread count (commit 40fa6aa in a
+  fresh clone with `build/` empty; it first stopped on a make error in the
+  change's source rule, which 40fa6aa mends, and was restarted in the same
+  clone, whose base stages were up to date by content) rebuilt the base at
+  the fingerprint's four threads and matched `release/base_fingerprint.txt`
+  before the change. Its results stand in `runs/r15_release_1_3.rst` when
+  they are in.
+- CI (`.ci/run` with an empty HOME, four threads, in a clean clone of
+  commit c3efcaa) passed in 20 min 37 s while the signing run used the
+  other cores; it now also applies `eco/` and runs the change's lock,
+  design, bench and mutant groups.
+- The hand-off of the changed database (`make eco-handoff`) was written
+  and read back on the r15f layout: `handoff check: pass`.
+- Release 1.2's own signing run, release run and hand-off are those of
+  commit 3f61805 (`runs/r14_release_1_2.rst`); its base fingerprint is now
+  stored with the thread count of its build.
 
-The first build of release 1.2 (the flow of bbf92ce) passed sign-off after
-its figures were re-recorded, but missed the constraints' 0.40 ns clock
-transition limit at 0.496 ns; the second build took the leaf drivers into
-the clock buffer family and lowered the trunk's transition aim, which met
-the limit and the skew aim (`runs/r14_release_1_2.rst`).
+The table gives the changed layout's figures (run r15f, commit c3efcaa,
+unless marked r15e) beside release 1.2's (run r14, build of commit 3f61805),
+each measured by the check in the last column.
 
-![trunk wiring at the root inverter](doc/trunk_closeup.png)
-
-The close-up shows the trunk at the root inverter below the `pix_clk` pin:
-met4 (red) from the pin, met3 (green) of the rule's width along the rows'
-middle lines, and the via stacks on the inverter's pins.
-
-Figures are from the signing run of release 1.2 (`runs/r14_release_1_2.rst`,
-build of commit 3f61805), measured by the check in the last column; release
-1.1's are in brackets.
-
-| target | limit | measured | from |
-|---|---|---|---|
-| pixel clock, setup at ss 1.60 V 100 C, aging derate | 12.5 ns | +0.619 ns worst slack, shift mode +1.429 ns (+0.736, +1.803) | sign-off |
-| hold at ff with the aged capture clock | 0 ns | +0.099 ns worst slack, both modes (+0.122) | sign-off |
-| transition, data | 0.75 ns | no miss (electrical 19 of 19) | sign-off |
-| transition, clock nets, ss | 0.40 ns | 0.395 ns, 0 pins over (0.424 ns, 6 pins) | own clock report, sign-off's ss parasitics |
-| clock slew at the registers, tt | 150 ps | 143.9 ps (146.6) | sign-off |
-| pixel-clock insertion over every sink, macro pins included, ss aged | 3.5 ns | 3.261 ns (3.083) | own clock report, sign-off's ss parasitics |
-| pixel-clock skew over every sink, ss aged | 0.6 ns, aim about 0.4 | 0.418 ns, 2.842 to 3.261 ns, 0.182 ns under the cap (0.555) | own clock report, sign-off's ss parasitics |
-| read-port hold at the macro clock (review A-1), ss and ff | 0 ns | +0.081 ns worst at ff, +0.366 ns at ss, 416 of 416 capture registers (+0.075, +0.320) | own clock report, sign-off's parasitics |
-| clock trunk nets on met3/met4 at twice the width and spacing | all | 177 of 177 pass | own trunk report |
-| trunk parasitics present and within the band | all | 177 of 177 in sign-off's three corners | own parasitics check |
-| global route overflow before detailed routing | 0 | 0 | flow |
-| spare cells | clusters within about 150 um of every register | 64 clusters, 1,024 cells (2.6% of placed cells), pitch 206.3 x 198.2 um, farthest register 144.8 um | own floorplan check |
-| tile period, sustained | 1,100 cycles | 1,055 cycles | bench workload |
-| is_start to first image-store beat | 7 cycles | 5 cycles | bench workload |
-| outline, die area | 6,036,000 um2 | core 3,094.42 x 1,933.92 um, die 6,035,920 um2 | sign-off goals |
-| placed cells | about 37,000 | 38,957 with the spares (synthesized 29,635) | sign-off |
-| static IR drop per rail, macros at 5 mW, fed at the strap ends | 2% | 0.341% (6.14 mV) | sign-off |
-| signal layers | met1 to met4 | met1 to met4, met5 power only | sign-off routing |
-| scan chains | 7 pixel within 10%, 1 fabric | 1,229 to 1,230 x 7 on pix_clk, 835 on fab_clk; 64 unused spare flops off the chains | own scan shift check |
-| DRC, LVS, antennas | clean | clean | sign-off |
-| power at the workload | | 128.84 mW (macros 75.56 mW) | sign-off |
-| coverage, mutants | | 99.4% lines, 98.4% branches; 96.7% of mutants, 100% in control | sign-off |
+| target | limit | release 1.3 | release 1.2 | from |
+|---|---|---|---|---|
+| pixel clock, setup at ss 1.60 V 100 C, aging derate | 12.5 ns | +0.221 ns worst slack, shift mode +1.414 ns | +0.619 ns, +1.429 ns | sign-off |
+| hold at ff with the aged capture clock | 0 ns | +0.095 ns worst slack, both modes | +0.099 ns | sign-off |
+| transition, data, ss | 0.75 ns | **84 pins over, worst 1.434 ns (open)** | no miss | sign-off |
+| transition, data, tt and ff | 0.75 ns | **11 pins over at tt, worst 0.821 ns (open)**; none at ff | no miss | sign-off |
+| port buffers on switching outputs | every port | pass, `ev_data[63:60]` driven by a `buf` or an inverter pair | pass | sign-off |
+| transition, clock nets, ss | 0.40 ns | 0.396 ns, 0 pins over | 0.395 ns | own clock report, sign-off's ss parasitics |
+| clock slew at the registers, tt | 150 ps | 144.1 ps | 143.9 ps | sign-off |
+| pixel-clock insertion over every sink, macro pins included, ss aged | 3.5 ns | 3.268 ns | 3.261 ns | own clock report, sign-off's ss parasitics |
+| pixel-clock skew over every sink, ss aged | 0.6 ns | 0.420 ns, 2.848 to 3.268 ns | 0.418 ns | own clock report, sign-off's ss parasitics |
+| read-port hold at the macro clock (review A-1), ss and ff | 0 ns | +0.081 ns worst at ff, +0.366 ns at ss, 416 of 416 capture registers | +0.081 ns at ff, +0.366 ns at ss | own clock report, sign-off's parasitics |
+| clock trunk nets on met3/met4 at twice the width and spacing | all | 177 of 177 pass, nearest new wire 0.9 um from a trunk shape | 177 of 177 | own trunk report |
+| trunk parasitics present and within the band | all | 177 of 177 in sign-off's three corners | 177 of 177 | own parasitics check |
+| metal-only change | no cell added, removed, moved or resized; base layers, ports, pins, outline, met5 and via4 as released | 0 added, removed, moved or resized; `[frozen]` 7 of 7 with no exception (r15e) | | sign-off frozen and goals |
+| nets rerouted | at most the 339 that the change lists | 333 of the 336 listed in r15e (three listed nets have one pin and no wire) | | sign-off goals |
+| base fingerprint before the edit | equal to release 1.2's | equal, 477,317 instances | | own fingerprint check |
+| spare cells | | 191 used of 1,024 in 37 clusters, 12 of 64 flops | 1,024 unused | change report, own floorplan check |
+| tile period, sustained | 1,100 cycles | 1,055 cycles | 1,055 cycles | bench workload |
+| is_start to first image-store beat | 7 cycles | 5 cycles | 5 cycles | bench workload |
+| static IR drop per rail, macros at 5 mW | 2% | 0.342% (6.15 mV) (r15e) | 0.341% | sign-off |
+| scan chains | 7 pixel within 10%, 1 fabric | 1,230 to 1,233 x 7 on pix_clk, 835 on fab_clk | 1,229 to 1,230, 835 | own scan shift check |
+| DRC, LVS, antennas | clean | clean (r15e) | clean | sign-off |
+| power at the workload | | 129.02 mW, macros 75.56 mW (r15e) | 128.84 mW | sign-off |
+| coverage, mutants (patched RTL) | | 99.4% lines, 98.5% branches; 96.7% of mutants, 100% in control | 99.4%, 98.4%; 96.7%, 100% | sign-off |
 
 Every SRAM path figure is an estimate, because the macro has only a typical
 25 C view, timed here with the grade's derate of 1.188.
 
 ![spare clusters](doc/spare_cells.png)
 
-Known limits of this release:
+Known limits:
 
+- Release 1.3: 84 pins stay over the 0.75 ns data transition at ss (worst 1.434 ns) and 11 at tt (worst 0.821 ns), on 16 nets of the change and 6 released pixel-side nets that it taps. The buffer kinds of the spare clusters between the accumulators, the record buffer and the east pins are used up, and no cluster stands between x = 2,374 and 2,993 um north of the band's middle, where three port bits run to their pins; six mappings took the count from 111 to 84 pins (`runs/r15_release_1_3.rst`). Going further needs a buffer in the base
+  layers, which a metal-only change can't add. Sign-off's release run of
+  the change would fail on that open item and was not run.
+- Release 1.3: the bench cannot tell the record buffer's flag copy from the
+  accumulators' flags at the ports (a variant without the copy passes every
+  run); a second mutant draw (`--seed 2`) catches 25 of 30, with every
+  survivor in release 1.2 logic; coverage and gate-level simulation ran only
+  inside the change's sign-off; the workload vectors are release 1.2's, with
+  the ten tiles' flags typed into the bench.
+- Release 1.3 taps six released pixel-side nets whose transitions rise over
+  the limit (worst 0.94 ns at ss); those nets are listed in the pending row.
 - The spare cells are 2.6% of the placed cells against the plan's estimate
   of 1.5%, because every tile that holds a register gets a cluster.
-- Setup lost 0.117 ns and hold 0.023 ns against release 1.1 (both keep
-  their margins); the cause was not traced beyond the worst paths.
-- The flow was built and signed at four threads; results repeat exactly
-  only at the same count.
+- The base is built and signed at four threads, the count recorded with its
+  fingerprint; make builds the base stages at that count whatever
+  `THREADS` says.
 - The router's own report of detailed routing counts the obstruction bands
-  beside the trunk; its check of the layout once the trunk is routed wiring
-  and the bands are gone finds none. The trunk report judges shapes as
-  rectangles and searches clearance to 2 um; the kit's own spacing rules are
-  judged by sign-off's DRC.
-- RTL equivalence rests on random cycles for 94 of 28,973 compare points, no
-  fault is planted for sign-off's `faults` check, and the mutant that leaves
-  the configuration crossing's `ack_q` without its reset survives (the bench
-  sees no difference at the ports).
+  beside the trunk; its check of the layout once the bands are gone finds
+  none. The trunk report judges shapes as rectangles and searches clearance
+  to 2 um; the kit's own spacing rules are judged by sign-off's DRC.
+- The change's routing removes metal fill within 3 um of new wiring (5,000
+  to 6,000 shapes) and does not fill again; sign-off's DRC, density included,
+  passes on the result.
+- RTL equivalence of release 1.2 rests on random cycles for 94 of 28,973
+  compare points, no fault is planted for sign-off's `faults` check, and the
+  mutant that leaves the configuration crossing's `ack_q` without its reset
+  survives.
 - The hand-off's `cfe.pg.v` is linked and its supplies and connections
   checked, but not compared with the GDS by LVS; the abstract's antenna
   figures are not read back, and a test-mode capture cycle is not a
   constrained mode.
-- The spare flops' scan stitching and the repair of antennas with the spare
-  diodes are planned for the next release's change and not yet exercised.
 
 ## RTL freeze
 
@@ -131,7 +150,7 @@ this RTL, from 413,971 um2 of cells at scan size, 60,858 um2 of taps and
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/verification.rst` | bench runs and what each checks |
 | `doc/constraints.rst` | constraints by clock and interface, the grade set-up |
-| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, its scripted trunk and the balance after routing, spare cells |
+| `doc/floorplan.rst` | outline, macros, pins, power grid, clock tree, its scripted trunk and the balance after routing, spare cells, how a change is mapped and routed |
 | `doc/integration.rst` | hand-off views, pins, supplies, clocks and measured insertion delay, resets, test, read-back |
 | `doc/test_scripts.rst` | the project's own checks: four-state, scan shift, clock report, trunk report, trunk wiring, trunk parasitics, base fingerprint |
 | `runs/runs.rst` | table of runs and the record of each deciding run |
@@ -151,7 +170,8 @@ named in `tools/README.rst`, and only `tools/` refers to them.
 |---|---|
 | `make ci` | the test command: bench, mutants and coverage, flow through global placement with its checks, equivalence, derate check, early sign-off, floorplan check |
 | `make synth`, `make place`, `make cts`, `make route`, `make gds` | the flow to each stage, restarting from the stage whose inputs changed |
-| `make signoff` | a rebuild to GDS, the whole sign-off run and the project's own checks |
+| `make signoff` | a rebuild of release 1.2 to GDS, its sign-off and the project's own checks, then the release 1.3 change, its sign-off and the same checks on the changed layout |
+| `make eco`, `make eco-checks`, `make eco-handoff` | the release 1.3 change (patched sources, patched synthesis, the change on the rebuilt base), the project's checks on it, and its hand-off views in `build/eco/handoff` |
 | `make handoff` | GDS, abstract, timing views per corner, netlists, parasitics, stand-alone constraints, the grade set-up and the measured insertion delay in `build/cfe/handoff`, read back by `make handoff-check` |
 | `make clock-report`, `make trunk-report`, `make trunk-parasitics`, `make trunk-wire-check`, `make scan-shift`, `make xcheck`, `make check-grade`, `make check-floorplan` | the project's own checks |
 | `make base-fingerprint`, `make base-fingerprint-check` | the fingerprint of the routed layout's base layers, and its comparison with the committed `release/base_fingerprint.txt` |
