@@ -42,13 +42,15 @@ remains signed off.**
   antennas, DRC and LVS; electrical was open and `clocks` failed on one
   leaf at 158.3 ps against 150 ps at tt, which the mapping of c3efcaa
   mends (r15f above).
-- A clean `make signoff` at the default thread count (commit 40fa6aa in a
-  fresh clone with `build/` empty; it first stopped on a make error in the
-  change's source rule, which 40fa6aa mends, and was restarted in the same
-  clone, whose base stages were up to date by content) rebuilt the base at
-  the fingerprint's four threads and matched `release/base_fingerprint.txt`
-  before the change. Its results stand in `runs/r15_release_1_3.rst` when
-  they are in.
+- A clean `make signoff` at the default thread count (run r15, commit
+  40fa6aa in a fresh clone with `build/` empty; it first stopped on a make
+  error in the change's source rule, which 40fa6aa mends, and was restarted
+  in the same clone, whose base stages were up to date by content; the
+  clone moved to 4de57d2, which changes only the four-state check's bad
+  case, before that check ran) rebuilt the base at the fingerprint's four
+  threads, matched `release/base_fingerprint.txt` before the change, and
+  gave for release 1.2's base SIGNOFF PASS (30 passed, record 17 of 17) with
+  every project script passing. The change's sign-off and its scripts were still running in that clone when this was written.
 - CI (`.ci/run` with an empty HOME, four threads, in a clean clone of
   commit c3efcaa) passed in 20 min 37 s while the signing run used the
   other cores; it now also applies `eco/` and runs the change's lock,
