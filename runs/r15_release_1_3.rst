@@ -115,6 +115,32 @@ stitched scan link from ``u_cooc_c2.line_q[28][3]`` into
 ``spare_2_9_sdff_0``, +0.095 ns at ff, in both modes. Release 1.2's worst
 paths are unchanged.
 
+Signing run
+-----------
+
+One ``make signoff`` at the default thread count ran in a fresh clone of
+40fa6aa with ``build/`` empty (1 h 46 min). It first stopped after building
+the base, on a make error in the rule that copies the patched sources, which
+40fa6aa mends; it was started again in the same clone, whose base stages
+were up to date by their content, and the clone moved to 4de57d2 (the
+four-state check's bad case only) before that check ran. The base was built
+at the fingerprint's four threads and matched it::
+
+    base fingerprint: pass, 477317 instances in 1983 rows and 8 macros equal release/base_fingerprint.txt
+    SIGNOFF PASS cfe: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF OPEN cfe-eco (not signed off): 30 passed; open: electrical; not applicable: rebuilt, levels, faults
+
+The change gave the figures of r15f exactly: setup +0.221 ns, hold +0.095 ns,
+84 pins over the data transition at ss, clock slew 144.1 ps at tt, 336 nets
+rerouted of the 339 listed, no cell added, removed, moved or resized. Every
+project script passed on both layouts, on the change with 191 spare cells in
+use and the chains at 1,230 to 1,233 flops::
+
+    spare cells in use: 191 of 1024, 833 unused (and2 31, buf 37, mux2 30, or2 30, inv 3, nand2 27, nor2 16, a21oi 5, sdff 12)
+    pass  ss_100C_1v60 pix_clk insertion 3.268 ns over 8620 register and 16 macro clock pins, at most 3.5
+    pass  ss_100C_1v60 pix_clk skew 0.420 ns (2.848 to 3.268), at most 0.6
+    shift: pass, 8 chains, 1.7 s
+
 Not run in this session: sign-off's ``--release`` on either configuration
 (the change's would fail on its open item), and a new picture of the layout;
 the committed picture is release 1.2's, whose base layers release 1.3 keeps.

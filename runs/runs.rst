@@ -20,7 +20,8 @@ r14 ran in scratch copies and are listed in its record. Rows r15a to r15f
 are mappings of the release 1.3 change on the rebuilt release 1.2 layout,
 timed by sign-off's slack and electrical checks (r15e by a whole sign-off of
 the change, r15f with its clock checks too), and row r15 is the signing run
-of release 1.3. Their routing and DRC columns are the change's own router
+of release 1.3, which signs the rebuilt base and then the change; its
+figures are the change's. Their routing and DRC columns are the change's own router
 and its check of the touched nets. Every SRAM path figure is an estimate, since the macro has only a
 typical view.
 
@@ -52,4 +53,5 @@ r15c   n/r       change, timed    +0.093    0         +0.094     0         0    
 r15d   n/r       change, timed    +0.072    0         +0.094     0         0      n/r          ``r15_release_1_3.rst``
 r15e   8b22575   change, signed   +0.199    0         +0.096     0         0      500,689      ``r15_release_1_3.rst``
 r15f   c3efcaa   change, timed    +0.221    0         +0.095     0         0      n/r          ``r15_release_1_3.rst``
+r15    40fa6aa   sign-off x2      +0.221    0         +0.095     0         0      500,689      ``r15_release_1_3.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================

@@ -27,43 +27,42 @@ stays open on nets of the change, because the spare cells near it run out
 of buffers (`signoff/pending`, `runs/r15_release_1_3.rst`). **Release 1.2
 remains signed off.**
 
-- Change sign-off of the mapping in the build of commit c3efcaa (run r15f,
-  `build/` of the working checkout): `signoff run signoff/cfe_eco.toml
-  --only clocks,slack,electrical` gives clocks 16 of 16, slack 48 of 48
-  (setup +0.221 ns, hold +0.095 ns) and electrical open on the pending row.
-  Every project script on that layout passed: floorplan check (191 spare
-  cells in use, 833 unused), clock report at ss, tt and ff, trunk report
-  177 of 177, trunk parasitics, scan shift through all eight chains,
-  four-state check and grade check.
-- The whole sign-off of the change ran on the previous mapping (run r15e,
-  commit 8b22575, `--record`): 28 checks passed, among them bench and
-  mutants on the patched RTL, equivalence, `[frozen]` (no exception, no
-  cell added, removed, moved or resized, 333 nets rerouted), routing,
-  antennas, DRC and LVS; electrical was open and `clocks` failed on one
-  leaf at 158.3 ps against 150 ps at tt, which the mapping of c3efcaa
-  mends (r15f above).
-- A clean `make signoff` at the default thread count (run r15, commit
-  40fa6aa in a fresh clone with `build/` empty; it first stopped on a make
-  error in the change's source rule, which 40fa6aa mends, and was restarted
-  in the same clone, whose base stages were up to date by content; the
-  clone moved to 4de57d2, which changes only the four-state check's bad
-  case, before that check ran) rebuilt the base at the fingerprint's four
-  threads, matched `release/base_fingerprint.txt` before the change, and
-  gave for release 1.2's base SIGNOFF PASS (30 passed, record 17 of 17) with
-  every project script passing. The change's sign-off and its scripts were still running in that clone when this was written.
+- Signing run r15 (`runs/r15_release_1_3.rst`): one clean `make signoff`
+  at the default thread count, in a fresh clone of commit 40fa6aa with
+  `build/` empty, 1 h 46 min. It first stopped on a make error in the
+  change's source rule, which 40fa6aa mends, and was restarted in the same
+  clone, whose base stages were up to date by their content; the clone moved
+  to 4de57d2, which changes only the four-state check's bad case, before
+  that check ran. The build is that of commit c3efcaa's flow and change
+  script. It rebuilt release 1.2's base at the fingerprint's four threads
+  and matched `release/base_fingerprint.txt` before the change.
+  - Release 1.2 base, `signoff/cfe.toml`: **SIGNOFF PASS**, 30 passed,
+    record 17 of 17.
+  - Release 1.3 change, `signoff/cfe_eco.toml`: **SIGNOFF OPEN**, 30
+    passed, electrical open on its pending row; `[frozen]` 7 of 7 with no
+    exception, goals 8 of 8 (no cell added, removed, moved or resized, 336
+    nets rerouted of the 339 listed), record 17 of 17, bench and mutants on
+    the patched RTL, equivalence with the patched synthesis, DRC and LVS
+    clean.
+  - Every project script passed on both layouts: floorplan check (on the
+    change, 191 spare cells in use and 833 unused), clock report at ss, tt
+    and ff, trunk report 177 of 177, trunk parasitics, scan shift through
+    all eight chains, four-state check and grade check.
+- Sign-off's `--release` runs were not made on either configuration in this
+  session; the change's would fail on its open item.
+- `make eco-handoff` in the same clone wrote every view of release 1.3 from
+  the changed database and read it back: `handoff check: pass`.
 - CI (`.ci/run` with an empty HOME, four threads, in a clean clone of
-  commit c3efcaa) passed in 20 min 37 s while the signing run used the
+  commit 57e8cef) passed in 16 min 45 s while the signing run used the
   other cores; it now also applies `eco/` and runs the change's lock,
   design, bench and mutant groups.
-- The hand-off of the changed database (`make eco-handoff`) was written
-  and read back on the r15f layout: `handoff check: pass`.
 - Release 1.2's own signing run, release run and hand-off are those of
   commit 3f61805 (`runs/r14_release_1_2.rst`); its base fingerprint is now
   stored with the thread count of its build.
 
-The table gives the changed layout's figures (run r15f, commit c3efcaa,
-unless marked r15e) beside release 1.2's (run r14, build of commit 3f61805),
-each measured by the check in the last column.
+The table gives the changed layout's figures (signing run r15) beside
+release 1.2's (run r14, build of commit 3f61805), each measured by the check
+in the last column.
 
 | target | limit | release 1.3 | release 1.2 | from |
 |---|---|---|---|---|
@@ -79,16 +78,16 @@ each measured by the check in the last column.
 | read-port hold at the macro clock (review A-1), ss and ff | 0 ns | +0.081 ns worst at ff, +0.366 ns at ss, 416 of 416 capture registers | +0.081 ns at ff, +0.366 ns at ss | own clock report, sign-off's parasitics |
 | clock trunk nets on met3/met4 at twice the width and spacing | all | 177 of 177 pass, nearest new wire 0.9 um from a trunk shape | 177 of 177 | own trunk report |
 | trunk parasitics present and within the band | all | 177 of 177 in sign-off's three corners | 177 of 177 | own parasitics check |
-| metal-only change | no cell added, removed, moved or resized; base layers, ports, pins, outline, met5 and via4 as released | 0 added, removed, moved or resized; `[frozen]` 7 of 7 with no exception (r15e) | | sign-off frozen and goals |
-| nets rerouted | at most the 339 that the change lists | 333 of the 336 listed in r15e (three listed nets have one pin and no wire) | | sign-off goals |
+| metal-only change | no cell added, removed, moved or resized; base layers, ports, pins, outline, met5 and via4 as released | 0 added, removed, moved or resized; `[frozen]` 7 of 7 with no exception | | sign-off frozen and goals |
+| nets rerouted | at most the 339 that the change lists | 336 of the 339 listed (three listed nets have one pin and no wire) | | sign-off goals |
 | base fingerprint before the edit | equal to release 1.2's | equal, 477,317 instances | | own fingerprint check |
 | spare cells | | 191 used of 1,024 in 37 clusters, 12 of 64 flops | 1,024 unused | change report, own floorplan check |
 | tile period, sustained | 1,100 cycles | 1,055 cycles | 1,055 cycles | bench workload |
 | is_start to first image-store beat | 7 cycles | 5 cycles | 5 cycles | bench workload |
-| static IR drop per rail, macros at 5 mW | 2% | 0.342% (6.15 mV) (r15e) | 0.341% | sign-off |
+| static IR drop per rail, macros at 5 mW | 2% | 0.342% (6.15 mV) | 0.341% | sign-off |
 | scan chains | 7 pixel within 10%, 1 fabric | 1,230 to 1,233 x 7 on pix_clk, 835 on fab_clk | 1,229 to 1,230, 835 | own scan shift check |
-| DRC, LVS, antennas | clean | clean (r15e) | clean | sign-off |
-| power at the workload | | 129.02 mW, macros 75.56 mW (r15e) | 128.84 mW | sign-off |
+| DRC, LVS, antennas | clean | clean | clean | sign-off |
+| power at the workload | | 129.02 mW, macros 75.56 mW | 128.84 mW | sign-off |
 | coverage, mutants (patched RTL) | | 99.4% lines, 98.5% branches; 96.7% of mutants, 100% in control | 99.4%, 98.4%; 96.7%, 100% | sign-off |
 
 Every SRAM path figure is an estimate, because the macro has only a typical
