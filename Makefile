@@ -15,6 +15,8 @@ NETLIST = $(BUILD)/synth/cfe.v
 RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/base
 SCAN_CHAINS = $(BUILD)/scan_chains.txt
 PLACED_DEF = $(BUILD)/cfe_placed.def
+PIN_TABLE = release/pin_table.txt
+FROZEN_START = $(BUILD)/frozen/start.def
 
 include tools/tools.mk
 
@@ -27,8 +29,6 @@ $(error no thread count in $(BASE_FINGERPRINT))
 endif
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
-# the frozen sources, which the change's target-specific RTL_FILES must not replace
-FROZEN_RTL_FILES := $(RTL_FILES)
 RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -96,14 +96,14 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST) $(SDC_FUNC)
 	cp $(SDC_FUNC) $(@D)/1_2_yosys.sdc
 
 $(eval $(call stage,1_synth,$(RESULTS)/1_2_yosys.v,$(SDC_FUNC)))
-$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb,$(RESULTS)/1_synth.sdc flow/outline.tcl flow/scan_swap.tcl $(SDC_FUNC)))
+$(eval $(call stage,2_1_floorplan,$(RESULTS)/1_synth.odb,$(RESULTS)/1_synth.sdc flow/outline.tcl flow/scan_swap.tcl $(SDC_FUNC) $(PIN_TABLE)))
 $(eval $(call stage,2_2_floorplan_macro,$(RESULTS)/2_1_floorplan.odb,$(RESULTS)/2_1_floorplan.sdc flow/macros.tcl flow/channels.tcl))
 $(eval $(call stage,2_3_floorplan_tapcell,$(RESULTS)/2_2_floorplan_macro.odb,$(RESULTS)/2_1_floorplan.sdc flow/tapcell.tcl))
 $(eval $(call stage,2_4_floorplan_pdn,$(RESULTS)/2_3_floorplan_tapcell.odb,$(RESULTS)/2_1_floorplan.sdc flow/pdn.tcl,do-2_floorplan do-2_floorplan.sdc))
 $(eval $(call stage,3_1_place_gp_skip_io,$(RESULTS)/2_4_floorplan_pdn.odb,$(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/capture_regions.tcl))
-$(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,$(RESULTS)/2_floorplan.sdc flow/pins.tcl))
+$(eval $(call stage,3_2_place_iop,$(RESULTS)/3_1_place_gp_skip_io.odb,$(RESULTS)/2_floorplan.sdc flow/pins.tcl $(PIN_TABLE)))
 $(eval $(call stage,3_3_place_gp,$(RESULTS)/3_2_place_iop.odb,$(RESULTS)/2_floorplan.sdc))
-$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc flow/spare_cells.tcl))
+$(eval $(call stage,3_4_place_resized,$(RESULTS)/3_3_place_gp.odb,$(RESULTS)/2_floorplan.sdc flow/spare_cells.tcl flow/spare_plan.py))
 $(eval $(call stage,3_5_place_dp,$(RESULTS)/3_4_place_resized.odb,$(RESULTS)/2_floorplan.sdc flow/tie_padding.tcl flow/placed_report.tcl,do-3_place do-3_place.sdc))
 
 $(eval $(call stage,4_1_cts,$(RESULTS)/3_5_place_dp.odb,$(RESULTS)/3_place.sdc flow/post_cts.tcl flow/macro_clock.tcl flow/clock_drivers.tcl flow/scan_enable.tcl tools/cts_hook.tcl,do-4_cts))
@@ -174,6 +174,7 @@ CHECK_OUT ?= build/checks
 CHECK_DESIGN ?= $(DESIGN)
 check-floorplan: $(CHECK_LAYOUT)
 	CHECK_DEF=$(abspath $(CHECK_LAYOUT)) CHECK_CHAINS=$(abspath $(CHECK_CHAINS)) CHECK_OUTLINE=$(abspath $(REPORTS)/outline.txt) \
+	    PIN_TABLE=$(abspath $(PIN_TABLE)) \
 	    CHECK_CONFIG=$(abspath flow/config.mk) SRAM_LEF=$(abspath $(SRAM_LEF)) CHECK_EDITS=$(CHECK_EDITS) \
 	    $(OPENROAD_SCRIPT) scripts/check_floorplan.tcl
 
@@ -207,8 +208,6 @@ ci:
 	$(MAKE) def
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
-	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF ?= $(BUILD)/handoff
@@ -417,6 +416,23 @@ trunk-parasitics: $(CHECK_DB)
 	    SPEF_FILES="$(foreach corner,ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95,$(corner)=$(abspath $(TRUNK_SPEF_DIR))/$(corner).spef)" \
 	    REPORT_OUT=$(abspath $(CHECK_REPORTS))/clock_trunk_parasitics.txt $(PNR_SCRIPT) scripts/clock_trunk_parasitics.tcl
 
+# Release 1.2's die, core, macros and signal pins. The table is written once,
+# from release 1.2's rebuilt layout, and the start of sign-off's frozen check
+# is made from it. PIN_LAYOUT names the layout that pin-table-check compares.
+PIN_LAYOUT ?= $(BUILD)/final/cfe.def
+.PHONY: pin-table pin-table-check
+pin-table:
+	test -s $(PIN_LAYOUT) || { echo "pin table: $(PIN_LAYOUT) is missing"; exit 1; }
+	python3 scripts/pin_table.py write $(PIN_LAYOUT) $(PIN_TABLE) --threads $(BASE_THREADS)
+
+pin-table-check:
+	test -s $(PIN_LAYOUT) || { echo "pin table: $(PIN_LAYOUT) is missing"; exit 1; }
+	python3 scripts/pin_table.py compare $(PIN_TABLE) $(PIN_LAYOUT)
+
+$(FROZEN_START): $(PIN_TABLE) scripts/pin_table.py
+	mkdir -p $(@D)
+	python3 scripts/pin_table.py start-def $(PIN_TABLE) $@
+
 # Fingerprint of the base layers of the routed layout, and its comparison with
 # the one committed at release. The layout is checked rather than named as a
 # prerequisite, so that neither target starts a rebuild. BASE_LAYOUT_EDIT names a
@@ -450,140 +466,11 @@ base-fingerprint-check:
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
 LAYOUT_CHECKS = check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade
-ECO_CHECKS = CHECK_LAYOUT=$(ECO)/final/cfe.def CHECK_DEF=$(ECO)/final/cfe.def CHECK_DB=$(ECO_RESULTS)/6_final.odb \
-    CHECK_CHAINS=$(ECO)/scan_chains.txt CHECK_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=eco/design.json CHECK_REPORTS=$(ECO_REPORTS) \
-    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=build/signoff/cfe-eco/parasitics TRUNK_SPEF_DIR=build/signoff/cfe-eco/parasitics
-
-# the change's own checks on its layout, after its sign-off run
-.PHONY: eco-checks
-eco-checks:
-	status=0; \
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
-	done; \
-	exit $$status
-
 .PHONY: signoff
-signoff: gds eco
+signoff: gds $(FROZEN_START)
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
 	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/cfe_eco.toml || status=1; \
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
-	done; \
 	exit $$status
-
-# release 1.3 change: the patches of eco/ applied to copies of the frozen
-# sources, which stay as released
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
-
-$(ECO)/stamps/src.key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(FROZEN_RTL_FILES) $(wildcard model/*.py tb/*.sv))
-
-$(ECO_SRC)/done: $(ECO)/stamps/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/done
-
-# the patched RTL, synthesized as the netlist that equivalence compares with
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
-ECO_NETLIST = $(ECO)/synth/cfe.v
-
-$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_SRC)/done $(GRADE_DIR)/done $(SDC_FUNC) tools/synth.tcl
-	mkdir -p $(@D) $(ECO)/reports
-	/usr/bin/time -f "synth %e s" -o $(ECO)/reports/synth.time $(SYNTH_ENV) SYNTH_UNITS="" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
-	    || { tail -20 $(@D)/synth.log; exit 1; }
-
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
-
-# The change is made on the rebuilt release 1.2 layout, and only once the
-# rebuild matches the committed fingerprint.
-ECO_RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/eco
-ECO_REPORTS = $(ECO)/reports
-
-$(ECO)/base_fingerprint.ok: $(BUILD)/final/cfe.def $(BASE_FINGERPRINT)
-	mkdir -p $(@D)
-	$(MAKE) --no-print-directory base-fingerprint-check
-	touch $@
-
-# pixel-clock leaves of the base with their room, at ss and tt
-$(ECO)/plan/leaves_%.txt: PNR_ROLE = $$role
-$(ECO)/plan/leaves_%.txt: $(RESULTS)/6_final.odb $(BUILD)/parasitics/%.spef flow/eco_leaves.tcl
-	mkdir -p $(@D)
-	case $* in ss_*) role=slow;; tt_*) role=typical;; *) echo "no role for $*"; exit 1;; esac; \
-	CLOCK_CORNER=$* DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(BUILD)/parasitics/$*.spef) \
-	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" LEAVES_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_leaves.tcl > $(@D)/leaves_$*.log 2>&1 || { tail -5 $(@D)/leaves_$*.log; exit 1; }
-
-# the change mapped onto spare cells, and its connection edits
-$(ECO)/plan/edits.txt: $(ECO)/base_fingerprint.ok $(ECO)/plan/leaves_ss_100C_1v60.txt $(ECO)/plan/leaves_tt_025C_1v80.txt \
-        flow/eco_plan.py $(BUILD)/final/cfe.def $(SCAN_CHAINS)
-	mkdir -p $(ECO_REPORTS)
-	python3 flow/eco_plan.py --def-in $(BUILD)/final/cfe.def \
-	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
-	    --leaves-slow $(ECO)/plan/leaves_ss_100C_1v60.txt --leaves-typical $(ECO)/plan/leaves_tt_025C_1v80.txt \
-	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt \
-	    --layers-out $(ECO)/plan/layers.txt
-
-$(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
-	mkdir -p $(@D)
-	DB_IN=$(abspath $(RESULTS)/6_final.odb) EDITS_IN=$(abspath $<) NETS_OUT=$(abspath $(@D))/nets.txt DEF_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
-	grep "^eco change" $(@D)/change.log
-
-# the touched nets routed with every other net held, from a copy that no
-# other step rewrites while the router reads it
-$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
-	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
-	cp $< $(ECO)/route/changed.def
-	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
-	cp $(ECO)/plan/layers.txt $(ECO)/route/layers.txt
-	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_NET_LAYERS=$(abspath $(ECO))/route/layers.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
-	    ECO_DEF_OUT=$(abspath $@) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_route.txt \
-	    ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
-	    ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
-	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
-	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) \
-	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
-
-# views of the changed layout: the database, the DEF and the merged GDS
-TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def flow/eco_database.tcl
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(abspath $(SRAM_LEF)) DEF_IN=$(abspath $<) DB_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_database.tcl > $(ECO)/route/database.log 2>&1 || { tail -5 $(ECO)/route/database.log; exit 1; }
-
-$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(ECO)/logs
-	$(ORFS_RUN) do-gds-merged RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO))/logs GDS_MERGED_FILE=$(abspath $@) \
-	    > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
-
-$(ECO)/final/cfe.def: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
-
-$(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
-	mkdir -p $(@D)
-	python3 flow/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@
-
-.PHONY: eco
-eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb
-
-# hand-off views of release 1.3 from the changed database
-.PHONY: eco-handoff
-eco-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
-	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)

@@ -22,6 +22,9 @@ export DONT_USE_CELLS += sky130_fd_sc_hd__edfxtp_1 sky130_fd_sc_hd__edfxbp_1 \
     sky130_fd_sc_hd__sedfxbp_1 sky130_fd_sc_hd__sedfxbp_2
 
 # floorplan
+# The die, core, macros and signal pins are release 1.2's, from the pin
+# table; the utilization target and aspect are what that outline was sized for.
+export PIN_TABLE = $(CFE_FLOW_DIR)/../release/pin_table.txt
 export UTILIZATION_TARGET = 0.46
 export ASPECT_WIDTH_PER_HEIGHT = 1.6
 export TAP_DISTANCE = 14
@@ -54,6 +57,12 @@ export PRE_IO_PLACEMENT_TCL = $(CFE_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_RESIZE_TCL = $(CFE_FLOW_DIR)/spare_cells.tcl
+# spare clusters within these reaches of every register, signal pin and row
+# point; the plan keeps the margin under them for the legalizer's moves
+export SPARE_REGISTER_REACH = 150
+export SPARE_PIN_REACH = 200
+export SPARE_ROW_REACH = 300
+export SPARE_PLAN_MARGIN = 5
 export PRE_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/placed_report.tcl
 export BIN_REGISTER_PATTERN = *u_cooc_c*count_q*
@@ -65,16 +74,18 @@ export SLEW_MARGIN = 40
 export CAP_MARGIN = 20
 
 # clock tree
-# 0.28 ns of slew at ss keeps the registers' clock pins under 150 ps at tt.
+# 0.26 ns of slew at ss aims the registers' clock pins at about 135 ps at tt,
+# under the 150 ps limit with room for a later change's clock loads
+# (release 1.2 built to 0.28 ns and came to 143.9 ps).
 # Unbounded, the tree builder delays the whole tree to its latest gated
 # branch, and the insertion then ranged from 2.3 to 3.4 ns between
 # placements; a 0.3 ns skew bound held it near 2.9 ns on each. The tree is
 # built on estimates from the slow corner's extraction rules.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.28 -max_skew 0.3 -clone_clock_gates
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_sink_slew 0.26 -max_skew 0.3 -clone_clock_gates
 export PRE_CTS_TCL = $(CTS_HOOK_TCL)
 export CTS_RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export CLOCK_SLEW_AIM = 0.30
-export CLOCK_SINK_SLEW_AIM = 0.235
+export CLOCK_SINK_SLEW_AIM = 0.22
 export CLOCK_TRUNK_SPLIT = 0
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(CFE_FLOW_DIR)/post_cts.tcl
@@ -101,5 +112,5 @@ export CLOCK_BALANCE_BAND = 0.03
 export CLOCK_BALANCE_TRIALS = 2000
 export CLOCK_BALANCE_SETUP_FLOOR = 0.3
 export CLOCK_BALANCE_HOLD_FLOOR = 0.1
-export CLOCK_BALANCE_SLEW = 0.235
+export CLOCK_BALANCE_SLEW = 0.22
 export USE_FILL = 1

@@ -5,94 +5,6 @@ set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-# band and strips from the two macro rows
-set macro_boxes {}
-set south_bottom [$core yMax]
-set north_top [$core yMin]
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-    set south_bottom [expr {min($south_bottom, [$box yMin])}]
-    set north_top [expr {max($north_top, [$box yMax])}]
-}
-set band_low [$core yMin]
-set band_high [$core yMax]
-foreach box $macro_boxes {
-    lassign $box x_min y_min x_max y_max
-    if {$y_min == $south_bottom} {
-        set band_low [expr {max($band_low, $y_max)}]
-    } else {
-        set band_high [expr {min($band_high, $y_min)}]
-    }
-}
-if {$band_high <= $band_low} {
-    error "spare cells: no band between the macro rows"
-}
-
-# tiles of at most 212 um, so no register is more than 150 um from a tile centre
-set pitch_limit [expr {212 * $units}]
-set columns [expr {int(ceil(double([$core dx]) / $pitch_limit))}]
-set band_rows [expr {int(ceil(double($band_high - $band_low) / $pitch_limit))}]
-set pitch_x [expr {double([$core dx]) / $columns}]
-set pitch_y [expr {double($band_high - $band_low) / $band_rows}]
-set top_row [expr {$band_rows + 1}]
-puts [format "spare grid: %d columns at %.1f um, %d band rows at %.1f um, one row in each strip" \
-    $columns [expr {$pitch_x / $units}] $band_rows [expr {$pitch_y / $units}]]
-
-# tile of a point; row 0 is the south strip and the top row the north strip
-proc spare_tile {x y core south_bottom north_top band_low pitch_x pitch_y columns band_rows} {
-    set column [expr {min($columns - 1, max(0, int(($x - [$core xMin]) / $pitch_x)))}]
-    if {$y < $south_bottom} {
-        return [list 0 $column]
-    }
-    if {$y > $north_top} {
-        return [list [expr {$band_rows + 1}] $column]
-    }
-    set row [expr {min($band_rows - 1, max(0, int(($y - $band_low) / $pitch_y)))}]
-    return [list [expr {$row + 1}] $column]
-}
-
-# registers as placed, and the tiles that hold one
-set registers {}
-set kept [dict create]
-foreach inst [$block getInsts] {
-    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    lappend registers [list [$inst getName] $x $y]
-    dict set kept [spare_tile $x $y $core $south_bottom $north_top $band_low $pitch_x $pitch_y $columns $band_rows] 1
-}
-if {![llength $registers]} {
-    error "spare cells: no registers placed"
-}
-
-# a cluster at each end of the band, level with the middle of its port pins
-set added 0
-foreach {patterns column} [list {of_*} 0 {is_* ev_*} [expr {$columns - 1}]] {
-    set heights {}
-    foreach bterm [$block getBTerms] {
-        set name [$bterm getName]
-        if {![string match [lindex $patterns 0] $name] && ![string match [lindex $patterns end] $name]} continue
-        foreach pin [$bterm getBPins] {
-            set box [lindex [$pin getBoxes] 0]
-            lappend heights [expr {([$box yMin] + [$box yMax]) / 2}]
-        }
-    }
-    if {![llength $heights]} {
-        error "spare cells: no $patterns pins placed"
-    }
-    set y [lindex [lsort -integer $heights] [expr {[llength $heights] / 2}]]
-    set tile [list [lindex [spare_tile 0 $y $core $south_bottom $north_top $band_low $pitch_x $pitch_y $columns $band_rows] 0] $column]
-    if {![dict exists $kept $tile]} {
-        dict set kept $tile 1
-        incr added
-    }
-    puts "spare cluster beside the $patterns pins: tile [join $tile _]"
-}
-puts "spare clusters added beside the port pins: $added"
-
 # free sites: row pieces by height, less fixed cells; the rows already stop
 # short of the macro halos, and macros, blockages and regions are kept out whole
 set row_pieces [dict create]
@@ -109,7 +21,13 @@ foreach inst [$block getInsts] {
         dict lappend taken $y [list [$box xMin] [$box xMax]]
     }
 }
-set keep_out $macro_boxes
+set keep_out {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+}
 foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keep_out [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
@@ -120,12 +38,12 @@ foreach region [$block getRegions] {
     }
 }
 
-# cluster layout in three rows of about 34 sites: type, count, master and
+# cluster layout in three rows of at most 48 sites: type, count, master and
 # the empty sites kept on each side
 set layout {
-    {{sdff 1 sdfxtp_1 0} {xor2 1 xor2_2 0}}
-    {{mux2 1 mux2_2 0} {a21oi 1 a21oi_2 0} {and2 1 and2_2 0} {or2 1 or2_2 0} {nand2 1 nand2_2 0}}
-    {{nand2 1 nand2_2 0} {nor2 2 nor2_2 0} {inv 2 inv_2 0} {tie 1 conb_1 1} {buf 1 buf_2 0} {diode 2 diode_2 0}}
+    {{sdff 1 sdfxtp_1 0} {xor2 1 xor2_2 0} {buf 1 buf_2 0}}
+    {{mux2 1 mux2_2 0} {a21oi 1 a21oi_2 0} {and2 1 and2_2 0} {or2 1 or2_2 0} {nand2 1 nand2_2 0} {buf4 1 buf_4 0}}
+    {{nand2 1 nand2_2 0} {nor2 1 nor2_2 0} {inv 2 inv_2 0} {tie 1 conb_1 1} {buf 2 buf_2 0} {diode 2 diode_2 0}}
 }
 set line_limit [expr {48 * $site_width}]
 
@@ -164,7 +82,7 @@ proc spare_fit {x width y row_pieces taken site_width origin limit} {
     return $x
 }
 
-# search offsets from the tile centre, nearest first
+# search offsets from the planned centre, nearest first
 set offsets {}
 for {set dy -40} {$dy <= 40} {incr dy} {
     for {set dx -40} {$dx <= 40} {incr dx} {
@@ -173,20 +91,84 @@ for {set dy -40} {$dy <= 40} {incr dy} {
 }
 set offsets [lsort -real -index 0 $offsets]
 
+# registers as placed and the signal pins
+set registers {}
+foreach inst [$block getInsts] {
+    if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    lappend registers [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+if {![llength $registers]} {
+    error "spare cells: no registers placed"
+}
+set pins {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+        set box [$bpin getBBox]
+        lappend pins [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    }
+}
+
+# cluster width from its widest row
+set cluster_width 0
+foreach line $layout {
+    set width 0
+    foreach entry $line {
+        lassign $entry type count master_name pad
+        set width [expr {$width + $count * ([[$db findMaster sky130_fd_sc_hd__$master_name] getWidth] + 2 * $pad * $site_width)}]
+    }
+    set cluster_width [expr {max($cluster_width, $width)}]
+}
+
+# Cluster centres come from a cover of the registers, the signal pins and
+# the rows by their reaches, computed outside with a margin for the
+# legalizer's moves and for the clusters' own offsets.
+set plan_dir $::env(CFE_REPORT_DIR)
+set stream [open $plan_dir/spare_layout.txt w]
+puts $stream "units $units"
+puts $stream "row_height $row_height"
+puts $stream "cluster $cluster_width [expr {[llength $layout] * $row_height}]"
+foreach y $row_heights {
+    foreach piece [dict get $row_pieces $y] {
+        puts $stream "row $y [lindex $piece 0] [lindex $piece 1]"
+    }
+}
+foreach area $keep_out {
+    puts $stream "keep_out $area"
+}
+foreach register $registers {
+    puts $stream "register [lindex $register 1] [lindex $register 2]"
+}
+foreach pin $pins {
+    puts $stream "pin [lindex $pin 1] [lindex $pin 2]"
+}
+close $stream
+set margin $::env(SPARE_PLAN_MARGIN)
+puts [exec python3 [file join $::env(CFE_FLOW_DIR) spare_plan.py] $plan_dir/spare_layout.txt $plan_dir/spare_plan.txt \
+    --register-reach [expr {$::env(SPARE_REGISTER_REACH) - $margin}] --pin-reach [expr {$::env(SPARE_PIN_REACH) - $margin}] \
+    --row-reach [expr {$::env(SPARE_ROW_REACH) - $margin}]]
+set centres {}
+set stream [open $plan_dir/spare_plan.txt]
+foreach line [split [read $stream] \n] {
+    if {[llength $line] == 2} {
+        lappend centres $line
+    }
+}
+close $stream
+
 set clusters {}
 set spare_count 0
-foreach tile [lsort -dictionary [dict keys $kept]] {
-    lassign $tile row column
-    set centre_x [expr {[$core xMin] + ($column + 0.5) * $pitch_x}]
-    if {$row == 0} {
-        set centre_y [expr {([$core yMin] + $south_bottom) / 2.0}]
-    } elseif {$row == $top_row} {
-        set centre_y [expr {($north_top + [$core yMax]) / 2.0}]
-    } else {
-        set centre_y [expr {$band_low + ($row - 0.5) * $pitch_y}]
+set grid [expr {25 * $units}]
+foreach centre $centres {
+    lassign $centre centre_x centre_y
+    set row [expr {int(($centre_y - [$core yMin]) / $grid)}]
+    set column [expr {int(($centre_x - [$core xMin]) / $grid)}]
+    if {[$block findNet spare_${row}_${column}_tie] ne "NULL"} {
+        error "spare cells: two clusters in the 25 um square $row $column"
     }
     set first_row [expr {max(0, [lsearch -bisect -integer $row_heights [expr {round($centre_y)}]] - 1)}]
-    set start_x [expr {[$core xMin] + $site_width * round(($centre_x - 17 * $site_width - [$core xMin]) / $site_width)}]
+    set start_x [expr {[$core xMin] + $site_width * round(($centre_x - $cluster_width / 2 - [$core xMin]) / $site_width)}]
 
     set placement {}
     foreach offset $offsets {
@@ -233,7 +215,7 @@ foreach tile [lsort -dictionary [dict keys $kept]] {
         if {[llength $placement]} break
     }
     if {![llength $placement]} {
-        error "spare cells: no room for cluster $row $column"
+        error "spare cells: no room for a cluster near $centre_x $centre_y"
     }
 
     # cells, fixed in their row's orientation, every input on the tie's low output
@@ -270,7 +252,7 @@ foreach tile [lsort -dictionary [dict keys $kept]] {
 }
 global_connect
 
-# share of the placed cells and the farthest register
+# share of the placed cells and the farthest register and pin
 set placed 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -278,21 +260,22 @@ foreach inst [$block getInsts] {
         incr placed
     }
 }
-set farthest 0.0
-set farthest_name ""
-foreach register $registers {
-    lassign $register name x y
-    set nearest inf
-    foreach cluster $clusters {
-        lassign $cluster cluster_x cluster_y
-        set nearest [expr {min($nearest, hypot($x - $cluster_x, $y - $cluster_y))}]
-    }
-    if {$nearest > $farthest} {
-        set farthest $nearest
-        set farthest_name $name
-    }
-}
 puts [format "spare clusters: %d, %d spare cells, %.2f%% of %d placed cells" \
     [llength $clusters] $spare_count [expr {100.0 * $spare_count / $placed}] $placed]
-puts [format "farthest register from a spare cluster: %.1f um (%s) over %d registers" \
-    [expr {$farthest / $units}] $farthest_name [llength $registers]]
+foreach {kind points} [list registers $registers "signal pins" $pins] {
+    set farthest 0.0
+    set farthest_name ""
+    foreach point $points {
+        lassign $point name x y
+        set nearest inf
+        foreach cluster $clusters {
+            lassign $cluster cluster_x cluster_y
+            set nearest [expr {min($nearest, hypot($x - $cluster_x, $y - $cluster_y))}]
+        }
+        if {$nearest > $farthest} {
+            set farthest $nearest
+            set farthest_name $name
+        }
+    }
+    puts [format "farthest of %d %s from a spare cluster: %.1f um (%s)" [llength $points] $kind [expr {$farthest / $units}] $farthest_name]
+}

@@ -38,9 +38,20 @@ foreach line [split [read [open $::env(CHECK_OUTLINE)]] \n] {
     }
 }
 
-# outline: 1.6 to 1 at 46% of cells, taps and macros
+# outline: release 1.2's die and core from the pin table, 1.6 to 1, about 46% of cells, taps and macros
 set core [$block getCoreArea]
 set die [$block getDieArea]
+set table_outline [dict create]
+foreach line [split [read [open $::env(PIN_TABLE)]] \n] {
+    if {[lindex $line 0] in {die core}} {
+        dict set table_outline [lindex $line 0] [lrange $line 1 end]
+    }
+}
+foreach {name box} [list die $die core $core] {
+    set found [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    set expected [expr {[dict exists $table_outline $name] ? [dict get $table_outline $name] : "none"}]
+    result [expr {$found eq $expected}] "$name [join [lmap value $found {um $value}]] um, pin table [join [lmap value $expected {expr {$value eq "none" ? $value : [um $value]}}]]"
+}
 set core_width [um [$core dx]]
 set core_height [um [$core dy]]
 set aspect [expr {$core_width / $core_height}]
@@ -354,8 +365,8 @@ result [expr {$unstitched == 0 && $repeated == 0}] "$unstitched scan flops on no
 
 # spare clusters: the mix, FIXED, every input on the cluster's tie low and nothing else connected
 set mix {
-    nand2 {2 nand2_2} nor2 {2 nor2_2} inv {2 inv_2} and2 {1 and2_2} or2 {1 or2_2} xor2 {1 xor2_2}
-    mux2 {1 mux2_2} a21oi {1 a21oi_2} buf {1 buf_2} sdff {1 sdfxtp_1} diode {2 diode_2} tie {1 conb_1}
+    nand2 {2 nand2_2} nor2 {1 nor2_2} inv {2 inv_2} and2 {1 and2_2} or2 {1 or2_2} xor2 {1 xor2_2}
+    mux2 {1 mux2_2} a21oi {1 a21oi_2} buf {3 buf_2} buf4 {1 buf_4} sdff {1 sdfxtp_1} diode {2 diode_2} tie {1 conb_1}
 }
 set clusters [dict create]
 set by_type [dict create]
@@ -464,44 +475,97 @@ set used_count [tcl::mathop::+ 0 {*}[lmap {type names} $used {llength $names}]]
 set spare_count [tcl::mathop::+ 0 {*}[dict values $by_type]]
 puts "spare cells in use: $used_count of $spare_count, [expr {$spare_count - $used_count}] unused[expr {$used_count ? " ([join [lmap {type names} $used {format "%s %d" $type [llength $names]}] {, }])" : ""}]"
 
-# grid pitch over the band and strips, clusters at both ends of the band, and the farthest register
-if {$band_high > $band_low && [llength $cluster_centres]} {
-    set columns [expr {int(ceil($core_width / 212.0))}]
-    set band_rows [expr {int(ceil(($band_high - $band_low) / 212.0))}]
-    set pitch_x [expr {$core_width / $columns}]
-    set pitch_y [expr {($band_high - $band_low) / $band_rows}]
-    set centres_um [lmap centre $cluster_centres {lmap value $centre {um $value}}]
-    set west 0
-    set east 0
-    foreach centre $centres_um {
-        lassign $centre x y
-        if {$y > $band_low && $y < $band_high && $x < [um [$core xMin]] + $pitch_x} { incr west }
-        if {$y > $band_low && $y < $band_high && $x > [um [$core xMax]] - $pitch_x} { incr east }
+# reach of the clusters: every register, every signal pin and every point of
+# the rows, and the spares' share of the placed cells
+if {[llength $cluster_centres]} {
+    set farthest_of [dict create]
+    foreach {kind limit} {registers 150.0 "signal pins" 200.0} {
+        set points {}
+        if {$kind eq "registers"} {
+            foreach inst [$block getInsts] {
+                if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+                set box [$inst getBBox]
+                lappend points [list [$inst getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+            }
+        } else {
+            foreach bterm [$block getBTerms] {
+                if {[$bterm getSigType] in {POWER GROUND}} continue
+                foreach bpin [$bterm getBPins] {
+                    set box [$bpin getBBox]
+                    lappend points [list [$bterm getName] [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+                }
+            }
+        }
+        set farthest 0.0
+        set farthest_name none
+        foreach point $points {
+            lassign $point name x y
+            set nearest inf
+            foreach centre $cluster_centres {
+                lassign $centre centre_x centre_y
+                set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+            }
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_name $name
+            }
+        }
+        result [expr {[llength $points] > 0 && [um $farthest] <= $limit}] \
+            [format "farthest of %d %s from a spare cluster %.1f um (%s), at most %.0f um" [llength $points] $kind [um $farthest] $farthest_name $limit]
     }
-    result [expr {$west > 0 && $east > 0}] "spare clusters at the band's west end $west, east end $east"
+
+    # every row, sampled each 5 um and at both ends of each piece, against the
+    # clusters whose rows lie within 400 um
+    set step [expr {5 * $units}]
     set farthest 0.0
-    set farthest_name ""
-    set registers 0
-    foreach inst [$block getInsts] {
-        if {![regexp {^sky130_fd_sc_hd__s?e?df} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
-        incr registers
-        set box [$inst getBBox]
-        set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
-        set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
-        set nearest inf
-        foreach centre $centres_um {
+    set farthest_point none
+    set sampled 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+        set near {}
+        foreach centre $cluster_centres {
             lassign $centre centre_x centre_y
-            set nearest [expr {min($nearest, hypot($x - $centre_x, $y - $centre_y))}]
+            if {abs($centre_y - $y) <= 400 * $units} {
+                lappend near $centre_x [expr {($centre_y - $y) * ($centre_y - $y)}]
+            }
         }
-        if {$nearest > $farthest} {
-            set farthest $nearest
-            set farthest_name [$inst getName]
+        if {![llength $near]} {
+            set farthest inf
+            set farthest_point "row [$row getName]"
+            continue
+        }
+        set xs {}
+        for {set x [$box xMin]} {$x < [$box xMax]} {incr x $step} {
+            lappend xs $x
+        }
+        lappend xs [$box xMax]
+        foreach x $xs {
+            set nearest inf
+            foreach {centre_x dy2} $near {
+                set nearest [expr {min($nearest, ($centre_x - $x) * ($centre_x - $x) + $dy2)}]
+            }
+            incr sampled
+            if {$nearest > $farthest} {
+                set farthest $nearest
+                set farthest_point [format "%.1f %.1f" [um $x] [um $y]]
+            }
         }
     }
-    result [expr {$pitch_x <= 212.0 && $pitch_y <= 212.0}] \
-        [format "spare grid pitch %.1f um across, %.1f um in the band (%d x %d tiles and two strips)" $pitch_x $pitch_y $columns $band_rows]
-    result [expr {$farthest <= 150.0}] \
-        [format "farthest of %d registers from a spare cluster %.1f um (%s), at most 150 um" $registers $farthest $farthest_name]
+    set farthest [expr {sqrt($farthest)}]
+    result [expr {[um $farthest] <= 300.0}] \
+        [format "farthest of %d row points from a spare cluster %.1f um (at %s um), at most 300 um" $sampled [um $farthest] $farthest_point]
+
+    set placed 0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER} || [string match *__decap_* [$master getName]] \
+                || [string match *__fill_* [$master getName]]} continue
+        incr placed
+    }
+    set share [expr {100.0 * $spare_count / $placed}]
+    result [expr {$share >= 2.5 && $share <= 3.5}] \
+        [format "spare cells %d of %d placed cells, %.2f%%, within 2.5%% to 3.5%%" $spare_count $placed $share]
 }
 
 puts "floorplan check: $failures failed"

@@ -7,6 +7,12 @@ synth = "build/cfe/synth/cfe.v"
 def = "build/cfe/final/cfe.def"
 gds = "build/cfe/final/cfe.gds"
 
+# release 1.4 is built anew in every layer, on release 1.2's die, rows and pins
+[frozen]
+start = "build/cfe/frozen/start.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "the block keeps release 1.2's footprint in the chip: the die, core rows and every signal pin's layer, place and size, from the pin table"
+
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
 lef = "build/grade/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
@@ -112,11 +118,6 @@ name = "scan_*"
 modes = ["func"]
 input_ns = [0.0, 5.0]
 output_ns = [0.0, 5.0]
-
-[[allow]]
-what = "constant_output"
-names = ["ev_data[60]", "ev_data[61]", "ev_data[62]", "ev_data[63]"]
-reason = "no record beat uses bits 63 to 60, which the record layout defines as zero"
 
 [[allow]]
 what = "unread_input"

@@ -1,7 +1,14 @@
-# edits that the floorplan check must reject: one cluster loses its xor2,
-# one nand2 is left movable and the spare flop's clock comes off the tie
+# edits that the floorplan check must reject: the first cluster loses its
+# xor2, one nand2 is left movable and the spare flop's clock comes off the tie
 set block [ord::get_db_block]
 
-odb::dbInst_destroy [$block findInst spare_3_7_xor2_0]
-[$block findInst spare_3_7_nand2_1] setPlacementStatus PLACED
-[[$block findInst spare_3_7_sdff_0] findITerm CLK] disconnect
+set ties {}
+foreach inst [$block getInsts] {
+    if {[regexp {^(spare_\d+_\d+)_tie_0$} [$inst getName] -> name]} {
+        lappend ties $name
+    }
+}
+set cluster [lindex [lsort $ties] 0]
+odb::dbInst_destroy [$block findInst ${cluster}_xor2_0]
+[$block findInst ${cluster}_nand2_1] setPlacementStatus PLACED
+[[$block findInst ${cluster}_sdff_0] findITerm CLK] disconnect
