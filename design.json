@@ -65,7 +65,9 @@
       "+test=texture +seed=8",
       "+test=threshold +seed=9",
       "+test=random +seed=11",
-      "+test=random +seed=12 +fab_ps=19987 +fab_phase_ps=11300"
+      "+test=random +seed=12 +fab_ps=19987 +fab_phase_ps=11300",
+      "+test=clipped +seed=13",
+      "+test=clipped_resets +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,6 +10,8 @@ SIDE = 32
 BEATS = 512
 RECORD_BEATS = 13
 MASK32 = 0xFFFFFFFF
+FULL_SCALE = 4095
+REVISION = 2
 
 # homogeneity weights round(256 / (1 + d))
 WEIGHTS = [256, 128, 85, 64, 51, 43, 37, 32, 28, 26]
@@ -168,7 +170,7 @@ class Registers:
             return False, 0
         word = address & ~3
         if word == ID:
-            return True, 0xCFE1_0000 | (self.levels << 4)
+            return True, 0xCFE1_0000 | (self.levels << 4) | REVISION
         if word in STAGED:
             return True, self.staged[word]
         if word == STATUS:
@@ -236,6 +238,8 @@ def tile_result(tile, config, background, levels):
         level = [[min(levels - 1, max(0, pixels[r][x] - config.offset[c]) >> config.shift[c]) for x in range(SIDE)]
                  for r in range(SIDE)]
 
+        clipped = int(any(p == FULL_SCALE for row in pixels for p in row))
+
         area = intensity = squares = peak = spots = 0
         for r in range(SIDE):
             for x in range(SIDE):
@@ -264,13 +268,15 @@ def tile_result(tile, config, background, levels):
         result["channels"].append(dict(
             threshold=limit, raw=raw, dilated=dilated, area=area, intensity=intensity, squares=squares,
             peak=peak, spots=spots, pairs=pairs, contrast=contrast, energy=energy, homogeneity=homogeneity,
-            bins=bins))
+            bins=bins, clipped=clipped))
     return result
 
 
 def record_beats(tag, seq, levels, index, result):
     """The 13 beats of a record."""
     beats = [(tag & 0xFFFF) | ((seq & 0xFF) << 16) | ((levels & 0xF) << 24) | ((index & 0xFFFF) << 28)]
+    for c, ch in enumerate(result["channels"]):
+        beats[0] |= ch["clipped"] << (60 + c)
     for ch in result["channels"]:
         beats.append(ch["area"] | (ch["intensity"] << 11) | (ch["spots"] << 33) | (ch["peak"] << 43))
         beats.append(ch["squares"] | (ch["pairs"] << 34))

@@ -377,6 +377,7 @@ module cfe
   pixel_t [3:0]        pixel;
   accum_result_t [3:0] accum;
   logic [3:0]          accum_valid;
+  logic [3:0]          accum_clipped;
   texture_t [3:0]      texture;
   logic [3:0]          texture_valid;
 
@@ -402,6 +403,7 @@ module cfe
     .pixel        (pixel[0]),
     .result       (accum[0]),
     .result_valid (accum_valid[0]),
+    .clipped      (accum_clipped[0]),
     .result_take  (record_take)
   );
 
@@ -440,6 +442,7 @@ module cfe
     .pixel        (pixel[1]),
     .result       (accum[1]),
     .result_valid (accum_valid[1]),
+    .clipped      (accum_clipped[1]),
     .result_take  (record_take)
   );
 
@@ -478,6 +481,7 @@ module cfe
     .pixel        (pixel[2]),
     .result       (accum[2]),
     .result_valid (accum_valid[2]),
+    .clipped      (accum_clipped[2]),
     .result_take  (record_take)
   );
 
@@ -516,6 +520,7 @@ module cfe
     .pixel        (pixel[3]),
     .result       (accum[3]),
     .result_valid (accum_valid[3]),
+    .clipped      (accum_clipped[3]),
     .result_take  (record_take)
   );
 
@@ -551,6 +556,7 @@ module cfe
     .run           (run),
     .accum         (accum),
     .accum_valid   (accum_valid),
+    .accum_clipped (accum_clipped),
     .texture       (texture),
     .texture_valid (texture_valid),
     .pass_cfg      (pass_cfg),

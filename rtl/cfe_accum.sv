@@ -7,6 +7,7 @@ module cfe_accum
   input  pixel_t        pixel,
   output accum_result_t result,
   output logic          result_valid,
+  output logic          clipped,
   input  logic          result_take
 );
 
@@ -75,6 +76,20 @@ module cfe_accum
     sum_squares_q <= product_first_q ? 34'(square) : sum_squares_q + 34'(square);
   end
 
+  // clipped pixel, masked or not
+  // on the gated clock beside peak_q; the gate is open on every valid pixel.
+  logic full_scale;
+  logic clipped_q;
+
+  assign full_scale = &pixel.pixel;
+
+  always_ff @(posedge gclk) begin
+    if (start)
+      clipped_q <= full_scale;
+    else if (pixel.valid)
+      clipped_q <= clipped_q | full_scale;
+  end
+
   // result handshake
   logic result_valid_q;
 
@@ -93,5 +108,6 @@ module cfe_accum
   assign result.peak = peak_q;
   assign result.spots = spots_q;
   assign result_valid = result_valid_q;
+  assign clipped = clipped_q;
 
 endmodule

@@ -219,7 +219,7 @@ module cfe_ahb_regs
   always_comb begin
     read_word = '0;
     case (index_q)
-      INDEX_ID: read_word = {16'hCFE1, 8'h00, 4'(COOC_LEVELS), 4'h0};
+      INDEX_ID: read_word = {16'hCFE1, 8'h00, 4'(COOC_LEVELS), 4'h2};
       INDEX_CTRL: read_word = ctrl_word;
       INDEX_STATUS: read_word = {14'd0, status.snap_valid, pending, status.snap_seq, committed_q.seq};
       INDEX_K: read_word = k_word;

@@ -6,6 +6,7 @@ module cfe_record
   input  logic                run,
   input  accum_result_t [3:0] accum,
   input  logic [3:0]          accum_valid,
+  input  logic [3:0]          accum_clipped,
   input  texture_t [3:0]      texture,
   input  logic [3:0]          texture_valid,
   input  tile_cfg_t           pass_cfg,
@@ -25,16 +26,17 @@ module cfe_record
   logic [7:0]          seq_q;
   accum_result_t [3:0] accum_q;
   texture_t [3:0]      texture_q;
+  logic [3:0]          clipped_q;
   logic                beat_taken;
   logic                record_sent;
   logic                record_sent_q;
   logic                load;
   logic [3:0]          fetch_q;
-  logic [59:0]         beat_data;
+  logic [63:0]         beat_data;
   logic                ev_valid_q;
   logic                ev_first_q;
   logic                ev_last_q;
-  logic [59:0]         ev_data_q;
+  logic [63:0]         ev_data_q;
   logic [15:0]         records_q;
 
   // take the results of a pass
@@ -56,6 +58,7 @@ module cfe_record
       seq_q <= pass_cfg.seq;
       accum_q <= accum;
       texture_q <= texture;
+      clipped_q <= accum_clipped;
     end
   end
 
@@ -68,6 +71,7 @@ module cfe_record
     beat_data = '0;
     if (fetch_q == 4'd0) begin
       beat_data[43:0] = {records_q, 4'(COOC_LEVELS), seq_q, tag_q};
+      beat_data[63:60] = clipped_q;
     end
     for (int c = 0; c < 4; c++) begin
       if (fetch_q == 4'(1 + 3 * c)) begin
@@ -125,7 +129,7 @@ module cfe_record
   assign ev_valid = ev_valid_q;
   assign ev_first = ev_first_q;
   assign ev_last = ev_last_q;
-  assign ev_data = {4'd0, ev_data_q};
+  assign ev_data = ev_data_q;
   assign records = records_q;
 
 endmodule

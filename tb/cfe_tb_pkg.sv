@@ -4,6 +4,8 @@ package cfe_tb_pkg;
   localparam int SIDE = 32;
   localparam int BEATS = 512;
   localparam int RECORD_BEATS = 13;
+  localparam int FULL_SCALE = 4095;
+  localparam int REVISION = 2;
 
   // tile kinds of the pixel generator shared with the Python model
   localparam int CELL = 0;
@@ -54,6 +56,7 @@ package cfe_tb_pkg;
     longint contrast [CHANNELS];
     longint energy [CHANNELS];
     longint homogeneity [CHANNELS];
+    bit [CHANNELS-1:0] clipped;
     bit [63:0] record [RECORD_BEATS];
   endclass
 
@@ -248,6 +251,7 @@ package cfe_tb_pkg;
       int high;
 
       result = new;
+      result.clipped = '0;
       if (!background.loaded || cfg.restart != background.last_restart) begin
         for (int c = 0; c < channels; c++) begin
           background.mean[c] = int'(cfg.mean[c]);
@@ -269,6 +273,8 @@ package cfe_tb_pkg;
           for (int x = 0; x < side; x++) begin
             p = tile.pixel[c][r][x];
             raw[r][x] = p > limit;
+            if (p == FULL_SCALE)
+              result.clipped[c] = 1;
             if (r == 0 || r == SIDE - 1 || x == 0 || x == SIDE - 1) begin
               border_sum += p;
               deviation_sum += (p > mean) ? p - mean : mean - p;
@@ -364,6 +370,7 @@ package cfe_tb_pkg;
       result.record[0][23:16] = cfg.seq;
       result.record[0][27:24] = 4'(levels);
       result.record[0][43:28] = 16'(index);
+      result.record[0][63:60] = result.clipped;
       for (int c = 0; c < channels; c++) begin
         result.record[1 + 3*c] = '0;
         result.record[1 + 3*c][10:0] = 11'(result.area[c]);
