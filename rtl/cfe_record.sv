@@ -26,7 +26,6 @@ module cfe_record
   logic [7:0]          seq_q;
   accum_result_t [3:0] accum_q;
   texture_t [3:0]      texture_q;
-  logic [3:0]          clipped_q;
   logic                beat_taken;
   logic                record_sent;
   logic                record_sent_q;
@@ -58,20 +57,23 @@ module cfe_record
       seq_q <= pass_cfg.seq;
       accum_q <= accum;
       texture_q <= texture;
-      clipped_q <= accum_clipped;
     end
   end
 
   // beat select
   // a beat is loaded only into an empty port register, so ev_ready reaches no
   // wide mux. the port then carries a beat every second cycle.
+  // the header reads the accumulators' flags without a copy. it is loaded the
+  // cycle after the take, and no pass starts before the take, so the next
+  // pass's first pixel updates the flags five cycles after the load at the
+  // earliest.
   assign load = full_q & ~ev_valid_q;
 
   always_comb begin
     beat_data = '0;
     if (fetch_q == 4'd0) begin
       beat_data[43:0] = {records_q, 4'(COOC_LEVELS), seq_q, tag_q};
-      beat_data[63:60] = clipped_q;
+      beat_data[63:60] = accum_clipped;
     end
     for (int c = 0; c < 4; c++) begin
       if (fetch_q == 4'(1 + 3 * c)) begin

@@ -448,6 +448,16 @@ module cfe_tb;
   int       latencies [$];
   int       is_starts = 0;
 
+  // The header reads the clipped flags from the accumulators without a copy, which holds only while
+  // every header is on the port before the next pass's first pixel reaches the accumulators. That pixel
+  // leaves on the image store one cycle later, so both ends of the interval are seen at the ports.
+  int       headers_offered = 0;
+  bit       header_held = 0;
+  longint   header_edges [$];
+  int       passes_imaged = 0;
+  int       order_checked = 0;
+  longint   order_margin = 1000000;
+
   // event-processor sink and scoreboard
 
   int       ev_mode = 0;
@@ -693,6 +703,15 @@ module cfe_tb;
             fail("is_valid outside the slot booked by is_start");
         end else begin
           if (image_beats == 0) begin
+            if (passes_imaged > 0 && headers_offered < passes_imaged) begin
+              fail($sformatf("pass of tag %h reaches the accumulators before the header of the record before it",
+                             streams[0].tag));
+            end else if (passes_imaged > 0) begin
+              order_checked += 1;
+              if (pix_edges - header_edges[passes_imaged - 1] < order_margin)
+                order_margin = pix_edges - header_edges[passes_imaged - 1];
+            end
+            passes_imaged += 1;
             image_open = new;
             image_open.tag = streams[0].tag;
             latencies.push_back(int'(pix_edges - streams[0].start_edge));
@@ -717,6 +736,11 @@ module cfe_tb;
         if (s_ev_valid !== 1'b1 || {s_ev_first, s_ev_last, s_ev_data} !== waiting_beat)
           fail("record beat changed or withdrawn while it waited for ev_ready");
       end
+      if (s_ev_valid === 1'b1 && s_ev_first === 1'b1 && !header_held) begin
+        headers_offered += 1;
+        header_edges.push_back(pix_edges);
+      end
+      header_held = s_ev_valid === 1'b1 && s_ev_first === 1'b1 && !s_ev_ready;
       waiting = s_ev_valid === 1'b1 && !s_ev_ready;
       waiting_beat = {s_ev_first, s_ev_last, s_ev_data};
       if (s_ev_valid === 1'b1 && s_ev_ready) begin
@@ -747,6 +771,10 @@ module cfe_tb;
     records_started = 0;
     records_done = 0;
     is_starts = 0;
+    headers_offered = 0;
+    header_held = 0;
+    header_edges.delete();
+    passes_imaged = 0;
     expect_valid = 0;
     waiting = 0;
     tiles_accepted = 0;
@@ -2242,6 +2270,10 @@ module cfe_tb;
     pix_cycles(20);
     if (accepted.size() != 0 || record_open || images.size() != 0)
       fail("tiles, records or image-store beats left over at the end");
+    if (checked_records > 1 && order_checked == 0)
+      fail("no pass followed a record, so the order of header and next pass went unchecked");
+    $display("%0d passes started after the header of the record before, by %0d cycles at least", order_checked,
+             order_margin);
     $display("%0d records checked, %0d errors", checked_records, errors);
     if (errors == 0)
       $display("BENCH PASS");
