@@ -110,6 +110,7 @@ module cfe_tb;
 
   realtime  pix_rise_time = -1.0;
   longint   pix_edges = 0;
+  realtime  fab_rise_time = -1.0;
 
   initial begin
     #0.001;
@@ -127,6 +128,7 @@ module cfe_tb;
     #0.001;
     #(fab_phase_ps / 1000.0);
     forever begin
+      fab_rise_time = $realtime;
       fab_clk = 1;
       #((fab_ps / 2) / 1000.0);
       fab_clk = 0;
@@ -1296,7 +1298,11 @@ module cfe_tb;
     wait_snapshot();
     send_tile(CELL, 140, 1500, 32'h600, 16'h3200);
     wait_quiet();
+    check_counters();
 
+    test_cut_acknowledge();
+    send_tile(CELL, 140, 1500, 32'h601, 16'h3201);
+    wait_quiet();
     check_counters();
   endtask
 
@@ -1470,6 +1476,112 @@ module cfe_tb;
     ready_quiet_edges = READY_QUIET_EDGES;
     wait_snapshot();
     check_counters();
+  endtask
+
+  // fabric reset across the acknowledge
+
+  realtime  cut_phase = -1.0;
+
+  // A pixel reset of five cycles, released after an edge that keeps the same distance to the last
+  // fabric edge in every trial, so that the handshake after it repeats exactly. A fabric reset of
+  // three fabric cycles asserts at the given time after that edge, unless the time is negative. Gives
+  // the edge after the release at which of_ready is first high, or 0.
+  task automatic cut_trial(realtime offset, output int rise);
+    realtime phase;
+    realtime release_edge;
+    int guard;
+    guard = 0;
+    forever begin
+      @(posedge pix_clk);
+      phase = pix_rise_time - fab_rise_time;
+      if (cut_phase < 0)
+        cut_phase = phase;
+      if (phase - cut_phase < 0.001 && cut_phase - phase < 0.001)
+        break;
+      guard += 1;
+      if (guard == 16) begin
+        fail("the clocks never return to the phase of the first trial");
+        break;
+      end
+    end
+    #(pix_quarter);
+    pix_rst_n = 0;
+    pix_cycles(5);
+    release_edge = pix_rise_time;
+    #(pix_quarter);
+    pix_rst_n = 1;
+
+    rise = 0;
+    fork
+      begin
+        if (offset >= 0) begin
+          #(release_edge + offset - $realtime);
+          fab_rst_n = 0;
+          last_fab_reset = $realtime;
+          mirror_reset();
+          fab_cycles(3);
+          #1;
+          fab_rst_n = 1;
+        end
+      end
+      begin
+        for (int n = 1; n <= 400 && rise == 0; n++) begin
+          @(posedge pix_clk);
+          if (s_of_ready === 1'b1)
+            rise = n;
+        end
+      end
+    join
+    pix_cycles(120);
+  endtask
+
+  // The acknowledge falls as a fabric reset asserts, so the pixel side takes the held word only when a
+  // pixel edge sampled the acknowledge before the reset. Otherwise it waits out its request, and
+  // of_ready rises about 256 cycles later. Whether the word is taken can therefore change only at a
+  // pixel edge. Resets just after one edge and just before the next must agree, for every cycle in
+  // which the acknowledge can rise.
+  task automatic test_cut_acknowledge();
+    int reference;
+    int rise [2];
+    int outcome [2];
+    int late;
+    int taken;
+    realtime margin;
+    margin = 0.02;
+    if (fab_ps != 20000 || pix_period != 12.5) begin
+      fail("the cut acknowledge needs clocks of 12.5 ns and 20 ns, so that trials repeat every 100 ns");
+      return;
+    end
+    cut_trial(-1.0, reference);
+    if (reference == 0) begin
+      fail("of_ready never rose after the pixel reset");
+      return;
+    end
+    late = 0;
+    taken = 0;
+    for (int k = reference - 8; k < reference && taken < 2; k++) begin
+      for (int side = 0; side < 2; side++) begin
+        cut_trial(side == 0 ? k * pix_period + margin : (k + 1) * pix_period - margin, rise[side]);
+        outcome[side] = rise[side] == reference ? 1 : (rise[side] > reference + 200 ? 0 : -1);
+        if (outcome[side] < 0)
+          fail($sformatf("fabric reset in cycle %0d after the pixel release: of_ready at edge %0d, expected %0d %s %0d",
+                         k, rise[side], reference, "or after", reference + 200));
+      end
+      if (outcome[0] != outcome[1])
+        fail($sformatf("%s %0.2f ns after edge %0d and %0.2f ns before edge %0d, only one lets the acknowledge through",
+                       "of two fabric resets", margin, k, margin, k + 1));
+      else if (outcome[0] == 1)
+        taken += 1;
+      else if (outcome[0] == 0 && taken > 0)
+        fail($sformatf("a fabric reset in cycle %0d cuts an acknowledge that an earlier reset let through", k));
+      else if (outcome[0] == 0)
+        late += 1;
+    end
+    if (late == 0 || taken == 0)
+      fail("the fabric resets did not reach both outcomes, so the edge that takes the acknowledge was not found");
+    $display("acknowledge cut by a fabric reset: taken from edge %0d, resets before it waited out", reference - 8 + late);
+    mirror_reset();
+    wait_snapshot();
   endtask
 
   task automatic send_partial(Tile tile, int count, int last_at, bit with_first = 1);
