@@ -96,7 +96,8 @@ specification's *Tile transfer*.
 reset, while no bank is free, for a few cycles after a taken ``of_first``
 while the threshold is formed, and for a few cycles after a taken ``of_last``
 while the background is updated. The object finder must not rely on a count
-of these cycles.
+of these cycles. Inside a tile ``of_ready`` is high from the taking of beat 16
+until beat 510 is taken, so beats 17 to 511 are never held back by the block.
 
 Image store
 -----------
@@ -228,7 +229,7 @@ bits     field
          pixels of channel ``c`` is 4,095, masked or not
 =======  ======================================================
 
-Release 1.2 gives zero in bits 63:60 of every beat.
+Revision 0 (release 1.2 and earlier) gives zero in bits 63:60 of every beat.
 
 Beat ``1 + 3c``, intensity:
 
@@ -272,7 +273,7 @@ pixel side. A write to a read-only register is ignored with OKAY.
 =======  ==========  ======  ===============  ===========================================
 address  name        access  reset            content
 =======  ==========  ======  ===============  ===========================================
-0x000    ``ID``      RO      0xCFE1_00G1      block identifier, ``COOC_LEVELS`` (G), revision
+0x000    ``ID``      RO      0xCFE1_00G2      block identifier, ``COOC_LEVELS`` (G), revision
 0x004    ``CTRL``    RW      0x0000_0003      background update shift
 0x008    ``COMMIT``  WO      0x0000_0000      commit and restart
 0x00C    ``STATUS``  RO      0x0001_0000      sequence numbers and snapshot state
@@ -320,9 +321,8 @@ Fields
      - 3:0
      - revision
      - RO
-     - 1
-     - block revision, constant: 1 from release 1.3, which carries the
-       clipped flags in the record header, and 0 in release 1.2 and earlier
+     - 2
+     - block revision, constant, as in the table below
    * - ``CTRL``
      - 2:0
      - ``bg_shift``
@@ -433,6 +433,18 @@ Fields
      - 0
      - tiles dropped by the framing since the pixel reset, modulo 65,536
 
+The revision in ``ID[3:0]`` tells software whether the record header carries
+the clipped flags. It carries them when the revision is 1 or more, so software
+tests for that and not for one value.
+
+========  ==============================================  ==================
+revision  release                                         header bits 63:60
+========  ==============================================  ==================
+0         1.2 and earlier                                 zero
+1         1.3, metal-only change on release 1.2's layout  clipped flags
+2         1.4, built through the whole flow               clipped flags
+========  ==============================================  ==================
+
 A write of 1 to ``COMMIT[0]`` in byte lane 0 copies ``CTRL``, ``K``, ``BG0``
 to ``BG3``, ``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the
 committed set, adds one to the committed sequence number modulo 256 and sets
@@ -520,6 +532,12 @@ cases below can meet on one register or resource. Each row gives the outcome.
    * - fabric reset in mid-traffic
      - as the specification's *Each reset alone*, and the bus transfer in
        progress is lost
+   * - fabric reset while the acknowledge of a snapshot is up
+     - ``ack`` falls as the reset asserts. If a rising edge of ``pix_clk``
+       sampled it before the reset, the pixel side takes the held word, which
+       carries the set from before the reset, and then requests the defaults.
+       Otherwise the request is abandoned after 256 cycles and repeated, and
+       ``of_ready`` stays low until then when the pixel side held no snapshot
    * - both resets, overlapping in any order
      - each side as its reset alone. The pixel side's first snapshot after its
        release carries the defaults or a set committed after the fabric

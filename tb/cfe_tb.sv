@@ -303,6 +303,10 @@ module cfe_tb;
   // acknowledge register (over 40 ns), two pixel synchronizer edges and the capture, and ingest raises
   // of_ready one edge later. of_ready is therefore low at the first 26 edges after the release.
   localparam int READY_QUIET_EDGES = 26;
+
+  // Once the threshold of a tile is formed, of_ready stays high until beat 510 is taken. It may then
+  // fall while the last beat is awaited, because the count of beats received includes the ready.
+  localparam int READY_HELD_FROM = 16;
   int       ready_quiet_edges = READY_QUIET_EDGES;
 
   // Handshake outputs may only change at a rising edge of pix_clk, also when the reset asserts.
@@ -683,6 +687,9 @@ module cfe_tb;
 
     if (checks_on) begin
       // object finder
+      if (pix_rst_n && reset_edges == 0 && tile_open && open_beats >= READY_HELD_FROM && open_beats < BEATS - 1 &&
+          s_of_ready !== 1'b1)
+        fail($sformatf("of_ready low after beat %0d of tag %h was taken", open_beats - 1, open_tile.tag));
       if (s_of_valid && s_of_ready === 1'b1)
         take_beat();
 
