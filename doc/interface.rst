@@ -96,8 +96,8 @@ specification's *Tile transfer*.
 reset, while no bank is free, for a few cycles after a taken ``of_first``
 while the threshold is formed, and for a few cycles after a taken ``of_last``
 while the background is updated. The object finder must not rely on a count
-of these cycles. Inside a tile ``of_ready`` is high from the taking of beat 16
-until beat 510 is taken, so beats 17 to 511 are never held back by the block.
+of these cycles. Inside a tile ``of_ready`` is high from the taking of beat 15
+until beat 510 is taken, so beats 16 to 510 are never held back by the block.
 
 Image store
 -----------

@@ -17,9 +17,9 @@ cycles in sustained operation, which is about 72,000 cells per second.
 Ports, registers, the record layout and the ordering rules at every port are
 given in the interface document (*cfe interface*). This document gives the
 function, the memories, the clocks and resets, the floorplan and the budgets.
-Both describe release 1.3, which differs from release 1.2 at the ports only in
-the clipped-pixel flags of the record header and the revision field of
-``ID``.
+Both describe release 1.4, which builds release 1.3's function in the base
+layers. Releases 1.3 and 1.4 differ from release 1.2 at the ports only in the
+clipped-pixel flags of the record header and the revision field of ``ID``.
 
 Function
 ========
@@ -171,15 +171,22 @@ clipped one gives a flag of 0, and nothing of a tile that was dropped, or of
 a pass or record cut by a pixel reset, reaches a later record. The first
 record after a pixel reset therefore carries the flags of its own tile only.
 A record cut by a pixel reset carries its own tile's flags in its header, if
-the header was sent before the cut. The flags of the four channels travel with
-the other results into the record buffer and go out in bits 63:60 of the
-record's header beat (bit ``60 + c`` for channel ``c``). A record that
-waits in the record buffer or at the port keeps its own flags while the next
-pass runs. The other twelve beats carry zero in bits 63:60.
+the header was sent before the cut. The flags of the four channels go out in
+bits 63:60 of the record's header beat (bit ``60 + c`` for channel ``c``), and
+the other twelve beats carry zero there.
 
-Release 1.2 and earlier keep no flags. Their records carry zero in bits 63:60
-of every beat, and their ``ID[3:0]`` reads 0 where release 1.3 reads 1.
-Software reads the revision to know whether the header carries the flags.
+The record buffer keeps no copy of the flags. The header beat is loaded into
+the port register from the accumulators' flags in the cycle after the record
+buffer takes the other results, and the next pass starts no earlier than that
+take. The next pass's first pixel therefore reaches the flags five cycles after
+the header is loaded, at the earliest. A record that waits in the record
+buffer or at the port keeps its own flags while the next pass runs, because
+its header is already in the port register.
+
+``ID[3:0]`` gives the block revision: 0 up to release 1.2, 1 for release
+1.3's metal-only change and 2 from release 1.4. The header carries the flags
+when the revision is 1 or more. Release 1.2 and earlier keep no flags, and
+their records carry zero in bits 63:60 of every beat.
 
 Co-occurrence
 -------------
@@ -277,7 +284,10 @@ with a four-phase handshake through two-flop synchronizers:
 4. The fabric side sees ``req`` low and drops ``ack``.
 
 The hold register has no reset, so a fabric reset in mid-handshake cannot
-change it while the pixel side samples it. After a fabric reset the fabric side
+change it while the pixel side samples it. ``ack`` falls as soon as a fabric
+reset asserts, not at the next fabric-clock edge. The pixel side takes the
+held word only if a pixel-clock edge sampled ``ack`` before the reset, and
+otherwise its request goes unanswered. After a fabric reset the fabric side
 serves no request until it has seen ``req`` low, and the pixel side abandons a
 request that gets no acknowledge within 256 cycles and requests again. After a
 pixel reset ``req`` stays low for 16 pixel-clock cycles (ten fabric-clock

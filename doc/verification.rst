@@ -70,6 +70,8 @@ Checks in every run
   16-cycle gap. The acknowledge then needs two fabric synchronizer stages and
   the acknowledge register (over 40 ns), two pixel synchronizer stages and the
   capture, so ingest cannot raise ``of_ready`` before the 27th edge.
+- Inside a tile ``of_ready`` is high from the taking of beat 15 until beat
+  510 is taken.
 - From the fourth rising edge of a pixel reset until the first beat offered
   after it, ``ev_first`` and ``ev_last`` are low.
 - A record is 13 beats with ``ev_first`` on beat 0 and ``ev_last`` on beat 12.
@@ -90,6 +92,12 @@ Checks in every run
 - Passes started since the last pixel reset exceed the records fully taken by
   at most two, so a stalled event processor holds the pass at the tile
   boundary.
+- The header of every record is offered on the port before the first
+  image-store beat of the next pass since the same pixel reset. That beat
+  leaves one cycle after its pixel reached the accumulators, so the check
+  holds the order on which the header's clipped flags rest (see *Clipped-pixel
+  flags*). Each run prints how many passes it checked and the smallest margin,
+  which is 5 cycles in every run that has passes back to back.
 - ``is_data`` is zero while ``is_valid`` is low.
 - Every AHB transfer to a mapped address completes with no wait state and
   OKAY. An unmapped address, or a size above word, gets ``ahb_hresp`` high with
@@ -128,7 +136,8 @@ run                            scenarios                                        
                                spread over four registers with the second half written
                                2 us after the first while tiles land, ``STATUS``
                                unchanged by the staged writes. Two commits in close
-                               transfers.
+                               transfers. A fabric reset across the acknowledge of the
+                               snapshot that follows a pixel reset (see below).
 ``test=resets``                Pixel reset while a tile lands after an even number of      DR-01, DR-03,
                                commits and while a pass runs after an odd number, with a   SR-2, SR-5
                                tile offered in the first cycle after the release. Pixel
@@ -182,7 +191,26 @@ run                            scenarios                                        
 ``test=random`` (two seeds)    Random tiles, gaps, commits with and without restart, and   DR-04, DR-07
                                event-processor stalls; quantizer shifts of 0 to 15 and
                                offsets over the whole range.
+``test=clipped``               Clipped pixels, listed under *Clipped-pixel flags*.         A-6
+``test=clipped_resets``        Pixel and fabric resets around clipped tiles, listed under  A-6, R-18
+                               *Clipped-pixel flags*.
 =============================  ==========================================================  ==================
+
+The cut acknowledge in ``test=config`` repeats one pixel reset of five cycles
+many times, each released at the same phase of the two clocks, so that the
+snapshot handshake after it runs identically. A first trial without a fabric
+reset gives the edge at which ``of_ready`` rises (edge 28 after the release).
+Each later trial asserts a fabric reset of three fabric cycles 20 ps after one
+pixel edge or 20 ps before the next, for each cycle from eight before that
+edge until two cycles in a row let the acknowledge through. A trial lets it
+through when ``of_ready`` rises at the same edge as without the reset, and
+cuts it when ``of_ready`` rises after the 256-cycle wait. Because ``ack``
+falls as the reset asserts, both trials of a cycle must agree. With the run's
+fabric phase of 3.7 ns every fabric edge lies at least 50 ps from a pixel
+edge, so an ``ack`` that outlived the reset's assertion until the next fabric
+edge would make the two trials of its cycle differ. The run needs the clocks
+of 12.5 ns and 20 ns, which repeat their phase every 100 ns, and fails
+otherwise.
 
 DR-08 to DR-14 and SR-4 concern the layout, clocks, power and timing, and are
 covered by the flow's own reports and by sign-off, not by the bench.
@@ -221,9 +249,11 @@ The tests keep clear of behaviour that the specification does not fix:
 Results
 =======
 
-With ``COOC_LEVELS`` = 6 every run passes, in Verilator through sign-off
-(``signoff run signoff/cfe.toml --only design,bench,coverage,mutants``) and in
-the four-state simulator.
+With ``COOC_LEVELS`` = 6 every run passes, in Verilator through sign-off and
+in the four-state simulator. The results below come from
+``signoff run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j 4``
+of 2026-12-23, once with sign-off's own draw of mutants and once more with
+``--seed 2``.
 
 =========================  ============================================
 figure                     value
@@ -232,22 +262,65 @@ figure                     value
 ``pass_latency``           5
 simulation, all runs       4.0 s
 line coverage              99.4%
-branch coverage            98.4%
-mutants caught, all        29 of 30 (one proved equivalent and replaced)
+branch coverage            98.5%
+mutants caught, all        30 of 30 (one proved equivalent and replaced)
 mutants caught, control    20 of 20
 =========================  ============================================
+
+The second draw (``--seed 2``) catches 26 of 30 mutants over all modules (two
+proved equivalent and replaced) and 18 of 20 in control logic, which passes
+both bars. Its bit of the ingest beat count, stuck at 1 in the count of beats
+received, closes ``of_ready`` for a cycle after beat 479 of every tile and
+is caught by the ``of_ready`` check inside a tile. The six survivors below
+change nothing at the ports within the specification. Sign-off's proof did not
+decide them within its time, so they stay listed with their reasons.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - reason no test can catch it
+   * - bits 15:12 of the pixel-side snapshot (``QUANT3`` shift) never reset
+     - the snapshot is read only through a tile's copy at ``of_first``, which
+       ingest takes only after a capture since the last reset, and every
+       capture overwrites the whole register
+   * - the pass releases its bank at position 1,020 instead of 1,022
+     - the last read of the bank is at position 1,021, and port ownership
+       changes two edges after the release, so every read is served. Only
+       the write ownership comes two cycles earlier, which can raise
+       ``of_ready`` earlier while ingest waits for a bank, a count of cycles
+       that *cfe interface* leaves free
+   * - test enable of a co-occurrence row's clock gate inverted
+     - the row is then clocked in every cycle. With no increment it loads its
+       own value, and after the drain has passed it shifts zeros, so only the
+       power changes
+   * - co-occurrence idle term of the pass start stuck at 1
+     - ``idle`` rises at the same edge as the co-occurrence result, and the
+       pass start also waits for ``record_take``, which needs that result, so
+       the term never decides a start
+   * - delayed record-sent flag never reset
+     - without its reset it is cleared through its input at the first edge
+       inside the pixel reset, while the record counter that reads it is
+       still held in reset
+   * - request term of the snapshot capture stuck at 1
+     - the capture then also follows ``ack`` with ``req`` low. Just after a
+       capture this takes the same held word again. After a pixel reset of
+       the specified four cycles or more the fabric side has dropped ``ack``
+       before the pixel synchronizer refills, so only a shorter pixel reset,
+       whose effect the specification leaves open, could show it
 
 Lines and branches not reached are the weights of distances 6 to 9 in
 ``cfe_cooc``, which six levels never give.
 
-One mutant survives. It drops the reset of the fabric side's acknowledge, which
-then stays high from the assertion of a fabric reset to the first fabric-clock
-edge inside it. An acknowledge that rose just before the reset is then always
-taken by the pixel side, which captures the set committed before the reset.
-Without the mutant it is taken only when a pixel-clock edge falls between its
-rise and the reset. Either outcome is allowed by the specification, whose hold
-register keeps its value through a fabric reset for this case, so no check at
-the ports can tell the two designs apart.
+The mutant that drops the reset of the fabric side's acknowledge survived every
+earlier draw. Its ``ack`` stays high from the assertion of a fabric reset to
+the first fabric-clock edge inside it, so the pixel side can take an
+acknowledge that rose too late for any pixel edge to sample it before the
+reset. The cut acknowledge of ``test=config`` now catches it: the two fabric
+resets of cycle 23 after the pixel release, 20 ps after its first edge and 20
+ps before its last, give different outcomes. Applied by hand to a copy of the
+RTL, the same change fails that run in Verilator.
 
 Each mutant that survived an earlier draw was applied by hand to a copy of the
 RTL and fails a run:
@@ -260,40 +333,38 @@ bit 2 of the request timer inverted            every run           ``of_ready`` 
 responder armed before its synchronizer fills  ``test=resets``     ``of_ready`` low for 276 cycles
 status timer never reset                       ``test=resets``     status fields zero for 20 cycles
 bit 8 of bin (4, 4) of channel 1 stuck at 0    ``test=texture``    uniform tile in level 4
+fabric acknowledge never reset                 ``test=config``     cut acknowledge, both ends of a cycle
+bit 5 of the ingest beat count stuck at 1 in   every run           ``of_ready`` high inside a tile
+the count of beats received
 =============================================  ==================  =====================================
 
 From a start state of all ones, as in sign-off's mutant check, ``ev_last``
 powers up high and the ``ev_last`` mutant fails every run.
 
-Release 1.3 bench
-=================
+Clipped-pixel flags
+===================
 
-The release 1.3 change keeps ``tb/`` and ``model/`` as they are. The bench and
-the model of release 1.3 are their copies in ``build/eco/src/`` with the
-bench and model patches of ``eco/`` applied, which ``make eco-sources``
-writes, and ``eco/design.json`` lists their runs. Both follow the
-specification's *Clipped pixels* and the ``ID`` revision field of *cfe
-interface*.
+The bench and the model follow the specification's *Clipped pixels* and the
+``ID`` revision field of *cfe interface*. They were written for release 1.3's
+change and are the sources from release 1.4 on. The bench model sets flag
+``c`` of a tile when any of its 1,024 pixels of channel ``c`` is 4,095, and
+puts the flags in bits 63:60 of the header, so every record of every run is
+compared with them. Beats 1 to 12 are also checked at the port for zero in
+bits 63:60. Record beats are compared with case equality, so an unknown flag
+fails in the four-state simulator as well. Every read of ``ID`` expects
+revision 2, and a word read of ``STATUS`` whose bit 17 is clear must read zero
+in bits 15:8.
 
-The bench model sets flag ``c`` of a tile when any of its 1,024 pixels of
-channel ``c`` is 4,095, and puts the flags in bits 63:60 of the header, so
-every record of every run is compared with them. Beats 1 to 12 are also
-checked at the port for zero in bits 63:60. Record beats are compared with
-case equality, so an unknown flag fails in the four-state simulator as well.
-Every read of ``ID`` expects revision 1, and a word read of ``STATUS`` whose
-bit 17 is clear must read zero in bits 15:8.
+``tests/cases/workload.hex`` holds the records of release 1.2. The bench takes
+its beats as they are and the header flags of the ten workload tiles from a
+list typed in the bench (0x1 for the third tile, 0xE for the seventh, zero for
+the others). The model's unit tests check the same list and that the file
+differs from the model's output in the header flags alone.
 
-``tests/cases/workload.hex`` holds the records of release 1.2, which the
-release 1.2 bench still reads. The release 1.3 bench takes its beats as they
-are and the header flags of the ten workload tiles from a list typed in the
-bench (0x1 for the third tile, 0xE for the seventh, zero for the others). The
-model's unit tests check the same list and that the file differs from the
-model's output in the header flags alone.
-
-Two runs are added. A clipped tile is a cell tile below 3,200 with chosen
-pixels set to 4,095. Each record of these runs is also checked against the
-flags that the test intended, and, where the test says so, against whether
-the clipped pixel was masked.
+A clipped tile is a cell tile below 3,200 with chosen pixels set to 4,095.
+Each record of the two runs below is also checked against the flags that the
+test intended, and, where the test says so, against whether the clipped pixel
+was masked.
 
 =================================  ===================================================================
 run                                scenarios
@@ -318,67 +389,32 @@ run                                scenarios
                                    ends while the first request is up, with ``STATUS`` read 25 times
                                    while the pixel side holds no snapshot. ``ID`` read as a word, a
                                    byte and a halfword from the first edge after a fabric reset,
-                                   which is asserted while a clipped tile is in its pass.
+                                   which is asserted while a clipped tile is in its pass, expecting
+                                   0xCFE1_0062 at six levels.
 =================================  ===================================================================
 
-The model's tests run from the repository root after ``make eco-sources``
-(``python3 -m unittest build/eco/src/model/test_cfe_model.py``), because the
-copy has no ``tests/``. They cover each channel masked and unmasked, the first
-and last pixel, 4,094, a clipped tile followed by a clean one, revision 1 and
-the workload's flags.
+The model's unit tests run from the repository root
+(``python3 -m unittest model/test_cfe_model.py``). They cover each channel
+masked and unmasked, the first and last pixel, 4,094, a clipped tile followed
+by a clean one, revision 2 and the workload's flags. All 13 pass.
 
-Results of release 1.3
-----------------------
+Header flags without a copy
+---------------------------
 
-With ``COOC_LEVELS`` = 6, on the patched RTL:
+From release 1.4 the record buffer keeps no copy of the flags, and the header
+reads them from the accumulators in the cycle after the take. The order check
+of every run holds the condition on which that rests. It was seen to fail on a
+copy of the RTL whose record buffer loads each beat only seven cycles after the
+take, so that the next pass's first pixel reaches the accumulators first. Then
+11 of the 12 runs fail the order check, and ``clipped`` and
+``clipped_resets`` also fail on headers that carry the flags of the next
+pass's first pixels. ``test=texture`` passes, because its passes start about
+600 cycles after the header before them.
 
-======================================  ==========================================================
-run                                     result
-======================================  ==========================================================
-model unit tests                        13 tests pass
-bench, Verilator through sign-off       12 runs pass (``signoff run signoff/cfe_eco.toml --only
-                                        design,bench``), 5.4 s of simulation in all
-bench, four-state simulator             12 runs pass
-``tile_cycles``, ``pass_latency``       1,055 and 5, as in release 1.2
-mutants, sign-off's draw                29 of 30 (one proved equivalent and replaced)
-mutants, control                        20 of 20
-release 1.2 bench on release 1.2 RTL    10 runs pass (``signoff run signoff/cfe.toml --only bench``)
-release 1.2 bench on the patched RTL    7 of 10 runs fail on the header flags or the ``ID`` read,
-                                        as they must
-======================================  ==========================================================
-
-The mutants were run with ``signoff run signoff/cfe_eco.toml --only
-mutants``. The survivor is the fabric acknowledge without reset described
-under *Results*, and no mutant of that draw falls in the new logic. A second
-draw (``--seed 2``) was run to reach more of the design. Its one mutant in the
-new logic, a bit of the full-scale compare inverted, fails ``test=workload``.
-It misses the bar with 25 of 30 caught (two proved equivalent), while 18 of
-20 in control logic pass theirs. Its survivors all lie in release 1.2 logic:
-
-- a bit of the ingest beat count stuck at 1 in the count of beats received;
-- the pass releasing its bank at position 1,020 instead of 1,022;
-- the test enable of a co-occurrence row's clock gate inverted;
-- the co-occurrence idle condition of the pass start stuck at 1;
-- the pixel-side snapshot register and the delayed record-sent flag without
-  reset;
-- the request term of the snapshot capture stuck at 1.
-
-``test=clipped_resets`` reads ``STATUS`` while the pixel side holds no
-snapshot and takes a record's last beat at the third edge of a pixel reset.
-With the reset of the snapshot register or of the record-sent flag taken out
-of the RTL by hand, these cases fail in Verilator and in the four-state
-simulator. Sign-off's mutants of the same registers still survive, so the lost
-reset of its draw acts otherwise than a reset branch taken out of the source,
-and the case that would catch it is not yet known. These survivors stand as
-open items of the bench.
-
-Faults in the new logic were planted by hand, one at a time, each in a copy
-of ``build/eco/src/`` with one line of ``rtl/`` changed. Every copy was run
-with the twelve runs in Verilator from a start of zeros, as sign-off runs the
-bench (``verilator --binary --timing --x-initial unique --x-assign unique``
-with the kit's cell and SRAM models, then each run as
-``+verilator+seed+1 +test=NAME +seed=N +period_ns=12.5`` from the repository
-root), and in the four-state simulator.
+Release 1.3's change, which kept the copy, was verified on its patched RTL
+with the same runs. Faults in its new logic were planted by hand, one at a
+time, and run with the twelve runs in Verilator from a start of zeros, as
+sign-off runs the bench, and in the four-state simulator.
 
 ==========================================  ===============================  ==========================================
 fault                                       runs that fail in Verilator      first error
@@ -391,23 +427,15 @@ only masked pixels counted                  ``clipped``, ``threshold``       ``c
                                                                              gives no flag
 flags in beat 1 instead of beat 0           eight                            header without its flags
 record buffer does not take the flags       eight                            ``clipped``: header keeps the flags of
-                                                                             its start state (zero)
+(release 1.3's copy)                                                         its start state (zero)
 ``ID`` revision 0                           ``ahb``, ``clipped_resets``      ``ID`` reads 0xCFE1_0060
 ==========================================  ===============================  ==========================================
 
 "Eight" is ``workload``, ``stalls``, ``config``, ``resets``, ``threshold``,
 ``random`` with seed 12, ``clipped`` and ``clipped_resets``, the runs with a
-clipped tile. The runs with no clipped tile pass, as they must.
-
-In the four-state simulator the first and the fifth fault fail every run,
-because the flag then starts unknown and stays so. One change is not seen by
-any run: a beat select that reads the accumulators' flags directly instead of
-the record buffer's copy. The header is loaded into the port register before
-the next pass's first pixel reaches the accumulators, at least five cycles
-after the record buffer takes the record, and a waiting header stays in the
-port register. No sequence at the ports can tell the two apart,
-so the copy is a margin of the design and not a behaviour that the bench can
-hold.
+clipped tile. The runs with no clipped tile pass, as they must. In the
+four-state simulator the first and the fifth fault fail every run, because
+the flag then starts unknown and stays so.
 
 Not covered
 ===========
