@@ -603,3 +603,162 @@ changed layout (R-5). No antenna repair needed a spare diode: layer changes clea
 violation (R-6). The rebuilt base matched the committed fingerprint before the
 first edit, and the ``[frozen]`` check found no base-layer change with no
 exception listed (R-7).
+
+Release 1.4
+===========
+
+Release 1.3's metal-only change is not signed off: the data transition
+check stays open on 84 pins at ss. The flags go into a base-layer revision,
+which eases no requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - reason
+     - amendment
+     - covered by
+     - result
+   * - A-7
+     - The spare clusters around release 1.3's change ran out of
+       buffer-capable cells (89 of its 191 spare cells are repeaters), and no
+       cluster stood between x = 2,374 and 2,993 um north of the band's
+       middle, so the change could not meet the 0.75 ns data transition, and a
+       metal-only change cannot add a buffer.
+     - Release 1.4: the flags and ``ID`` revision 2 built from RTL through
+       the whole flow on release 1.2's outline and pins, with 18-cell
+       clusters of four buffers over every part of the core with rows:
+       registers within about 150 um, signal pins within about 200 um, every
+       row point within about 300 um, about 3% of the placed cells.
+     - sign-off of release 1.4 from one clean ``make signoff``; the floorplan
+       check's reaches and share; the bench on the merged RTL
+     - passes, r16: sign-off passes with the pending list empty; 61 clusters of
+       1,098 cells, 2.95% of the placed cells, registers within 146.5 um,
+       signal pins within 192.5 um, row points within 292.6 um
+
+The record buffer's copy of the flags was taken out, because no case at the
+ports needs it. ``record_take`` is high in one cycle T, in which ``full_q``
+and ``ev_valid_q`` are both low. At the edge that ends T, ``full_q`` rises and
+``fetch_q`` becomes 0, so ``load`` is high in T+1 and beat 0 enters
+``ev_data_q`` at the edge that ends T+1. A header that waits for ``ev_ready``
+is already in ``ev_data_q``. The next pass starts no earlier than T, since
+``cfe_pass_ctrl`` starts a pass only when no result is pending or on
+``record_take``. Its first pixel passes ``start_next_q``, the position count,
+``window_valid_q``, ``valid_p2_q``, ``valid_p3_q`` and ``result_valid_q``,
+and reaches ``cfe_accum`` in T+6, so ``clipped_q`` first changes at the edge
+that ends T+6, five edges after beat 0 is loaded. The previous pass's last
+pixel comes before ``accum_valid`` and so before the take. The accumulators'
+flags are therefore the same at the take and at the header's load, and the
+header reads them directly. The testbench checks the ordering at the ports
+in every run: each record's header must be offered before the first
+image-store beat of the next pass, which leaves one cycle after that pass's
+first pixel reaches the accumulators. The smallest margin was five cycles in
+every run with passes back to back. With the header loaded seven cycles
+after the take in a scratch copy of the RTL, 11 of the 12 runs failed that
+check.
+
+One reader who had no part in A-7 reviewed it against the requirements and
+the released design by working cases. It found four serious faults and three
+minor ones, folded into the plan as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 14 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R-13
+     - serious
+     - The flow would not hold release 1.2's footprint. The IO placer puts
+       each pin next to its placed cells, so ``ev_data[63:60]``, driven from
+       now on, move with their neighbours. The outline script derives 710.80
+       rows from the cell area: 0.54% less area gives 710 rows and moves the
+       macro rows and every pin, and 1.26% more gives 712 rows and a die over
+       the 6,036,000 um2 goal.
+     - The outline takes release 1.2's core and die, and the utilization on
+       it is measured. Every signal pin is placed at release 1.2's layer,
+       place and size from a committed table, and the IO placer places none.
+     - sign-off's ``[frozen]`` check; the floorplan check's outline lines
+     - passes, r16: ``[frozen]`` 4 of 4; die and core equal the pin table;
+       utilization on release 1.2's core 45.98%; the IO placer placed no
+       pin
+   * - R-14
+     - serious
+     - A committed DEF of release 1.2's die and pins is a layout file from
+       another build and has no rows, so the frozen outline item could not
+       compare the core; written at release 1.2's own commit it would come
+       from an eight-thread build, whose pins differ from the signed
+       four-thread release.
+     - The pin table is the committed record, written once by
+       ``scripts/pin_table.py`` from release 1.2's base as release 1.3's
+       commit rebuilt it at four threads, with the fingerprint equal. Make
+       writes the frozen start DEF (die, rows, macros, pins) into ``build/``.
+     - the run record's table comparison; sign-off's ``[frozen]`` check
+     - passes, r16: the table equals release 1.2's rebuilt base (fingerprint
+       equal, DEF sha256 40b1a8d42fca6c8d) in its die, core, 8 macros and
+       362 signal pins; ``[frozen]`` 4 of 4 against the start DEF
+   * - R-15
+     - serious
+     - "An integration that took release 1.2 takes release 1.4 unchanged" is
+       false for the clock and for test. The tree is built again, so release
+       1.2's 3.261 ns insertion will not recur, and the chip balances its
+       interfaces to it. Chains are stitched again by location, so chain
+       order and patterns change.
+     - The claim is the footprint only. The integration notes give release
+       1.4's insertion beside release 1.2's and say that the chip's balance,
+       interface timing and scan patterns take release 1.4's figures and
+       views.
+     - the integration notes' figures
+     - done, r16: insertion 2.851 ns at ss (release 1.2: 3.261 ns), skew
+       0.452 ns, sign-off's mean register arrival 2.351 ns; *cfe
+       integration*, *Clocks and insertion delay*
+   * - R-16
+     - serious
+     - Release 1.3's change scripts kept at the head, with its patches and
+       configuration gone, would be code that no make target runs.
+     - The scripts, patches, configuration, make rules and CI groups that
+       only release 1.3's change used leave the head. The README names the
+       commits at which releases 1.2 and 1.3 stay buildable and the thread
+       count that each needs.
+     - the head's contents
+     - done: ``eco/``, the change's six flow scripts, its routing hook and
+       test case, ``signoff/cfe_eco.toml``, the ``eco*`` make targets and
+       the change's CI group are gone
+   * - R-17
+     - minor
+     - The main configuration would keep the allowance for
+       ``ev_data[63:60]`` as constant outputs, whose reason is false once the
+       bits switch.
+     - The allowance goes.
+     - sign-off's structure and electrical checks
+     - passes, r16: no constant-output allowance; structure 7 of 7 and
+       port buffers on every output
+   * - R-18
+     - minor
+     - Software written to "revision 1 carries the flags" would misread
+       revision 2. The spare flop's 60 um was a mapping budget, not a
+       measurement.
+     - The interface says that the header carries the flags when the
+       revision is 1 or more. The plan calls the 60 um a budget.
+     - the interface's ``ID`` register
+     - done: *cfe interface*, ``ID`` register; the floorplan document calls
+       the 60 um a budget
+   * - R-19
+     - minor
+     - A spare plan sized by buffers alone: the first change was also held by
+       the clock (6 ps of room under 150 ps at tt forced a 125 ps leaf
+       bound), a register distance widened to 200 um puts fewer spare flops
+       in reach of a leaf, and the strips hold the port-1 capture regions,
+       not ``dout1`` buffers.
+     - Registers stay within about 150 um of a cluster; the tree is aimed at
+       about 135 ps of leaf slew at tt; clusters keep clear of the capture
+       regions and of the channels, where the captured data's buffers stand.
+     - the floorplan check; sign-off's clock slew and the clock report
+     - passes, r16: registers within 146.5 um; clock slew at the registers
+       132.1 ps at tt (release 1.2: 143.9 ps); no cluster in a capture
+       region or a channel

@@ -7,36 +7,43 @@ the north and south edges. Column c holds the two banks of channel c, from
 west to east. The scripts that build the floorplan find every object by
 query (macros by master name, pins by port name) and take their sizes from
 the design at floorplan time, so the figures below follow the netlist.
-The figures come from the build of the RTL at the commit "Set COOC_LEVELS to
-6 from the trial placements" (``COOC_LEVELS`` = 6).
+The figures of release 1.4 come from its signing run r16 (the build of
+commit a1592fa), beside release 1.2's where they differ.
 
 Outline
 -------
 
-The core area is the area of the standard cells, the tap cells and the
-macros divided by the utilization target of 0.46, with a width of 1.6 times
-the height. ``flow/outline.tcl`` counts each flip-flop at the size of its
-scan twin, since the scan swap follows in the same step. Tap cells are not
-placed yet at that point. They stand one per two tap distances (2 x 14 um)
-of each row, so they take 0.46 / 28 = 1.64% of the area left to rows, and
-the core area A follows from
+The die, the core and the signal pins are release 1.2's, so that the block
+keeps its place and pins in the chip. ``flow/outline.tcl`` reads the die and
+core from the pin table (``release/pin_table.txt``, described under *Pins*)
+rather than deriving them from the cell area, and measures the utilization
+that the cells, taps and macros give on that core. A rule that derives the
+core would not hold it: the release 1.2 area gives 710.80 rows, so 0.5% less
+cell area rounds to 710 rows and moves the macro rows and every pin, and
+1.3% more gives 712 rows and a die over the 6,036,000 um2 goal.
 
-   0.46 A = cells + macros + 0.0164 (A - macros)
+Release 1.2 sized that outline from its own netlist. The core area was the
+area of the standard cells, the tap cells and the macros divided by the
+utilization target of 0.46, with a width of 1.6 times the height, each
+flip-flop counted at the size of its scan twin and the taps at one per two
+tap distances (2 x 14 um) of each row, 1.64% of the area left to rows. The
+height was rounded to whole rows (2.72 um) and the width to whole sites
+(0.46 um), and the die adds 4.6 um (ten sites) on the west and east and
+5.44 um (two rows) on the north and south for the pins. The script still
+counts the cells that way, so the utilization below compares with the
+target.
 
-The height is rounded to whole rows (2.72 um) and the width to whole sites
-(0.46 um). The die adds 4.6 um (ten sites) on the west and east and 5.44 um
-(two rows) on the north and south for the pins.
-
-======================================= ================
-Figure                                  Value
-======================================= ================
-Standard cells at scan size             413,971 um2
-Flip-flops                              9,443
-Tap cells, estimated (placed: 47,704)   60,858 um2
-Macros (8 x 683.1 x 416.54 um)          2,276,308 um2
-Core                                    3094.42 x 1933.92 um
-Die                                     3103.62 x 1944.80 um
-======================================= ================
+======================================= ===================== =====================
+Figure                                  Release 1.2           Release 1.4
+======================================= ===================== =====================
+Standard cells at scan size             413,971 um2           414,225 um2
+Flip-flops                              9,443                 9,451
+Tap cells, estimated                    60,858 um2            60,918 um2
+Macros (8 x 683.1 x 416.54 um)          2,276,308 um2         2,276,308 um2
+Utilization on the core                 0.460                 0.4598
+Core                                    3094.42 x 1933.92 um  the same
+Die                                     3103.62 x 1944.80 um  the same
+======================================= ===================== =====================
 
 Macros
 ------
@@ -113,20 +120,39 @@ the clock tree*).
 Pins
 ----
 
-Pins are placed on met3 at the west and east edges and on met2 at the north
-and south edges, always within the band's height at the west and east. The
-two clock pins are on met4, so that each clock tree starts on a trunk layer:
+Every signal pin stands at release 1.2's layer, place and size:
 
 ======================================================= ====== =====================
 Ports                                                   Edge   Span
 ======================================================= ====== =====================
-``of_*``                                                west   the band
-``is_*``, ``ev_*``                                      east   the band
-``ahb_*``, ``fab_rst_n``                                south  the middle gap
+``of_*``                                                west   the band, on met3
+``is_*``, ``ev_*``                                      east   the band, on met3
+``ahb_*``, ``fab_rst_n``                                south  the middle gap, on met2
 ``fab_clk``                                             south  the middle, on met4
 ``pix_clk``                                             north  the middle, on met4
-``pix_rst_n``, ``scan_en``, ``test_mode``, ``scan_*``   north  the middle gap
+``pix_rst_n``, ``scan_en``, ``test_mode``, ``scan_*``   north  the middle gap, on met2
 ======================================================= ====== =====================
+
+Release 1.2's IO placer put each pin next to its placed cells within these
+spans, so a rebuilt placement would have moved them, ``ev_data[63:60]``
+(driven from release 1.4 on) with their neighbours. The pin table therefore
+records each of the 362 signal pins with its direction, layer and rectangle,
+together with the die, the core and the macro places. ``scripts/pin_table.py``
+wrote it once from release 1.2's base as release 1.3's make rebuilt it at
+four threads, with the base fingerprint equal, and the file says that it is
+generated. ``flow/pins.tcl`` places every signal pin from the table and
+stops on a port that the table lacks, a pin of the table that is no port, a
+changed direction or another die. The IO placer then finds every pin placed
+and places none. The two clock pins are in the table like the rest: on met4,
+0.60 um wide (the width of the trunk rule) at the middle of their edges, so
+that each clock tree starts on a trunk layer and the router does not narrow
+the trunk to reach it.
+
+``make pin-table-check`` compares the table with a layout's die, core,
+macros and pins (``PIN_LAYOUT``, by default the final DEF). Sign-off's
+frozen check keeps ports, pins, pin order and outline against a DEF of the
+die, the full rows, the macros and the pins, which make writes from the table
+into ``build/cfe/frozen/start.def``.
 
 Power grid
 ----------
@@ -148,7 +174,10 @@ Both clocks enter on met4 at the middle of their edges, ``pix_clk`` on the
 north and ``fab_clk`` on the south, through pins 0.60 um wide, the width of
 the trunk rule, so that the router does not narrow a trunk to reach them. The
 tree builder makes both trees from the pins, with a sink slew target of
-0.28 ns, which keeps register clock pins under 150 ps at the typical corner.
+0.26 ns at ss, which aims the register clock pins at about 135 ps at the
+typical corner, under the 150 ps limit with room for the clock loads of a
+later change (release 1.2 built to 0.28 ns and routed to 143.9 ps, which left
+a metal-only change 6 ps).
 It also bounds the skew at 0.3 ns and may copy clock gates, so that each
 copy drives a cluster of its registers and the gate is the last buffer level
 of a gated branch. Unbounded, the builder delayed the whole tree to its
@@ -166,7 +195,7 @@ came within 0.06 to 0.21 ns of its routed and extracted latency.
 
 After the read-capture leaves are in, ``flow/clock_drivers.tcl`` sizes the
 tree's drivers on the same estimates. A leaf net whose register pins exceed
-0.235 ns at ss while its driver is already the largest cell of its family
+0.22 ns at ss (0.235 ns up to release 1.2) while its driver is already the largest cell of its family
 (the tree builder fills a leaf with up to 64 registers) is first split: a
 copy of the driver beside it, on the same input, takes the registers on one
 side of the leaf's longer span. Each leaf driver of the buffer family then
@@ -177,7 +206,7 @@ at ss), and a trunk net that feeds a dozen leaves is loaded more by their
 inputs than by its wire: in release 1.2's first build the 13 leaf inputs on
 ``clknet_6_8__f_pix_clk`` came to 0.169 pF beside 0.147 pF of wire, and its
 transition reached 0.496 ns. Then a trunk net whose transition exceeds
-0.30 ns, or a leaf net whose register pins exceed 0.235 ns, gets the next
+0.30 ns, or a leaf net whose register pins exceed 0.22 ns, gets the next
 larger cell of its driver's family, in up to three rounds. The aims stay
 under the 0.40 ns clock limit of the constraints and under the slew that
 keeps the register clock pins below 150 ps at tt. Routed and extracted, the
@@ -374,96 +403,110 @@ Spare cells
 
 The block carries clusters of spare cells in its base layers, so that a
 later functional change can be made in the metal and via layers alone. Each
-cluster holds the cells below, at drive 2 where the kit has it, so that a
-spare gate can drive the long nets of such a change. The flop is the type of
-most chained flops.
+cluster leans to drive, because release 1.3's change ran out of
+buffer-capable spares around it while the weak kinds stayed idle (design
+review, A-7). The flop is the type of most chained flops.
 
-=========== ============================ ======= ==============================
-Type        Cell                         Count   Use
-=========== ============================ ======= ==============================
-``nand2``   ``sky130_fd_sc_hd__nand2_2``       2 logic
-``nor2``    ``sky130_fd_sc_hd__nor2_2``        2 logic
-``inv``     ``sky130_fd_sc_hd__inv_2``         2 logic
-``and2``    ``sky130_fd_sc_hd__and2_2``        1 logic
-``or2``     ``sky130_fd_sc_hd__or2_2``         1 logic
-``xor2``    ``sky130_fd_sc_hd__xor2_2``        1 logic
-``mux2``    ``sky130_fd_sc_hd__mux2_2``        1 logic
-``a21oi``   ``sky130_fd_sc_hd__a21oi_2``       1 logic
-``buf``     ``sky130_fd_sc_hd__buf_2``         1 buffering a long net
-``sdff``    ``sky130_fd_sc_hd__sdfxtp_1``      1 register, stitched into a chain
-``diode``   ``sky130_fd_sc_hd__diode_2``       2 antenna repair
-``tie``     ``sky130_fd_sc_hd__conb_1``        1 low level for the inputs
-=========== ============================ ======= ==============================
+=========  =============================  =====  ===============================
+Type       Cell                           Count  Use
+=========  =============================  =====  ===============================
+``buf``    ``sky130_fd_sc_hd__buf_2``         3  buffering a long net
+``buf4``   ``sky130_fd_sc_hd__buf_4``         1  buffering a long net
+``inv``    ``sky130_fd_sc_hd__inv_2``         2  logic, inverter pairs
+``nand2``  ``sky130_fd_sc_hd__nand2_2``       2  logic
+``nor2``   ``sky130_fd_sc_hd__nor2_2``        1  logic
+``and2``   ``sky130_fd_sc_hd__and2_2``        1  logic, buffering
+``or2``    ``sky130_fd_sc_hd__or2_2``         1  logic, buffering
+``mux2``   ``sky130_fd_sc_hd__mux2_2``        1  logic, buffering
+``xor2``   ``sky130_fd_sc_hd__xor2_2``        1  logic
+``a21oi``  ``sky130_fd_sc_hd__a21oi_2``       1  logic
+``sdff``   ``sky130_fd_sc_hd__sdfxtp_1``      1  register, stitched into a chain
+``diode``  ``sky130_fd_sc_hd__diode_2``       2  antenna repair
+``tie``    ``sky130_fd_sc_hd__conb_1``        1  low level for the inputs
+=========  =============================  =====  ===============================
+
+Measured on release 1.3's change at ss within the 0.75 ns data transition, a
+``buf_2``, ``and2_2``, ``or2_2`` or ``mux2_2`` drives about 600 um of net, a
+``nand2_2`` about 300 um, and a ``nor2_2``, ``a21oi_2`` or ``xor2_2`` 150 to
+200 um. That change gave a spare flop a budget of 60 um to a clock leaf.
 
 Every input of a cluster's cells, the flop's ``D``, ``SCD``, ``SCE`` and
 ``CLK`` included, is tied to the ``LO`` output of the cluster's own tie
 cell. ``HI``, every output and both diodes are left open. A cell is named
 ``spare_<row>_<column>_<type>_<index>`` and the tie net
-``spare_<row>_<column>_tie``, with rows counted from the south strip
-(row 0) to the north strip (row 6) and columns from the west.
+``spare_<row>_<column>_tie``, where row and column count 25 um squares of
+the core from its south-west corner to the cluster's planned centre.
 
-Grid
-~~~~
+Reach
+~~~~~
 
-The band is cut into equal tiles over the core width and the band height,
-and each outer strip into one row of tiles at the same width. A tile is at
-most 212 um on a side, so that no point of it lies more than 150 um from
-its centre.
+Clusters stand over every part of the core that has rows, not only over
+tiles with registers. Three reaches bound them, measured from the middle of
+a cluster's cells:
 
-======================================= ================
-Figure                                  Value
-======================================= ================
-Columns                                 15 at 206.3 um
-Band rows                               5 at 198.2 um
-Strips                                  one row of 15 tiles each
-Largest distance in a tile              143.0 um
-======================================= ================
+================================  =========  ===================================
+Point                             Reach      So that
+================================  =========  ===================================
+every register                    150 um     a new flop finds a clock leaf within
+                                             its stub
+every signal pin                  200 um     a port bit gets a buffer-capable
+                                             driver near its pin
+every point of the rows           300 um     a net anywhere can take a repeater
+                                             within a ``buf_2``'s reach
+================================  =========  ===================================
 
-A tile gets a cluster when at least one register stands in it after global
-placement. Each end of the band also gets one in its end column, level with
-the middle of its port pins (``of_*`` on the west, ``is_*`` and ``ev_*``
-on the east), where the port logic is changed. The west end's tile already
-holds registers, and the east end's cluster is added.
+A cluster keeps clear of the capture regions of both ports, of the channels
+beside the macros, which carry the captured data's buffers and the clock
+branches to the strips (up to 52 buffers in a channel in release 1.2), of
+the partial blockage at the bus pins, of tap cells and of the macros and
+their row cut. The channels are reached from the clusters at their two ends,
+in the band and in the strips. The spare cells come to about 3% of the
+placed cells.
 
-================ ========== ======================================
-Row              Clusters   Columns
-================ ========== ======================================
-6 (north strip)  6          3, 6, 7, 10, 11, 14
-5                10         0, 3, 4, 6 to 11, 14
-4                11         1 to 11
-3                12         1 to 12
-2                10         4 to 12, 14
-1                9          0, 3 to 9, 11
-0 (south strip)  6          3, 6, 7, 10, 11, 14
-================ ========== ======================================
+``flow/spare_cells.tcl`` runs after global placement and before the first
+legalization, so the legalizer places the logic around the clusters. It
+writes the rows, the keep-outs, the registers as placed and the signal pins
+to ``build/cfe/reports/spare_layout.txt``, and ``flow/spare_plan.py``
+chooses the cluster centres from every place where a cluster's three rows
+fit clear of the keep-outs, on a 10 um grid. It covers the registers first,
+then the pins, then points every 10 um along every third row, each time
+taking the centre that covers the most points still bare, and drops any
+cluster that the others make redundant. It then takes clusters out one at a
+time where moving a single neighbour covers what the two left bare. The plan
+keeps 5 um under each reach for the legalizer's moves and the clusters' own
+offsets, and the rows' reach also loses half the diagonal between their
+sample points. The plan is written to ``build/cfe/reports/spare_plan.txt``.
 
-The 64 clusters hold 1,024 cells, 2.6% of the 39,531 placed cells (fill, decap
-and taps aside). That is more than the 1.5% that the architecture
-estimated, because a tile gets a cluster for a single register. The twelve
-strip clusters serve the capture registers of the macros' port 1, and 15
-band tiles held fewer than 40 registers each at global placement. The
-farthest register lies 144.8 um from the middle of its nearest cluster.
+Each cluster is placed in three adjacent rows, in each row's own
+orientation, at the free sites nearest its planned centre: the flop, the
+``xor2`` and a ``buf`` in the first, ``mux2``, ``a21oi``, ``and2``, ``or2``,
+a ``nand2`` and the ``buf4`` in the second, the rest in the third. The tie
+cell keeps one empty site on each side, the padding that every tie cell gets
+to avoid the npc.2 rule of the kit. The cells are FIXED, and the cells and
+tie nets are marked dont_touch, so that timing repair and buffering leave
+them alone.
+
+======================================= ================ ================
+Figure                                  Release 1.2      Release 1.4
+======================================= ================ ================
+Cells a cluster                         16               18
+Clusters                                64               61
+Spare cells                             1,024            1,098
+Share of the placed cells               2.6%             2.95%
+Farthest register                       144.8 um         146.5 um
+Farthest signal pin                     not bound        192.5 um
+Farthest row point                      not bound        292.6 um
+======================================= ================ ================
+
+The figures of release 1.4 come from the placed DEF of run r16, whose
+placement holds 37,221 cells (fill, decap and taps aside). The farthest row
+point lies at (544.6, 1459.3) um, at the north edge of the band between the
+western clusters, and the farthest signal pin is ``is_data[7]``.
 
 .. figure:: spare_cells.png
 
    Spare clusters (marked 10 um beyond their cells) over the placed cells.
    ``make spare-picture`` draws it from the placed DEF.
-
-Placement
-~~~~~~~~~
-
-``flow/spare_cells.tcl`` runs after global placement and before the first
-legalization, so the legalizer places the logic around the clusters. It
-finds the band and the strips from the macro rows and the registers from
-the database. Each cluster is placed in three adjacent rows, in each row's
-own orientation, at the free sites nearest its tile centre: the flop and
-``xor2`` in the first, ``mux2``, ``a21oi``, ``and2``, ``or2`` and a
-``nand2`` in the second, the rest in the third. A cluster keeps clear of tap
-cells, macros and their row cut, blockages and the capture regions. The tie
-cell keeps one empty site on each side, the padding that every tie cell
-gets to avoid the npc.2 rule of the kit. The cells are FIXED, and the cells
-and tie nets are marked dont_touch, so that timing repair and buffering
-leave them alone.
 
 Later steps leave the spares as placed and connected. Scan stitching runs
 before them, the tree builder finds no spare flop on a clock, since each
@@ -480,181 +523,28 @@ joined to its new driver. A spare flop that the change uses is stitched into
 the nearest chain in the same change: its ``SCD`` from the previous flop of
 that chain, its ``SCE`` from the scan enable tree, and its ``Q`` to the next
 flop's ``SCD``, so the block stays full scan. Its ``CLK`` joins the nearest
-leaf net of its clock. The chain grows by one flop, well inside the 10%
-balance. Antennas on the new nets are repaired only with the cluster's
-diodes and by moving wire to another layer, since a diode inserted by the
-router would be a change of the base layers.
-
-Mapping a change
-~~~~~~~~~~~~~~~~
-
-Release 1.3 is the first such change. ``make eco`` rebuilds release 1.2,
-stops unless its base layers equal ``release/base_fingerprint.txt``, and then
-runs three steps on the routed database. ``flow/eco_leaves.tcl`` lists every
-pixel-clock leaf with its worst sink transition and latency at ss and tt on
-the released layout's parasitics, and the clock gate behind it.
-``flow/eco_plan.py`` maps the patch onto spare cells and writes the
-connection edits, the new scan chains and a report
-(``build/eco/reports/eco_plan.txt``). ``flow/eco_change.tcl`` applies the
-edits to the database, checks that every changed net keeps one driver and
-that no instance was added or removed, and lists the nets it touched.
-
-The patch's logic is written in ``flow/eco_plan.py`` as two-input
-functions, registers and port drivers, found by query in the released
-netlist: registers by name, the read-data net of ``ahb_hrdata[0]`` by its
-port buffer, leaves by the pins they drive. Each function goes to a spare
-kind that gives it with its unused inputs left on the cluster's tie:
-
-========  ==============================================================
-function  spare kinds
-========  ==============================================================
-nand      ``nand2``, ``a21oi`` (``B1`` low)
-and       ``and2``, ``mux2`` (``A0`` low, ``S`` and ``A1`` as inputs)
-and-not   ``mux2`` (``A1`` low, ``A0`` and ``S`` as inputs)
-buffer    ``buf``, ``and2`` or ``or2`` with both inputs joined, ``mux2``
-          (``S`` low)
-inverter  ``inv``, ``nand2`` or ``nor2`` with both inputs joined
-========  ==============================================================
-
-New registers are placed first, leaf first: a leaf with at most 125 ps at tt
-and 0.36 ns at ss in release 1.2, latency at least 0.04 ns below the latest
-sink and a stub of at most 40 um, then the spare flop nearest it. The change
-routes each leaf net again as a whole, and that alone moved a leaf by up to
-25 ps at tt. Gates then go to the nearest spare of their kind to the middle
-of their inputs and placed loads. A port bit is driven by a ``buf`` within
-450 um of its pin, or else by an inverter pair. Every change net is then held
-to what its driver can drive within the data transition limit at ss, taken
-as the spanning tree over its loads: about 400 um for a ``buf``, ``and2``,
-``or2``, ``mux2`` or ``inv``, 250 um for a ``nand2``, and 60 to 150 um for a
-flop, ``nor2``, ``a21oi`` or ``xor2``, which drive only their own cluster and
-a buffer beside it. A net over its budget gives its farthest group of loads
-to a repeater, and a load more than 60 um from a released net takes it
-through a buffer placed at that net. Nets whose farthest load is over 400 um
-away are routed on met3 and met4.
-
-Used spare flops are stitched between the two neighbours of a pixel-clock
-chain nearest them, with the scan enable of the first, and the new chain
-list is written for the scan shift check. A net that no repeater can reach
-is named in the report. Release 1.3 uses 191 spare cells of 37 clusters; its
-results are in the run record *Release 1.3*.
-
-Routing a change
-~~~~~~~~~~~~~~~~
-
-Once the change script has edited the connectivity, ``flow/eco_route.tcl``
-routes the nets that it touched and nothing else. Every other net keeps its
-wiring exactly, the clock trunk included, and the supply nets keep theirs
-with all of met5 and via4. The stage runs in the layout tool like the other
-flow scripts and takes its inputs from the environment.
-
-================================  ==============================================
-Variable                          Meaning
-================================  ==============================================
-``ECO_DEF_IN``                    DEF of the changed layout; the listed nets may
-                                  carry their old wiring or none
-``ECO_NETS``                      the touched nets, one per line, named as in
-                                  the DEF
-``ECO_TECH_LEF``                  technology LEF
-``ECO_LEF_FILES``                 cell and SRAM LEFs (the grade's SRAM copy,
-                                  which has antenna values)
-``ECO_FILL_CONFIG``               the platform's fill rules (``fill.json``)
-``ECO_TRUNK_CLEARANCE``           0.60 um, the trunk's clearance on met3 and met4
-``ECO_ANTENNA_LAYERS``            layer ranges for antenna repair, in order
-                                  (``met1-met3 met1-met2 met2-met4
-                                  met2-met3``)
-``ECO_THREADS``                   thread count of the routers, 4
-``ECO_ROUTE_HOOK_TCL``            the layout tool's own commands,
-                                  ``tools/eco_route_hook.tcl``
-``ECO_WORK_DIR``                  folder of the session's DEFs and reports
-``ECO_DEF_OUT``, ``ECO_REPORT``   the changed DEF and the stage's report
-================================  ==============================================
-
-The detailed router moves wires that are already in the design to make way
-for new ones, whatever their wire type or dont_touch mark, and FIXED wires
-stall it. The stage therefore routes in a session of its own, read from DEF,
-in which every net but the listed ones is a special net and its wires and
-vias are special wiring of exactly the same shapes. ``flow/eco_def.py``
-writes that DEF, leaves the metal fill out of it and strips the listed nets'
-old wiring. The session stands the trunk stage's bands beside every met3 and
-met4 shape of each net with the ``clock_trunk`` rule, because held wiring
-alone would let a new wire come to 0.30 um of the trunk. It routes the
-listed nets on met1 to met4 and takes the bands out again. A listed trunk net
-stops the stage before routing, since the trunk is drawn only by its own
-stage.
-
-A routed net that breaks an antenna rule is routed again on met1 to met3,
-then on met1 to met2, met2 to met4 and met2 to met3, until it passes. Without
-met4 its long runs lie on a layer whose etch already joins the driver, and
-without met1 they leave the layer that the cell pins reach first. A net that
-still breaks the rule fails the stage, and the change script connects a
-spare diode to it and calls the stage again. A listed net of one pin gets
-no wiring.
-
-Only the listed nets' wiring is copied from the session into the input DEF,
-under the input's own connection lines. Fill shapes within 3 um of a new
-wire or via on the same layer are removed, the space that the fill step
-keeps from every other shape (``space_to_non_fill``). The freed area is not
-filled again. The stage then reads its own output back and fails on any of
-the following:
-
-* a design rule violation of a routed net, with the bands in place;
-* any design rule violation of the whole layout without them;
-* an open or dead end in any net's wiring, which shows an unreachable pin or
-  a net whose pins changed but is not listed;
-* an antenna violation on a routed net;
-* a new met3 or met4 shape closer than 0.60 um to a trunk shape;
-* any difference from the input outside the listed nets' wiring and the
-  removed fill, compared section by section and net by net as text.
-
-The report gives each net's wire length by layer, these checks and the run
-time. Violations between held wiring and the bands are counted apart and
-not judged, because the bands bind new wiring alone. With the thread count
-fixed the output repeats byte for byte.
-
-``tests/cases/eco_route/nets.txt`` lists 21 nets of the release 1.2 layout:
-two clock leaf nets, seven signal nets that run 0.91 um from trunk wires on
-met3 and met4, the two longest nets (1,255 um and 1,168 um), the tie net of a
-spare cluster, six nets to SRAM pins and three others.
-``tests/cases/eco_route/strip_wiring.py`` removes their wiring from a copy
-of the final DEF, and the stage routes them back.
-
-======================================  ====================================
-Figure                                  Result
-======================================  ====================================
-Wire of the 21 nets                     6,684.5 um (release 1.2: 6,618.3 um)
-Violations on the routed nets           0
-Violations without the bands            0
-Opens                                   0
-Antennas                                7 nets moved to met1 to met3, all pass
-Closest new wire to the trunk           0.930 um
-Fill removed                            1,354 shapes (met2 30, met3 692,
-                                        met4 632)
-Held nets byte for byte                 40,041 of 40,041
-Run time at 4 threads                   40 to 51 s (routing 5 to 7 s,
-                                        antenna repair 5 to 7 s, DEF work
-                                        25 to 33 s, checks 3 to 5 s)
-Same output in three runs               yes
-======================================  ====================================
-
-The stage fails, with the cause in its message and report, on each of these
-spoiled inputs: a met1 blockage over a sink cell of a listed net (a short of
-that net on met1), an input moved from a spare cluster's tie net to a listed
-net while the tie net stays off the list (an open on the tie net), one held
-net's coordinate changed in the output (the comparison names that net) and
-a trunk net on the list.
+leaf net of its clock. Antennas on the new nets are repaired only with the
+cluster's diodes and by moving wire to another layer, since a diode inserted
+by the router would be a change of the base layers. The scripts that mapped,
+routed and checked release 1.3's change stay at that release's commit (see
+the README), and a later change brings back what it uses.
 
 Checks
 ------
 
-``scripts/check_floorplan.tcl`` reads the placed DEF and the flow settings
-and fails on any departure from the above: aspect and utilization, macro
-orientation, grid, channels and strips, soft blockages, cells within the row
-cut, pin edges and layers, signal wires on met5, and chain count, balance,
-connection and ends. It also counts the spare clusters and their cells by
-type, and fails when there is none or when a cluster's mix, its FIXED status
-or its tie connections are wrong. It prints the grid pitch and the farthest
-register from a cluster, which must be within 150 um.
-``tests/cases/floorplan_bad_edits.tcl`` turns a macro, moves a pin and cuts
-a chain, ``tests/cases/spare_bad_edits.tcl`` breaks one cluster and
-``tests/cases/spare_removed_edits.tcl`` removes every spare, and the check
-fails on each.
+``scripts/check_floorplan.tcl`` reads the placed DEF, the flow settings and
+the pin table, and fails on any departure from the above: die and core
+against the pin table, aspect and utilization, macro orientation, grid,
+channels and strips, soft blockages, cells within the row cut, pin edges and
+layers, signal wires on met5, and chain count, balance, connection and
+ends. It also counts the spare clusters and their cells by type, and fails
+when there is none or when a cluster's mix, its FIXED status or its tie
+connections are wrong. It measures the three reaches of the clusters, over
+every register and signal pin and over every row sampled each 5 um and at
+both ends of each piece, and the spares' share of the placed cells (fill,
+decap and taps aside), and fails past 150, 200 and 300 um or outside 2.5% to
+3.5%. ``tests/cases/floorplan_bad_edits.tcl`` turns a macro, moves a pin and
+cuts a chain, ``tests/cases/spare_bad_edits.tcl`` breaks one cluster,
+``tests/cases/spare_cluster_removed_edits.tcl`` takes out the cluster
+nearest ``ev_data[63]`` and ``tests/cases/spare_removed_edits.tcl`` removes
+every spare, and the check fails on each (on the placement of run r16a).

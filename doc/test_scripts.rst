@@ -2,7 +2,7 @@
 Project check scripts
 =====================
 
-Seven checks of the project's own stand beside sign-off. The four-state check
+Eight checks of the project's own stand beside sign-off. The four-state check
 shows that no control output of ``cfe`` is unknown after reset, in the RTL and
 in its netlists. The scan shift check shifts a pattern through each of the
 eight chains of the stitched netlist and measures every chain's length against
@@ -13,29 +13,14 @@ holds every trunk net to the trunk rule. The trunk wiring check shows that
 the routers left the drawn trunk as drawn, and the trunk parasitics check
 that the extracted parasitics hold the trunk wiring. The base fingerprint
 check compares the base layers of the routed layout with the fingerprint
-committed at release. Each check is seen to fail on a deliberately broken
+committed at release, and the pin table check the die, core, macros and
+signal pins of a layout with release 1.2's. Each check is seen to fail on a deliberately broken
 input, kept in ``tests/cases/``.
 
-The same checks run on the layout of the release 1.3 change. ``make
-eco-checks`` (and the second half of ``make signoff``) sets the variables
-below to the change's files, and the checks write their results under
-``build/eco/reports`` and ``build/checks/eco``.
-
-==================  ================================  ==========================================
-variable            release 1.2 (default)             release 1.3 change
-==================  ================================  ==========================================
-``CHECK_LAYOUT``    ``build/cfe/cfe_placed.def``      ``build/eco/final/cfe.def``
-``CHECK_DEF``       ``build/cfe/final/cfe.def``       ``build/eco/final/cfe.def``
-``CHECK_DB``        the final database of the flow    the database of the changed DEF
-``CHECK_CHAINS``    ``build/cfe/scan_chains.txt``     ``build/eco/scan_chains.txt``
-``CHECK_SYNTH``     ``build/cfe/synth/cfe.v``         ``build/eco/synth/cfe.v`` (patched RTL)
-``CHECK_DESIGN``    ``design.json``                   ``eco/design.json`` (patched RTL files)
-``CLOCK_SPEF_DIR``  ``build/signoff/cfe/parasitics``  ``build/signoff/cfe-eco/parasitics``
-==================  ================================  ==========================================
-
-On a changed layout the floorplan check counts the spare cells in use (a
-spare with an input off its tie or a connected output) and holds the unused
-ones to the rules of an untouched cluster.
+The checks read the layout that the ``CHECK_*`` variables name (the
+placed DEF, the final DEF and database, the chain list, the synthesized
+netlist and the design file), by default the files of the build under
+``build/cfe``, so that a later change can point them at its own layout.
 
 The first two run their check and then the broken input, and exit non-zero
 when the check misses or when the broken input is not caught. Both use the
@@ -259,13 +244,13 @@ file                                             content
                                                  skew, and the command that made the file
 ===============================================  ==================================================
 
-=============  ===========================================================  =============
-variable       meaning                                                      default
-=============  ===========================================================  =============
-CLOCK_SPEF_DIR folder of ``CORNER.spef`` files to read                      ``build/cfe/parasitics``,
-                                                                            extracted by make
-CHECK_EDITS    Tcl file of database edits, sourced after the parasitics     none
-=============  ===========================================================  =============
+==============  ===========================================================  =============
+variable        meaning                                                      default
+==============  ===========================================================  =============
+CLOCK_SPEF_DIR  folder of ``CORNER.spef`` files to read                      ``build/cfe/parasitics``,
+                                                                             extracted by make
+CHECK_EDITS     Tcl file of database edits, sourced after the parasitics     none
+==============  ===========================================================  =============
 
 The bad cases are ``tests/cases/clock/early_macro_pin.tcl`` and
 ``tests/cases/clock/slow_clock_net.tcl``. The first moves
@@ -470,6 +455,35 @@ changes nothing fails the target.
    make base-fingerprint
    make base-fingerprint-check
    make base-fingerprint-check BASE_LAYOUT_EDIT=tests/cases/base/moved_cell.sed
+
+Pin table
+=========
+
+``scripts/pin_table.py`` keeps release 1.2's footprint. ``write`` reads a
+routed DEF and writes ``release/pin_table.txt``: the design, the units, the
+die, the core as the bounding box of the rows, each macro with its master,
+origin and orientation, and each signal pin with its direction, layer and the
+two corners of its one rectangle. Supply pins are left out. The table was
+written once, from release 1.2's base as release 1.3's make rebuilt it at
+four threads with its fingerprint equal, and its comment lines give the
+sha256 of that DEF and the thread count. ``compare`` holds a layout to the
+table and prints a line for each difference of units, die, core, macro or
+pin, and a pin that only one side has. ``start-def`` writes the DEF that
+sign-off's frozen check starts from: the die, the full rows of the core, the
+macros as FIXED components and the pins, with one net on each pin.
+
+``make pin-table`` writes the table from ``PIN_LAYOUT``, ``make
+pin-table-check`` compares ``PIN_LAYOUT`` with it, and make writes
+``build/cfe/frozen/start.def`` from it whenever the table changes.
+
+``PIN_LAYOUT`` is ``build/cfe/final/cfe.def`` by default. The check fails on
+any difference and on a table or DEF that it cannot read whole. On a copy of
+release 1.2's DEF with ``ev_data[63]`` moved up one track (0.46 um), the
+check printed that pin's two rectangles and failed (run record *Release 1.4*).
+
+.. code-block:: sh
+
+   make pin-table-check PIN_LAYOUT=release-1.2/cfe.def
 
 What the checks do not cover
 ============================
