@@ -94,13 +94,13 @@ measured by sign-off with every macro counted at 5 mW and each met5 strap fed
 only at its two ends, 1 um inside them (``signoff/power_sources.toml``), as
 the chip's grid can reach it:
 
-.. figures of the layout of the run record "Release 1.2"
+.. figures of the layout of the run record "Release 1.4"
 
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
 ======  ==========  ============  ===================
-VDD     6.14 mV     0.341%        1.659%
-VSS     5.92 mV     0.329%        1.671%
+VDD     6.18 mV     0.343%        1.657%
+VSS     5.95 mV     0.330%        1.670%
 ======  ==========  ============  ===================
 
 The worst drop lies at ``u_sram_b1c2.u_macro``, in the south row near the
@@ -130,68 +130,57 @@ block's sake.
 clocks at every corner, over the registers alone and with the 16 macro clock
 pins included. The chip's object finder, image store and event processor
 should clock their port registers at the block's mean register arrival of
-``pix_clk``, because the block's port budgets count from it. The figures of
-the layout of the run record *Release 1.2: spare cells and the clock tree
-balanced with the trunk drawn* are, with sign-off's own parasitics:
+``pix_clk``, because the block's port budgets count from it. The tree of
+release 1.4 was built anew, so its figures are not release 1.2's. The chip's
+clock balance, the timing of its interfaces to the block and its scan
+patterns must take release 1.4's figures and views: the insertion is 0.41 ns
+shorter at ss, and a block clock that moves by 0.1 ns uses up the input hold
+margin, while the chains are stitched again by location, so their order and
+the patterns change. Only the footprint (die, pins, pin order and supply
+straps) stands as in release 1.2. The figures of the layout of the run
+record *Release 1.4*, with sign-off's own parasitics, are:
 
-.. figures of the layout of the run record "Release 1.2"
+.. figures of the layout of the run record "Release 1.4"
 
-=================================================================  =================
-figure                                                             value
-=================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, routed                2.842 to 3.261 ns
-``pix_clk`` skew over every sink, ss aged, routed                   0.418 ns
-``pix_clk`` arrival over every sink, tt, routed                     1.502 to 1.741 ns
-``pix_clk`` arrival over every sink, ff, routed                     1.048 to 1.208 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.843 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.549 ns
-``pix_clk`` mean register arrival, ff, sign-off                    1.060 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.187 ns
-=================================================================  =================
+=================================================================  =================  =================
+figure                                                             release 1.4        release 1.2
+=================================================================  =================  =================
+``pix_clk`` arrival over every sink, ss aged, routed               2.400 to 2.851 ns  2.842 to 3.261 ns
+``pix_clk`` skew over every sink, ss aged, routed                  0.452 ns           0.418 ns
+``pix_clk`` arrival over every sink, tt, routed                    1.282 to 1.530 ns  1.502 to 1.741 ns
+``pix_clk`` arrival over every sink, ff, routed                    0.901 to 1.074 ns  1.048 to 1.208 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.351 ns           2.843 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.295 ns           1.549 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.899 ns           1.060 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.266 ns           1.187 ns
+=================================================================  =================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
-hold check of ``of_valid`` fails at every corner by about the block's early
-register arrival. A neighbour clocked near the block's mean arrival has that
+hold check of ``of_valid`` into the block has +0.095 ns at ss, +0.017 ns at
+tt and -0.084 ns at ff, since the block's registers see the clock late by
+their insertion. A neighbour clocked near the block's mean arrival has that
 margin back.
 
-Release 1.3
------------
+Releases 1.3 and 1.4
+--------------------
 
-Release 1.3 is a change in the metal and via layers of release 1.2, with its
-own hand-off written from the changed database by ``make eco-handoff`` into
-``build/eco/handoff``. The die, pins, supply grid and every base layer are
-those of release 1.2, so the abstract and the chip's floorplan stand as they
-are. Two things change at the ports:
+Release 1.3 was a change in the metal and via layers of release 1.2 and was
+not signed off. Release 1.4 carries its function, built through the whole
+flow, on release 1.2's die, core, macro places and signal pins. Two things
+differ at the ports from release 1.2:
 
 ==========================  =========================================================
-item                        release 1.3
+item                        release 1.4
 ==========================  =========================================================
 ``ev_data[63:60]``, beat 0  clipped flag of channels 3 to 0: set when any of the
                             tile's 1,024 pixels of that channel is 4,095, masked or
                             not; zero in beats 1 to 12 (zero in every beat up to 1.2)
-``ID[3:0]``                 block revision, 1 (0 up to release 1.2)
+``ID[3:0]``                 block revision, 2 (1 for release 1.3, 0 up to 1.2); the
+                            header carries the flags from revision 1 on
 ==========================  =========================================================
 
-The four ``ev_data[63:60]`` outputs now switch and have port drivers like
-the other outputs. Software tells the releases apart by the revision. The
-clock figures of the changed layout, with sign-off's parasitics of the
-layout of the run record *Release 1.3*, are:
-
-.. figures of the layout of the run record "Release 1.3"
-
-=================================================================  =================
-figure                                                             value
-=================================================================  =================
-``pix_clk`` arrival over every sink, ss aged, routed                2.848 to 3.268 ns
-``pix_clk`` skew over every sink, ss aged, routed                   0.420 ns
-``pix_clk`` mean arrival over the registers, ss aged, routed      3.096 ns
-``pix_clk`` arrival over every sink, tt, routed                     1.504 to 1.744 ns
-``pix_clk`` arrival over every sink, ff, routed                     1.050 to 1.210 ns
-``fab_clk`` arrival over every register, ss                         1.274 to 1.309 ns
-=================================================================  =================
-
-Release 1.3 is not signed off: sign-off's data transition check is open on
-nets of the change (see the README).
+The four ``ev_data[63:60]`` outputs now switch and have port drivers like the
+other outputs.
 
 Constraints
 ===========
@@ -308,9 +297,8 @@ shift     1            1
 ========  ===========  =============
 
 Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
-location. The 64 unused spare flops are on no chain. In the layout of the run
-record *Release 1.2: spare cells and the clock tree balanced with the trunk
-drawn*:
+location. The 61 unused spare flops are on no chain. In the layout of the run
+record *Release 1.4*:
 
 .. include:: integration_tables.inc
    :start-after: .. chain-table-start
@@ -358,14 +346,14 @@ Read-back
   ``FLOW_HOME`` in its environment. The ``grade.tcl`` and ``clock_trunk.tcl``
   that it writes must equal those of the hand-off byte for byte.
 
-In the hand-off of the layout of the run record *Release 1.2: spare cells
-and the clock tree balanced with the trunk drawn* every read passed, and all
-726 figures agreed to 0.1 ps in every mode and corner. Its ss view gave
-+0.619 ns of setup and its ff view +0.099 ns of hold, as sign-off did.
-``cfe.pg.v`` linked 477,317 cells with 1,813,844 supply pins, all on their
-nets, and its 149,256 port and connection lines equalled those of ``cfe.v``,
-with 438,352 fill and tap cells besides. The five reads take about
-two and a half minutes with ``THREADS=4``. The frame's paths:
+In the hand-off of the layout of the run record *Release 1.4* every read
+passed, and all 726 figures agreed to 0.1 ps in every mode and corner. Its ss
+view gave +0.699 ns of setup and its ff view +0.136 ns of hold, as sign-off
+did. ``cfe.pg.v`` linked 477,251 cells with 1,813,580 supply pins, all on
+their nets, and its 148,815 port and connection lines equalled those of
+``cfe.v``, with 438,457 fill and tap cells besides. The pin table of the
+hand-off equals release 1.2's. ``make handoff`` took 5 min 25 s with
+``THREADS=4``. The frame's paths:
 
 .. include:: integration_tables.inc
    :start-after: .. frame-table-start
@@ -411,18 +399,19 @@ Changes after release
 
 A functional change after release is made in the metal and via layers alone,
 on the block's spare cells, so that the chip keeps the block's released base
-masks. The block carries 64 clusters of spare cells (1,024 cells: gates, a
-scan flop, two antenna diodes and a tie cell each, named ``spare_<row>_<column>_<type>_<index>``),
-placed FIXED on a grid over its logic (*Floorplan and power grid*, *Spare
-cells*). Their inputs are tied low by the cluster's own tie cell and their
+masks. The block carries 61 clusters of spare cells (1,098 cells: four
+buffers, gates, a scan flop, two antenna diodes and a tie cell each, named
+``spare_<row>_<column>_<type>_<index>``), placed FIXED within 150 um of every
+register, 200 um of every signal pin and 300 um of every point of the rows
+(*Floorplan and power grid*, *Spare cells*). Their inputs are tied low by the cluster's own tie cell and their
 outputs are open, so they draw only leakage, add no timing path and appear
 in the hand-off netlists, the GDS and the abstract's cell count. An unused
 spare flop has its clock tied low, so it is not a clock sink and stays off
 the scan chains. Each release commits a fingerprint of its base layers,
 ``release/base_fingerprint.txt``, which ``make base-fingerprint`` writes from
-the routed layout. The change's build first rebuilds the released base
-database from the released sources and runs ``make base-fingerprint-check``
-on it, before any edit. A difference in the die, the rows, the count of any
+the routed layout. A change's build first rebuilds the released base
+database from the released sources at the fingerprint's thread count and
+runs ``make base-fingerprint-check`` on it, before any edit. A difference in the die, the rows, the count of any
 master, the macros or the instances of any row stops the build, so a tool
 that has changed since the release, and places spare or fill cells
 elsewhere, cannot pass unseen. The change is then made on the base that was
