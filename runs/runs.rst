@@ -22,8 +22,11 @@ timed by sign-off's slack and electrical checks (r15e by a whole sign-off of
 the change, r15f with its clock checks too), and row r15 is the signing run
 of release 1.3, which signs the rebuilt base and then the change; its
 figures are the change's. Their routing and DRC columns are the change's own router
-and its check of the touched nets. Every SRAM path figure is an estimate, since the macro has only a
-typical view.
+and its check of the touched nets. Rows r16a and r16b are trial builds of
+release 1.4 in scratch copies (r16a on release 1.3's RTL patch with ``ID`` 2,
+r16b on the merged sources, with every sign-off check but DRC and LVS), and
+row r16 is the signing run of release 1.4. Every SRAM path figure is an
+estimate, since the macro has only a typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
 run    commit    stage reached    WNS ns    TNS ns    hold ns    overflow  DRC    area um2     record
@@ -54,4 +57,7 @@ r15d   n/r       change, timed    +0.072    0         +0.094     0         0    
 r15e   8b22575   change, signed   +0.199    0         +0.096     0         0      500,689      ``r15_release_1_3.rst``
 r15f   c3efcaa   change, timed    +0.221    0         +0.095     0         0      n/r          ``r15_release_1_3.rst``
 r15    40fa6aa   sign-off x2      +0.221    0         +0.095     0         0      500,689      ``r15_release_1_3.rst``
+r16a   1791a94   sign-off, part   +0.512    0         +0.119     1 edge    0      n/r          ``r16_release_1_4.rst``
+r16b   e361d0f   sign-off, part   +0.699    0         +0.136     0         0      497,577      ``r16_release_1_4.rst``
+r16    a1592fa   sign-off         +0.699    0         +0.136     0         0      497,577      ``r16_release_1_4.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
