@@ -419,7 +419,7 @@ line            content
 
 An instance belongs to the row whose sites hold its origin. Every list is
 sorted, so the same layout always gives the same bytes, whatever the order in
-which the DEF lists it. For the release 1.2 layout the file holds 477,317
+which the DEF lists it. For the release 1.4 layout the file holds 477,251
 instances of 208 masters in 1,983 rows and eight macros in 75 KB, and it is
 written in about 5 s. That file is committed as ``release/base_fingerprint.txt``.
 
