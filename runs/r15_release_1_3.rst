@@ -39,15 +39,15 @@ The worst nets were spare flops (``sdfxtp_1``) driving 200 to 600 um and
 the flop after each stitched spare, whose scan input hung on the same net.
 Each later mapping put one cause right:
 
-=====  ========  ================================================  =========  ========  ================  ==========
-run    commit    mapping                                           setup ns   hold ns   pins over, ss     worst ns
-=====  ========  ================================================  =========  ========  ================  ==========
+=====  ========  =================================================  =========  ========  ================  ==========
+run    commit    mapping                                            setup ns   hold ns   pins over, ss     worst ns
+=====  ========  =================================================  =========  ========  ================  ==========
 r15a   40f31f3   nearest spares, repeaters past 380 um              -1.593     +0.095    111               1.425
 r15b   40c70d4   flops buffered in their cluster, port buffers      -2.130     +0.094    103               1.388
 r15c   n/r       spanning-tree budget, buffered taps, xor2 buffers  +0.093     +0.094    105               2.493
 r15d   n/r       drive budget per spare kind, no xor2 buffers       +0.072     +0.094    95                2.873
 r15e   8b22575   port bits between ev_data_q and the pins           +0.199     +0.096    76                1.520
-=====  ========  ================================================  =========  ========  ================  ==========
+=====  ========  =================================================  =========  ========  ================  ==========
 
 r15c and r15d are working trees between 40c70d4 and 8b22575. Measured on the
 routed change, a ``buf_2``, ``and2_2``, ``or2_2`` or ``mux2_2`` drives about
