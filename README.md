@@ -74,7 +74,7 @@ its own, the aim stands beside the figure.
 | die area | 6,036,000 um2 | 6,035,920 um2 | 6,035,920 um2 | sign-off goals |
 | utilization at the floorplan, cells at scan size, taps and macros | 46% planned | 45.98% | 46.0% | outline record |
 | placed cells | 74,000 (ceiling) | 38,786 | 38,957 | sign-off |
-| spare cells | about 3% | 1,098 in 61 clusters, 2.95% of the placed cells | 1,024 in 64 clusters, 2.6% | own floorplan check |
+| spare cells | about 3% | 1,098 in 61 clusters, 2.95% of the placed cells at placement, 2.83% routed | 1,024 in 64 clusters, 2.6% | own floorplan check |
 | spare reach: register, signal pin, row point | 150, 200, 300 um | 146.5, 192.5, 292.6 um | 144.8 um, not bound, not bound | own floorplan check |
 | tile period, sustained | 1,100 cycles | 1,055 cycles | 1,055 cycles | bench workload |
 | is_start to first image-store beat | 7 cycles | 5 cycles | 5 cycles | bench workload |
