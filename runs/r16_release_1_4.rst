@@ -192,8 +192,14 @@ In the same clone, with the build untouched:
 CI (``.ci/run``, empty HOME, four threads) passed in clean clones of a1592fa
 (19 min 48 s) and 31c067e (17 min 0 s), each beside a sign-off run.
 
-Not run or not checked: the kit's density rules and Magic's rules in DRC
-(not enabled in the configuration); the SRAMs inside, in DRC and LVS; a
+A probe of sign-off's DRC alone on the same layout, from a scratch copy of
+the configuration with ``[decks] density = true``::
+
+    PASS  drc          3 of 3 items passed, 2425 s
+            note: the kit's density deck bounds each metal from above, over the whole die; it has no minimum and no windows
+
+Not run or not checked: Magic's rules in DRC and the density rules in the
+signing run itself (neither is enabled in the configuration); the SRAMs inside, in DRC and LVS; a
 density-enabled or second-seed mutant run inside the signing run (the
 second draw ran in the bench's own runs, *cfe verification*).
 

@@ -123,6 +123,10 @@ Known limits:
 - Sign-off's DRC ran the kit's KLayout rules without the density rules
   (`[decks] density` is not set, so its note says "density was not
   checked") and without Magic's rules; the SRAMs are checked as black boxes.
+  A probe of sign-off's DRC alone on the signed layout, with `density = true`
+  in a scratch copy of the configuration, passed 3 of 3 in 40 min; the kit's
+  density deck bounds each metal from above over the whole die, with no
+  minimum and no windows. Magic's rules were not run.
 - RTL equivalence rests on 20,000 random cycles for 95 of 28,997 compare
   points that the proof leaves open, and no fault is planted for sign-off's
   `faults` check.
