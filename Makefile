@@ -29,6 +29,8 @@ $(error no thread count in $(BASE_FINGERPRINT))
 endif
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
+# the frozen sources, which the change's target-specific RTL_FILES must not replace
+FROZEN_RTL_FILES := $(RTL_FILES)
 RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -208,6 +210,8 @@ ci:
 	$(MAKE) def
 	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
 	$(MAKE) check-floorplan
+	$(MAKE) eco-sources
+	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF ?= $(BUILD)/handoff
@@ -466,11 +470,145 @@ base-fingerprint-check:
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
 LAYOUT_CHECKS = check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade
+ECO_CHECKS = CHECK_LAYOUT=$(ECO)/final/cfe.def CHECK_DEF=$(ECO)/final/cfe.def CHECK_DB=$(ECO_RESULTS)/6_final.odb \
+    CHECK_CHAINS=$(ECO)/scan_chains.txt CHECK_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=eco/design.json CHECK_REPORTS=$(ECO_REPORTS) \
+    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=build/signoff/cfe-eco/parasitics TRUNK_SPEF_DIR=build/signoff/cfe-eco/parasitics
+
+# the change's own checks on its layout, after its sign-off run
+.PHONY: eco-checks
+eco-checks:
+	status=0; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
 .PHONY: signoff
-signoff: gds $(FROZEN_START)
+signoff: gds $(FROZEN_START) eco
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
 	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
+	$(SIGNOFF) run signoff/cfe_eco.toml || status=1; \
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
+	done; \
 	exit $$status
+
+	for check in $(LAYOUT_CHECKS); do \
+	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
+	done; \
+	exit $$status
+
+# release 1.5 change: the patches of eco/ applied to copies of the frozen
+# sources, which stay as released
+ECO = build/eco
+ECO_SRC = $(ECO)/src
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
+
+$(ECO)/stamps/src.key: FORCE
+	$(call content_key,$(ECO_PATCHES) $(FROZEN_RTL_FILES) $(wildcard model/*.py tb/*.sv))
+
+$(ECO_SRC)/done: $(ECO)/stamps/src.key
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
+	touch $@
+
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/done
+
+# the patched RTL, synthesized as the netlist that equivalence compares with
+ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
+ECO_NETLIST = $(ECO)/synth/cfe.v
+
+$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
+$(ECO_NETLIST): $(ECO_SRC)/done $(GRADE_DIR)/done $(SDC_FUNC) tools/synth.tcl
+	mkdir -p $(@D) $(ECO)/reports
+	/usr/bin/time -f "synth %e s" -o $(ECO)/reports/synth.time $(SYNTH_ENV) SYNTH_UNITS="" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
+	    || { tail -20 $(@D)/synth.log; exit 1; }
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+# The change is made on the rebuilt release 1.4 layout, and only once the
+# rebuild matches the committed fingerprint.
+ECO_RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/eco
+ECO_REPORTS = $(ECO)/reports
+
+$(ECO)/base_fingerprint.ok: $(BUILD)/final/cfe.def $(BASE_FINGERPRINT)
+	mkdir -p $(@D)
+	$(MAKE) --no-print-directory base-fingerprint-check
+	touch $@
+
+# pixel-clock leaves of the base with their room, at ss and tt
+$(ECO)/plan/leaves_%.txt: PNR_ROLE = $$role
+$(ECO)/plan/leaves_%.txt: $(RESULTS)/6_final.odb $(BUILD)/parasitics/%.spef flow/eco_leaves.tcl
+	mkdir -p $(@D)
+	case $* in ss_*) role=slow;; tt_*) role=typical;; *) echo "no role for $*"; exit 1;; esac; \
+	CLOCK_CORNER=$* DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(BUILD)/parasitics/$*.spef) \
+	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" LEAVES_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_leaves.tcl > $(@D)/leaves_$*.log 2>&1 || { tail -5 $(@D)/leaves_$*.log; exit 1; }
+
+# the change mapped onto spare cells, and its connection edits
+$(ECO)/plan/edits.txt: $(ECO)/base_fingerprint.ok $(ECO)/plan/leaves_ss_100C_1v60.txt $(ECO)/plan/leaves_tt_025C_1v80.txt \
+        flow/eco_plan.py $(BUILD)/final/cfe.def $(SCAN_CHAINS)
+	mkdir -p $(ECO_REPORTS)
+	python3 flow/eco_plan.py --def-in $(BUILD)/final/cfe.def \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
+	    --leaves-slow $(ECO)/plan/leaves_ss_100C_1v60.txt --leaves-typical $(ECO)/plan/leaves_tt_025C_1v80.txt \
+	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt \
+	    --layers-out $(ECO)/plan/layers.txt
+
+$(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
+	mkdir -p $(@D)
+	DB_IN=$(abspath $(RESULTS)/6_final.odb) EDITS_IN=$(abspath $<) NETS_OUT=$(abspath $(@D))/nets.txt DEF_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
+	grep "^eco change" $(@D)/change.log
+
+# the touched nets routed with every other net held, from a copy that no
+# other step rewrites while the router reads it
+$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
+	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
+	cp $< $(ECO)/route/changed.def
+	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
+	cp $(ECO)/plan/layers.txt $(ECO)/route/layers.txt
+	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_NET_LAYERS=$(abspath $(ECO))/route/layers.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
+	    ECO_DEF_OUT=$(abspath $@) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_route.txt \
+	    ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+	    ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
+	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
+	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) \
+	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
+
+# views of the changed layout: the database, the DEF and the merged GDS
+TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
+SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def flow/eco_database.tcl
+	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(abspath $(SRAM_LEF)) DEF_IN=$(abspath $<) DB_OUT=$(abspath $@) \
+	    $(PNR_SCRIPT) flow/eco_database.tcl > $(ECO)/route/database.log 2>&1 || { tail -5 $(ECO)/route/database.log; exit 1; }
+
+$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(ECO)/logs
+	$(ORFS_RUN) do-gds-merged RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO))/logs GDS_MERGED_FILE=$(abspath $@) \
+	    > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
+
+$(ECO)/final/cfe.def: $(ECO_RESULTS)/6_final.def
+	mkdir -p $(@D)
+	cp $< $@
+
+$(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
+	mkdir -p $(@D)
+	python3 flow/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@
+
+.PHONY: eco
+eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb
+
+# hand-off views of release 1.5 from the changed database
+.PHONY: eco-handoff
+eco-handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
+	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)
