@@ -568,9 +568,20 @@ $(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
 	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
 	grep "^eco change" $(@D)/change.log
 
+# the mapping's estimate of every touched pin's transition at ss
+$(ECO)/change/estimate.txt: PNR_ROLE = slow
+$(ECO)/change/estimate.txt: $(ECO)/change/changed.def flow/eco_estimate.tcl
+	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	    SRAM_LEF=$(abspath $(SRAM_LEF)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
+	    DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    NETS_IN=$(abspath $(@D))/nets.txt ESTIMATE_LIMIT=0.65 ESTIMATE_OUT=$(abspath $@).new \
+	    $(PNR_SCRIPT) flow/eco_estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -5 $(@D)/estimate.log; exit 1; }
+	mv $@.new $@
+	grep "^eco estimate" $(@D)/estimate.log
+
 # the touched nets routed with every other net held, from a copy that no
 # other step rewrites while the router reads it
-$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
+$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
 	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
 	cp $< $(ECO)/route/changed.def
 	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
