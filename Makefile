@@ -472,7 +472,7 @@ base-fingerprint-check:
 LAYOUT_CHECKS = check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade
 ECO_CHECKS = CHECK_LAYOUT=$(ECO)/final/cfe.def CHECK_DEF=$(ECO)/final/cfe.def CHECK_DB=$(ECO_RESULTS)/6_final.odb \
     CHECK_CHAINS=$(ECO)/scan_chains.txt CHECK_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=eco/design.json CHECK_REPORTS=$(ECO_REPORTS) \
-    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=build/signoff/cfe-eco/parasitics TRUNK_SPEF_DIR=build/signoff/cfe-eco/parasitics
+    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=$(ECO_SPEF_DIR) TRUNK_SPEF_DIR=$(ECO_SPEF_DIR)
 
 # the change's own checks on its layout, after its sign-off run
 .PHONY: eco-checks
@@ -573,7 +573,7 @@ $(ECO)/change/estimate.txt: PNR_ROLE = slow
 $(ECO)/change/estimate.txt: $(ECO)/change/changed.def flow/eco_estimate.tcl
 	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
 	    SRAM_LEF=$(abspath $(SRAM_LEF)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
-	    DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl \
+	    DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl CORNER=ss_100C_1v60 \
 	    NETS_IN=$(abspath $(@D))/nets.txt ESTIMATE_LIMIT=0.65 ESTIMATE_OUT=$(abspath $@).new \
 	    $(PNR_SCRIPT) flow/eco_estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -5 $(@D)/estimate.log; exit 1; }
 	mv $@.new $@
@@ -592,8 +592,10 @@ $(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt
 	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
 	    ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
 	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
-	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) \
+	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) ECO_BASE_DEF=$(abspath $(BUILD)/final/cfe.def) \
 	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
+	if sed -n 's/^[A-Z][A-Za-z]* \([^ ]*\) \(li1\|met[1-5]\) (.*/\1/p' $(ECO)/route/route.log | grep -Fxf $(ECO)/route/nets.txt; then \
+	    echo "eco route: the wiring faults above are on routed nets"; rm -f $@; exit 1; fi
 
 # views of the changed layout: the database, the DEF and the merged GDS
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
@@ -623,3 +625,33 @@ eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_f
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
 	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)
+
+# every touched pin's transition on the changed layout at ss and tt, with the
+# parasitics of the change's sign-off run; the limit is the grade's
+ECO_SPEF_DIR ?= build/signoff/cfe-eco/parasitics
+.PHONY: eco-transitions
+eco-transitions: PNR_ROLE = $$role
+eco-transitions: $(ECO)/final/cfe.def
+	mkdir -p $(ECO_REPORTS)
+	status=0; \
+	for corner in ss_100C_1v60 tt_025C_1v80; do \
+	    case $$corner in ss_*) role=slow;; tt_*) role=typical;; esac; \
+	    test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "eco transitions: no $(ECO_SPEF_DIR)/$$corner.spef"; status=1; continue; }; \
+	    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+	        SRAM_LEF=$(abspath $(SRAM_LEF)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB))" \
+	        DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(ECO_SPEF_DIR))/$$corner.spef CORNER=$$corner \
+	        NETS_IN=$(abspath $(ECO))/change/nets.txt ESTIMATE_LIMIT=0.75 ESTIMATE_OUT=$(abspath $(ECO_REPORTS))/transitions_$$corner.txt \
+	        $(PNR_SCRIPT) flow/eco_estimate.tcl > $(ECO_REPORTS)/transitions_$$corner.log 2>&1 || status=1; \
+	    grep "^eco estimate" $(ECO_REPORTS)/transitions_$$corner.log || { tail -3 $(ECO_REPORTS)/transitions_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+# the release 1.5 change over the layout: used spare cells and the new nets' wires
+.PHONY: eco-picture
+eco-picture: $(ECO)/final/cfe.def
+	mkdir -p $(ECO)/picture
+	grep "^eco_" $(ECO)/change/nets.txt > $(ECO)/picture/nets.txt
+	python3 flow/eco_def.py shapes --def-in $< --nets $(ECO)/picture/nets.txt \
+	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --tcl-out $(ECO)/picture/shapes.tcl
+	IMAGE_RESOLUTION=2.0 IMAGE_MARGIN=6 IMAGE_WIRE=1.5 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/change_layout.png) \
+	    SHAPES_TCL=$(abspath $(ECO))/picture/shapes.tcl SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/eco_image.tcl

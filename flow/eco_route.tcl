@@ -218,6 +218,11 @@ set failing [antenna_failures $nets]
 foreach name $failing {
     check_antennas -verbose -net $name -report_file $work/antenna_$name.txt
 }
+
+# wiring faults that the released layout already has, on nets the change leaves alone
+odb::dbChip_destroy [[ord::get_db] getChip]
+read_def $::env(ECO_BASE_DEF)
+set base_opens [eco_open_count]
 lap "checks"
 
 # report
@@ -242,7 +247,8 @@ if {$splice_status} {
 puts $report "Design rules"
 puts $report ""
 puts $report "Router's check of the output: [llength $routed_violations] violations on the routed nets with the trunk keep-outs in place,"
-puts $report "$layout_violations on the whole layout without them. Opens by metal: $opens."
+puts $report "$layout_violations on the whole layout without them. Opens and dead ends by metal: $opens, against $base_opens in"
+puts $report "the released layout; each is listed in the log, and make fails on any that names a routed net."
 puts $report "$band_violations violations between held wiring and the keep-outs are not counted, because the keep-outs bind new wiring only."
 foreach violation [lrange $routed_violations 0 49] {
     puts $report "  [join $violation {  }]"
@@ -253,8 +259,8 @@ if {[llength $routed_violations]} {
 if {$layout_violations} {
     lappend faults "$layout_violations design rule violations on the layout without keep-outs"
 }
-if {$opens} {
-    lappend faults "$opens opens or dead ends in the wiring by metal, listed in the log (an unreachable pin, or a net whose pins changed but is not listed)"
+if {$opens > $base_opens} {
+    lappend faults "$opens opens or dead ends in the wiring by metal against $base_opens in the released layout, listed in the log (an unreachable pin, or a net whose pins changed but is not listed)"
 }
 puts $report ""
 

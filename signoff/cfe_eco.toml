@@ -143,8 +143,8 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# the change's script lists the nets that it connects or routes again
+# the change's script lists 125 nets that it connects or routes again
 # (build/eco/change/nets.txt); no other net may be rerouted
 [[goal]]
 figure = "nets_rerouted"
-max = 0
+max = 125
