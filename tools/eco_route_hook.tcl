@@ -6,7 +6,7 @@ proc eco_route_layers {names layers} {
     set_net_routing -layers $layers [get_nets $names]
 }
 
-# opens and dead ends by metal alone, over every net
+# opens and dead ends by metal alone, over every net, each listed in the log
 proc eco_open_count {} {
-    return [check_wiring]
+    return [check_wiring -verbose]
 }
