@@ -617,8 +617,13 @@ $(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
 	mkdir -p $(@D)
 	python3 flow/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@
 
+# the change's own bound on rerouted nets: the listed nets and the fill
 .PHONY: eco
 eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb
+	listed=$$(grep -vc "^#" $(ECO)/change/nets.txt); \
+	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' signoff/cfe_eco.toml); \
+	if [ "$$bound" != "$$((listed + 1))" ]; then \
+	    echo "eco: signoff/cfe_eco.toml bounds nets_rerouted at $$bound, but the change lists $$listed nets and the fill"; exit 1; fi
 
 # hand-off views of release 1.5 from the changed database
 .PHONY: eco-handoff

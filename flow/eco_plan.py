@@ -17,7 +17,7 @@ LONG_NET = 400.0
 # loads this near each other share a repeater; a tap this long on a released
 # net goes through a buffer
 GROUP_REACH = 120.0
-TAP_REACH = 120.0
+TAP_REACH = 60.0
 TAP_BUFFER_REACH = 60.0
 # wire in um that each spare kind drives within about 0.65 ns at ss, as the
 # spanning tree over its loads, scaled from release 1.3's measurements at
@@ -576,6 +576,8 @@ CELL_FUNCTIONS = {
     "nand4": lambda p: not (p["A"] and p["B"] and p["C"] and p["D"]),
     "or2b": lambda p: p["A"] or not p["B_N"], "and2b": lambda p: not p["A_N"] and p["B"],
     "nor2b": lambda p: not (p["A"] or not p["B_N"]), "nand2b": lambda p: not (not p["A_N"] and p["B"]),
+    "and3b": lambda p: not p["A_N"] and p["B"] and p["C"], "nand3b": lambda p: not (not p["A_N"] and p["B"] and p["C"]),
+    "or3b": lambda p: p["A"] or p["B"] or not p["C_N"], "nor3b": lambda p: not (p["A"] or p["B"]) and p["C_N"],
 }
 
 
@@ -603,6 +605,32 @@ def check_function(layout, net, inputs, wanted, what):
             sys.exit(f"eco plan: {what}: net {net} depends on {missing}, outside its expected inputs")
         if value != wanted(number):
             sys.exit(f"eco plan: {what}: net {net} is not the expected function of {', '.join(inputs)}")
+
+
+# nets within a few gates of the inputs that compute the wanted function of them
+def function_nets(layout, inputs, wanted, depth):
+    reached = list(inputs)
+    for step in range(depth):
+        for net in list(reached):
+            for inst, pin in layout.nets[net]:
+                for output in ("X", "Y"):
+                    if output in layout.inst_pins.get(inst, {}) and layout.inst_pins[inst][output] not in reached:
+                        reached.append(layout.inst_pins[inst][output])
+    found = []
+    for net in reached[len(inputs):]:
+        try:
+            if all(evaluate(layout, net, {input_net: bool(number >> bit & 1) for bit, input_net in enumerate(inputs)}, depth)
+                   == wanted(number) for number in range(1 << len(inputs))):
+                found.append(net)
+        except KeyError:
+            continue
+    return found
+
+
+def drive_of(layout, net):
+    driver = layout.driver(net)
+    match = re.search(r"_(\d+)$", layout.masters.get(driver[0], "")) if driver else None
+    return int(match.group(1)) if match else 0
 
 
 def centre(points):
@@ -640,20 +668,55 @@ def edge_flags(plan, layout):
     groups = [(["row_low", "row_high", "row_ones", "row_last", "last", "inside_row"], window),
               (["col_low", "col_high", "col_ones", "col_last", "inside"], window)]
 
-    # flag update of each channel, on an ungated pixel-clock leaf
+    # Flag update of each channel, on an ungated pixel-clock leaf. The
+    # accumulator already decodes the masked pixel (valid and dilated mask)
+    # and the pass's first pixel (valid and first) with drivers of its own,
+    # so the update taps those nets where their driver is strong enough, and
+    # decodes from the P4 registers only where it is not.
     for channel in range(4):
         prefix = f"u_window_c{channel}"
-        for signal, register in (("valid", "result_valid_q"), ("first", "result_first_q"), ("mask", "result_dmask_q")):
-            plan.source_register(f"{signal}{channel}", f"{prefix}.{register}")
-        anchor = centre([plan.sources[f"{signal}{channel}"][2] for signal in ("valid", "first", "mask")])
-        plan.gate(f"c{channel}_masked_n", "nand", {"a": f"valid{channel}", "b": f"mask{channel}"})
-        plan.gate(f"c{channel}_term", "nor", {"a": f"c{channel}_masked_n", "b": "inside"})
-        plan.gate(f"c{channel}_start_n", "nand", {"a": f"valid{channel}", "b": f"first{channel}"})
-        plan.gate(f"c{channel}_keep", "and", {"a": f"edge{channel}", "b": f"c{channel}_start_n"})
+        registers = {signal: q_net(f"{prefix}.{register}")
+                     for signal, register in (("valid", "result_valid_q"), ("first", "result_first_q"), ("mask", "result_dmask_q"))}
+        places = []
+        for term, other in (("masked", "mask"), ("start", "first")):
+            inputs = (registers["valid"], registers[other])
+            found = {}
+            for polarity, wanted in (("", lambda number: number == 3), ("_n", lambda number: number != 3)):
+                for net in function_nets(layout, inputs, wanted, 2):
+                    for copy in layout.buffered_copies(net):
+                        if drive_of(layout, copy) >= 2:
+                            found.setdefault(polarity, []).append(copy)
+            name = f"c{channel}_{term}"
+            if found:
+                polarity = "_n" if "_n" in found else ""
+                near = places[0] if places else layout.where(layout.register(f"{prefix}.result_valid_q"))
+                net = min(found[polarity], key=lambda net: (-min(drive_of(layout, net), 4),
+                                                            distance(layout.where(layout.driver(net)[0]), near)))
+                plan.sources[name + polarity] = ("net", net, layout.where(layout.driver(net)[0]))
+                places.append(plan.sources[name + polarity][2])
+            else:
+                for signal in ("valid", other):
+                    plan.source_register(f"{signal}{channel}", f"{prefix}.{ {'valid': 'result_valid_q', 'mask': 'result_dmask_q', 'first': 'result_first_q'}[signal]}")
+                plan.gate(name + "_n", "nand", {"a": f"valid{channel}", "b": f"{other}{channel}"})
+                places += [plan.sources[f"valid{channel}"][2], plan.sources[f"{other}{channel}"][2]]
+                polarity = "_n"
+            plan.sources.setdefault(f"{name}_polarity", polarity)
+        anchor = centre(places)
+        names = []
+        if f"c{channel}_masked_n" in plan.sources or f"c{channel}_masked_n" in plan.gates:
+            plan.gate(f"c{channel}_term", "nor", {"a": f"c{channel}_masked_n", "b": "inside"})
+        else:
+            plan.gate(f"c{channel}_term", "andn", {"a": f"c{channel}_masked", "b": "inside"})
+        if f"c{channel}_start_n" in plan.sources or f"c{channel}_start_n" in plan.gates:
+            plan.gate(f"c{channel}_keep", "and", {"a": f"edge{channel}", "b": f"c{channel}_start_n"})
+        else:
+            plan.gate(f"c{channel}_keep", "andn", {"a": f"edge{channel}", "b": f"c{channel}_start"})
         plan.gate(f"edge{channel}_d", "or", {"a": f"c{channel}_term", "b": f"c{channel}_keep"})
         plan.gate(f"edge{channel}", "dff", {"d": f"edge{channel}_d"}, anchor=anchor, clock=["pixel"])
-        groups.append(([f"c{channel}_masked_n", f"c{channel}_term", f"c{channel}_start_n", f"c{channel}_keep",
-                        f"edge{channel}_d", f"edge{channel}"], anchor))
+        names = [name for name in (f"c{channel}_masked_n", f"c{channel}_start_n") if name in plan.gates]
+        groups.append((names + [f"c{channel}_term", f"c{channel}_keep", f"edge{channel}_d", f"edge{channel}"], anchor))
+        for name in ("masked", "start"):
+            del plan.sources[f"c{channel}_{name}_polarity"]
 
     # beat 0 select on the inverted beat-data net ahead of each port bit's load
     fetch = [q_net(f"u_record.fetch_q[{bit}]") for bit in range(4)]
@@ -728,14 +791,22 @@ def edge_flags(plan, layout):
     plan.source_net("read0", layout.net_of(port_buffer, "A"), layout.where(port_buffer))
     for bit in range(5):
         plan.source_register(f"index{bit}", f"u_ahb_regs.index_q[{bit}]")
-    plan.source_register("transfer", "u_ahb_regs.transfer_q")
-    plan.source_register("write", "u_ahb_regs.write_q")
-    registers = centre([plan.sources[name][2] for name in ("index0", "index4", "transfer", "write")])
+    # the read enable (transfer and not write) that gates the read data has a
+    # strong driver of its own, unlike the transfer register
+    transfer = q_net("u_ahb_regs.transfer_q")
+    write = q_net("u_ahb_regs.write_q")
+    enables = [net for net in function_nets(layout, (transfer, write), lambda number: number == 1, 3)
+               if drive_of(layout, net) >= 2]
+    if not enables:
+        sys.exit("eco plan: no net with a drive of 2 or more gives transfer and not write from u_ahb_regs")
+    enable = max(enables, key=lambda net: drive_of(layout, net))
+    plan.sources["read_enable"] = ("net", enable, layout.where(layout.driver(enable)[0]))
+    registers = centre([plan.sources[name][2] for name in ("index0", "index4", "read_enable")])
     plan.gate("id_low", "or", {"a": "index0", "b": "index1"})
     plan.gate("id_mid", "or", {"a": "index2", "b": "index3"})
     plan.gate("id_index", "nor", {"a": "id_low", "b": "id_mid"})
-    plan.gate("id_read", "and", {"a": "id_index", "b": "transfer"})
-    plan.gate("id_other_n", "nor", {"a": "write", "b": "index4"})
+    plan.gate("id_read", "and", {"a": "id_index", "b": "read_enable"})
+    plan.gate("id_other_n", "inv", {"a": "index4"})
     plan.gate("id_hit_n", "nand", {"a": "id_read", "b": "id_other_n"})
     plan.gate("read0_n", "inv", {"a": "read0"})
     plan.gate("read0_id", "nand", {"a": "id_hit_n", "b": "read0_n"}, cuts=[(port_buffer, "A")])
