@@ -581,7 +581,7 @@ $(ECO)/change/estimate.txt: $(ECO)/change/changed.def flow/eco_estimate.tcl
 
 # the touched nets routed with every other net held, from a copy that no
 # other step rewrites while the router reads it
-$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt flow/eco_route.tcl flow/eco_def.py tools/eco_route_hook.tcl
+$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt flow/eco_route.tcl flow/eco_wiring_faults.sh flow/eco_def.py tools/eco_route_hook.tcl
 	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
 	cp $< $(ECO)/route/changed.def
 	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
@@ -594,8 +594,39 @@ $(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt
 	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
 	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) ECO_BASE_DEF=$(abspath $(BUILD)/final/cfe.def) \
 	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
-	if sed -n 's/^[A-Z][A-Za-z]* \([^ ]*\) \(li1\|met[1-5]\) (.*/\1/p' $(ECO)/route/route.log | grep -Fxf $(ECO)/route/nets.txt; then \
-	    echo "eco route: the wiring faults above are on routed nets"; rm -f $@; exit 1; fi
+	flow/eco_wiring_faults.sh $(ECO)/route/route.log $(ECO)/route/nets.txt || { rm -f $@; exit 1; }
+
+# The routing stage on spoiled inputs, each of which must fail it: the change's
+# list without one spare cluster's tie net, whose pins moved, a clock trunk net
+# added to the list, and a routing log with a dead end on a routed net.
+ECO_ROUTE_CASES = $(ECO)/route_cases
+.PHONY: eco-route-cases
+eco-route-cases: $(ECO)/change/changed.def
+	rm -rf $(ECO_ROUTE_CASES)
+	mkdir -p $(ECO_ROUTE_CASES)
+	cp $(ECO)/change/changed.def $(ECO_ROUTE_CASES)/changed.def
+	tie=$$(grep -m1 '^spare_.*_tie$$' $(ECO)/change/nets.txt); \
+	grep -vx "$$tie" $(ECO)/change/nets.txt > $(ECO_ROUTE_CASES)/tie_dropped.txt; \
+	{ cat $(ECO)/change/nets.txt; echo clknet_0_pix_clk; } > $(ECO_ROUTE_CASES)/trunk_listed.txt; \
+	status=0; \
+	for case in tie_dropped trunk_listed; do \
+	    if ECO_DEF_IN=$(abspath $(ECO_ROUTE_CASES))/changed.def ECO_NETS=$(abspath $(ECO_ROUTE_CASES))/$$case.txt ECO_NET_LAYERS= \
+	        ECO_WORK_DIR=$(abspath $(ECO_ROUTE_CASES))/$$case ECO_DEF_OUT=$(abspath $(ECO_ROUTE_CASES))/$$case.def \
+	        ECO_REPORT=$(abspath $(ECO_ROUTE_CASES))/$$case.txt.report ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+	        ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
+	        ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
+	        ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
+	        ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) ECO_BASE_DEF=$(abspath $(BUILD)/final/cfe.def) \
+	        $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO_ROUTE_CASES)/$$case.log 2>&1; then \
+	        echo "eco route case $$case: the stage passed a spoiled input"; status=1; \
+	    else \
+	        echo "eco route case $$case: failed as it must: $$(grep -m1 '^Error' $(ECO_ROUTE_CASES)/$$case.log)"; \
+	    fi; \
+	done; \
+	if flow/eco_wiring_faults.sh tests/cases/eco_route/faults.log $(ECO)/change/nets.txt; then \
+	    echo "eco route case faults.log: a dead end on a routed net passed"; status=1; \
+	else echo "eco route case faults.log: failed as it must"; fi; \
+	exit $$status
 
 # views of the changed layout: the database, the DEF and the merged GDS
 TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef

@@ -10,6 +10,10 @@ import sys
 # a change net longer than its driver's budget gets repeaters from the spare
 # cells, each within this share of the budget from its driver, and at most a few
 REPEATER_SHARE = 0.9
+# a buf4 this much farther away is taken before a buf
+STRONG_PREFERENCE = 60.0
+# splits of at most this many loads are all tried
+SPLIT_LOADS = 8
 REPEATERS_PER_NET = 4
 # a spare flop's own output drives its cluster only
 FLOP_REACH = 60.0
@@ -22,7 +26,7 @@ TAP_BUFFER_REACH = 60.0
 # wire in um that each spare kind drives within about 0.65 ns at ss, as the
 # spanning tree over its loads, scaled from release 1.3's measurements at
 # 0.75 ns; a weaker kind drives its own cluster and a buffer beside it
-DRIVE_BUDGET = {"buf4": 700.0, "buf": 450.0, "and2": 450.0, "or2": 450.0, "mux2": 450.0, "inv": 450.0,
+DRIVE_BUDGET = {"buf4": 650.0, "buf": 350.0, "and2": 450.0, "or2": 450.0, "mux2": 450.0, "inv": 450.0,
                 "nand2": 250.0, "nor2": 130.0, "a21oi": 130.0, "xor2": 100.0, "sdff": 60.0}
 LOCAL_REACH = 60.0
 # a new register's clock stub and the room that its leaf must keep
@@ -390,6 +394,41 @@ class Plan:
         return [spare for spare, (cluster, kind) in self.spares.items()
                 if spare not in self.used and kind in ("buf4", "buf")]
 
+    # The loads that a repeater takes over: every split of a net's loads in
+    # two, with the repeater at one of the free buffers nearest the far part,
+    # is scored by whether both sides keep their budgets, then by how far the
+    # repeater's side is over its own, then by wire. A repeater that is still
+    # over its budget must be less so than its driver was, and is split again.
+    def split(self, start, budget, loads):
+        count = min(len(loads), SPLIT_LOADS)
+        places = [self.load_place(other) for other, role in loads]
+        whole = tree_length([start] + places)
+        best = None
+        for mask in range(1, 1 << count):
+            far = [index for index in range(count) if mask >> index & 1] + list(range(count, len(loads)))
+            near = [places[index] for index in range(len(loads)) if index not in far]
+            far_places = [places[index] for index in far]
+            middle = centre(far_places)
+            ranked = sorted(self.free_buffers(), key=lambda spare: distance(self.layout.where(spare), middle)
+                            - (STRONG_PREFERENCE if self.spares[spare][1] == "buf4" else 0))
+            local = [spare for spare in ranked if distance(self.layout.where(spare), start) < LOCAL_REACH]
+            for spare in ranked[:6] + local:
+                where = self.layout.where(spare)
+                kind = self.spares[spare][1]
+                if distance(start, where) < LOCAL_REACH and DRIVE_BUDGET[kind] <= budget:
+                    continue
+                driver_side = tree_length([start] + near + [where])
+                over = tree_length([where] + far_places) - DRIVE_BUDGET[kind]
+                if driver_side > budget or over >= whole - budget:
+                    continue
+                score = (over > 0, max(over, 0), driver_side + over)
+                if best is None or score < best[0]:
+                    best = (score, far, spare)
+        if best is None:
+            return None
+        score, far, spare = best
+        return ([loads[index] for index in far], spare)
+
     def add_repeaters(self):
         added = 0
         self.unrepeated = []
@@ -408,21 +447,7 @@ class Plan:
                 queue += [name, f"{name}_local"]
                 continue
             counts[name] += 1
-            choice = None
-            for keep in range(len(loads) - 1, -1, -1):
-                near = [self.load_place(other) for other, role in loads[:keep]]
-                far = [self.load_place(other) for other, role in loads[keep:]]
-                middle = centre(far)
-                for spare in sorted(self.free_buffers(), key=lambda spare: distance(self.layout.where(spare), middle))[:8]:
-                    where = self.layout.where(spare)
-                    kind = self.spares[spare][1]
-                    if distance(start, where) < LOCAL_REACH and DRIVE_BUDGET[kind] <= budget:
-                        continue
-                    if tree_length([start] + near + [where]) <= budget and tree_length([where] + far) <= DRIVE_BUDGET[kind]:
-                        choice = (keep, spare)
-                        break
-                if choice:
-                    break
+            choice = self.split(start, budget, loads)
             if choice is None:
                 far = [self.load_place(other) for other, role in loads[1:]] or [self.load_place(loads[0][0])]
                 goal = centre(far)
@@ -431,17 +456,19 @@ class Plan:
                           if distance(start, self.layout.where(spare)) <= reach
                           and distance(self.layout.where(spare), goal) < distance(start, goal) - 100]
                 if spares and counts[name] <= REPEATERS_PER_NET:
-                    choice = (1 if len(loads) > 1 else 0, min(spares, key=lambda spare: distance(self.layout.where(spare), goal)))
+                    choice = (loads[1:] if len(loads) > 1 else loads,
+                              min(spares, key=lambda spare: distance(self.layout.where(spare), goal)
+                                  - (STRONG_PREFERENCE if self.spares[spare][1] == "buf4" else 0)))
             if choice is None:
                 farthest = loads[-1][0]
                 self.unrepeated.append((name, farthest, distance(start, self.load_place(farthest))))
                 continue
-            keep, spare = choice
+            far, spare = choice
             repeater = f"{name}_rep{added}"
             self.gates[repeater] = {"function": "buf", "inputs": {"a": name}, "anchor": None, "clock": None,
                                     "cuts": [], "spare": None, "kind": None}
             self.place_in(repeater, spare)
-            for other, role in loads[keep:]:
+            for other, role in far:
                 self.gates[other]["inputs"][role] = repeater
             added += 1
             queue += [name, repeater]

@@ -143,11 +143,11 @@ max = 0
 figure = "cells_resized"
 max = 0
 
-# The change's script lists 111 nets that it connects or routes again
+# The change's script lists 110 nets that it connects or routes again
 # (build/eco/change/nets.txt), and no other net may be rerouted. The frozen
 # check counts the metal fill as one net more, because the fill shapes within
 # the fill's keep-away from the new wires are taken out: a copy of the changed
 # layout with release 1.4's fill put back gave the listed count alone.
 [[goal]]
 figure = "nets_rerouted"
-max = 112
+max = 111
