@@ -132,7 +132,9 @@ register is loaded only when it is empty, so ``ev_valid`` is low for one cycle
 after every beat taken, and a record takes 26 cycles with ``ev_ready`` held
 high. This keeps the path from ``ev_ready`` to one register. While
 ``ev_valid`` is low, ``ev_first``, ``ev_last`` and ``ev_data`` keep the values
-of the last beat offered.
+of the last beat offered. For ``ev_data`` this holds through a pixel reset as
+well, and the header flags of a pass that runs meanwhile reach the port only
+with that record's header.
 
 A record is offered only when it is complete. Its first beat comes after the
 last image-store beat of the same tile. The pass of a tile starts only once the
@@ -211,9 +213,9 @@ Record layout
 =============
 
 Beats ``1 + 3c``, ``2 + 3c`` and ``3 + 3c`` belong to channel ``c``. Bits that
-the tables do not name are zero, so bits 63:60 are zero in beats 1 to 12. The
-fields are defined in the specification's *Accumulators*, *Clipped pixels* and
-*Co-occurrence*.
+the tables do not name are zero, so bits 55:44 of the header and bits 63:60 of
+beats 1 to 12 are zero. The fields are defined in the specification's
+*Accumulators*, *Clipped pixels*, *Edge flags* and *Co-occurrence*.
 
 Beat 0, header:
 
@@ -225,11 +227,16 @@ bits     field
 27:24    ``COOC_LEVELS``
 43:28    record index, counting records sent since the pixel reset, from 0,
          modulo 65,536
+59:56    edge flags, bit ``56 + c`` set when a pixel of channel ``c`` in
+         row 0, row 31, column 0 or column 31 has its dilated mask set
 63:60    clipped flags, bit ``60 + c`` set when any of the tile's 1,024
          pixels of channel ``c`` is 4,095, masked or not
 =======  ======================================================
 
-Revision 0 (release 1.2 and earlier) gives zero in bits 63:60 of every beat.
+Bits 59:56 carry the edge flags in the header only. In beats ``3 + 3c`` they
+are bits 18:15 of ``S_hom``. Revision 0 (release 1.2 and earlier) gives zero in
+bits 63:60 of every beat, and revisions 0 to 2 give zero in bits 59:56 of the
+header.
 
 Beat ``1 + 3c``, intensity:
 
@@ -273,7 +280,7 @@ pixel side. A write to a read-only register is ignored with OKAY.
 =======  ==========  ======  ===============  ===========================================
 address  name        access  reset            content
 =======  ==========  ======  ===============  ===========================================
-0x000    ``ID``      RO      0xCFE1_00G2      block identifier, ``COOC_LEVELS`` (G), revision
+0x000    ``ID``      RO      0xCFE1_00G3      block identifier, ``COOC_LEVELS`` (G), revision
 0x004    ``CTRL``    RW      0x0000_0003      background update shift
 0x008    ``COMMIT``  WO      0x0000_0000      commit and restart
 0x00C    ``STATUS``  RO      0x0001_0000      sequence numbers and snapshot state
@@ -321,7 +328,7 @@ Fields
      - 3:0
      - revision
      - RO
-     - 2
+     - 3
      - block revision, constant, as in the table below
    * - ``CTRL``
      - 2:0
@@ -433,17 +440,19 @@ Fields
      - 0
      - tiles dropped by the framing since the pixel reset, modulo 65,536
 
-The revision in ``ID[3:0]`` tells software whether the record header carries
-the clipped flags. It carries them when the revision is 1 or more, so software
-tests for that and not for one value.
+The revision in ``ID[3:0]`` tells software which flags the record header
+carries. It carries the clipped flags when the revision is 1 or more and the
+edge flags when it is 3 or more, so software tests for those bounds and not
+for one value.
 
-========  ==============================================  ==================
-revision  release                                         header bits 63:60
-========  ==============================================  ==================
-0         1.2 and earlier                                 zero
-1         1.3, metal-only change on release 1.2's layout  clipped flags
-2         1.4, built through the whole flow               clipped flags
-========  ==============================================  ==================
+========  ==============================================  =================  =================
+revision  release                                         header bits 63:60  header bits 59:56
+========  ==============================================  =================  =================
+0         1.2 and earlier                                 zero               zero
+1         1.3, metal-only change on release 1.2's layout  clipped flags      zero
+2         1.4, built through the whole flow               clipped flags      zero
+3         1.5, metal-only change on release 1.4's layout  clipped flags      edge flags
+========  ==============================================  =================  =================
 
 A write of 1 to ``COMMIT[0]`` in byte lane 0 copies ``CTRL``, ``K``, ``BG0``
 to ``BG3``, ``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the
@@ -521,8 +530,12 @@ cases below can meet on one register or resource. Each row gives the outcome.
        take the next record
    * - record waiting in the record buffer or at the port while the next
        tile's pass runs
-     - the record keeps the clipped flags of its own tile, and the next
-       record gets those of the next tile
+     - the record keeps the clipped and edge flags of its own tile, and the
+       next record gets those of the next tile
+   * - pixel reset while a header or another beat waits, then a pass that
+       changes the flags while ``ev_valid`` is low
+     - the record is cut, ``ev_data`` keeps the last beat offered, and the
+       first header after the reset carries the flags of its own tile
    * - a beat taken at the third rising edge after ``pix_rst_n`` asserts (on
        ``of_*``, ``is_*`` or ``ev_*``)
      - the transfer completes at the port, and the tile, image-store transfer

@@ -17,9 +17,12 @@ cycles in sustained operation, which is about 72,000 cells per second.
 Ports, registers, the record layout and the ordering rules at every port are
 given in the interface document (*cfe interface*). This document gives the
 function, the memories, the clocks and resets, the floorplan and the budgets.
-Both describe release 1.4, which builds release 1.3's function in the base
-layers. Releases 1.3 and 1.4 differ from release 1.2 at the ports only in the
-clipped-pixel flags of the record header and the revision field of ``ID``.
+Both describe release 1.5, a metal-only change on release 1.4's layout.
+Release 1.4 builds release 1.3's function in the base layers. Releases 1.3
+and 1.4 differ from release 1.2 at the ports only in the clipped-pixel flags of
+the record header and the revision field of ``ID``, and release 1.5 differs
+from release 1.4 only in the edge flags of the record header and the
+revision.
 
 Function
 ========
@@ -175,18 +178,77 @@ the header was sent before the cut. The flags of the four channels go out in
 bits 63:60 of the record's header beat (bit ``60 + c`` for channel ``c``), and
 the other twelve beats carry zero there.
 
-The record buffer keeps no copy of the flags. The header beat is loaded into
-the port register from the accumulators' flags in the cycle after the record
-buffer takes the other results, and the next pass starts no earlier than that
-take. The next pass's first pixel therefore reaches the flags five cycles after
-the header is loaded, at the earliest. A record that waits in the record
-buffer or at the port keeps its own flags while the next pass runs, because
-its header is already in the port register.
+Edge flags
+----------
+
+An object whose mask reaches the tile's border is cut by the tile, so its
+area, intensity, spot count and texture understate the cell. Each channel's
+accumulator keeps an edge flag for the tile:
+
+- the flag is 1 when at least one of the channel's 124 border pixels (row 0,
+  row 31, column 0 and column 31, as in *Background and threshold*) has
+  ``dm`` = 1, and 0 otherwise;
+- ``dm`` is the dilated mask that the accumulators use, so a raw mask one
+  pixel inside the border sets the flag through the dilation, while a border
+  pixel that is bright but not above the threshold never sets it.
+
+The cases below have outcomes that follow from the dilation:
+
+=================================================  ==================================  ====
+raw mask set at                                    border pixels with ``dm`` = 1       flag
+=================================================  ==================================  ====
+rows and columns 2 to 29 only                      none, the dilation reaches rows     0
+                                                   and columns 1 to 30 at most
+row 1 only, for example (1, 15)                    (0, 14) to (0, 16)                  1
+rows 10 to 12 of column 31                         rows 9 to 13 of column 31           1
+(29, 29) alone                                     none, ``dm`` covers rows and        0
+                                                   columns 28 to 30
+one corner alone, for example (0, 31)              the corner and its two border       1
+                                                   neighbours
+(31, 31) alone, the tile's last pixel              (30, 31), (31, 30) and (31, 31)     1
+no pixel, with border pixels at 4,095 and the      none                                0
+threshold saturated at 4,095
+=================================================  ==================================  ====
+
+In the last case the clipped flag is 1 and the edge flag 0. Where (0, 0) or
+(31, 31) has ``dm`` = 1, so does a border pixel beside it, so neither end of
+the pass is ever the only pixel that sets the flag.
+
+The flag restarts at the first pixel of every pass and then collects the
+tile's later pixels up to the last, (31, 31). Like the clipped flag it
+describes its own tile alone. A clear tile after a flagged one gives 0, and
+nothing of a dropped tile, or of a pass or record cut by a pixel reset,
+reaches a later record, so the first record after a pixel reset carries the
+flags of its own tile. A record cut by a pixel reset carries its own tile's
+flags in its header, if the header was sent before the cut. The flags of the
+four channels go out in bits 59:56 of the record's header beat (bit ``56 + c``
+for channel ``c``), and bits 55:44 of the header stay zero.
+
+Bits 59:56 are flags in the header alone. Beats ``3 + 3c`` carry ``S_hom`` in
+bits 59:41, and ``S_hom`` reaches 65,536, which sets bit 57, with 256 pairs in
+diagonal bins, so bits 59:56 of those beats are often set. Beats 1 to 12 are
+the same as in release 1.4.
+
+Header flags
+------------
+
+The record buffer keeps no copy of the clipped and edge flags. The header
+beat is loaded into the port register from the accumulators' flags in the
+cycle after the record buffer takes the other results, and the next pass
+starts no earlier than that take. The next pass's first pixel therefore
+reaches the flags five cycles after the header is loaded, at the earliest. A
+record that waits in the record buffer or at the port keeps its own flags
+while the next pass runs, because its header is already in the port register.
+While ``ev_valid`` is low, ``ev_data`` keeps the last beat offered, also
+through a pixel reset and while a later pass changes the flags, because the
+flags reach the port only with a header beat.
 
 ``ID[3:0]`` gives the block revision: 0 up to release 1.2, 1 for release
-1.3's metal-only change and 2 from release 1.4. The header carries the flags
-when the revision is 1 or more. Release 1.2 and earlier keep no flags, and
-their records carry zero in bits 63:60 of every beat.
+1.3's metal-only change, 2 for release 1.4 and 3 for release 1.5's metal-only
+change. The header carries the clipped flags when the revision is 1 or more
+and the edge flags when it is 3 or more. Release 1.2 and earlier keep no
+flags, and their records carry zero in bits 63:60 of every beat. Releases 1.2
+to 1.4 carry zero in bits 59:56 of the header.
 
 Co-occurrence
 -------------
