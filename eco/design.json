@@ -66,8 +66,8 @@
       "+test=threshold +seed=9",
       "+test=random +seed=11",
       "+test=random +seed=12 +fab_ps=19987 +fab_phase_ps=11300",
-      "+test=clipped +seed=13",
-      "+test=clipped_resets +seed=14"
+      "+test=flags +seed=13",
+      "+test=flag_resets +seed=14"
     ]
   },
   "spec": "doc/specification.rst",
