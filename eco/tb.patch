@@ -89,7 +89,7 @@ diff -ruN a/tb/cfe_tb.sv b/tb/cfe_tb.sv
        waiting = s_ev_valid === 1'b1 && !s_ev_ready;
        waiting_beat = {s_ev_first, s_ev_last, s_ev_data};
        if (s_ev_valid === 1'b1 && s_ev_ready) begin
-@@ -2352,6 +2395,380 @@
+@@ -2352,6 +2395,408 @@
      check_counters();
    endtask
  
@@ -467,10 +467,38 @@ diff -ruN a/tb/cfe_tb.sv b/tb/cfe_tb.sv
 +    check_counters();
 +  endtask
 +
++  // A beat taken at the second rising edge after pix_rst_n asserts, at each beat position of a flagged
++  // record but the last. The port register then loads the next beat at the third edge with ev_valid
++  // held low, which the check of ev_data held reports, so this test fails and is kept out of the run
++  // list as a listed miss.
++  task automatic test_reset_take();
++    bit [15:0] tag;
++    tag = 16'hE200;
++    clip_config(300, 20, 8'h30);
++    for (int beat = 0; beat < RECORD_BEATS - 1; beat++) begin
++      ev_block_at = ev_beats + beat;
++      send_edge(tag, 4'hF);
++      wait_header_offered();
++      @(posedge pix_clk);
++      #(pix_period * 0.1);
++      pix_rst_n = 0;
++      pix_cycles(1);
++      ev_block_at = -1;
++      pix_cycles(5);
++      #(pix_period * 0.8);
++      pix_rst_n = 1;
++      send_edge(tag + 1, 4'h0);
++      tag += 2;
++      wait_quiet();
++    end
++    check_edges_done();
++    check_counters();
++  endtask
++
    // watchdog
  
    initial begin
-@@ -2382,8 +2799,14 @@
+@@ -2382,8 +2827,15 @@
        "texture": test_texture();
        "threshold": test_threshold();
        "random": test_random();
@@ -480,6 +508,7 @@ diff -ruN a/tb/cfe_tb.sv b/tb/cfe_tb.sv
 +        test_clipped();
 +        test_edge();
 +      end
++      "reset_take": test_reset_take();
 +      "flag_resets": begin
 +        test_clipped_resets();
 +        test_edge_resets();
@@ -487,7 +516,7 @@ diff -ruN a/tb/cfe_tb.sv b/tb/cfe_tb.sv
        default: fail($sformatf("no test named %s", test_name));
      endcase
      pix_cycles(20);
-@@ -2393,6 +2816,7 @@
+@@ -2393,6 +2845,7 @@
        fail("no pass followed a record, so the order of header and next pass went unchecked");
      $display("%0d passes started after the header of the record before, by %0d cycles at least", order_checked,
               order_margin);
