@@ -656,11 +656,20 @@ eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_f
 	if [ "$$bound" != "$$((listed + 1))" ]; then \
 	    echo "eco: signoff/cfe_eco.toml bounds nets_rerouted at $$bound, but the change lists $$listed nets and the fill"; exit 1; fi
 
-# hand-off views of release 1.5 from the changed database
-.PHONY: eco-handoff
+# hand-off views of release 1.5 from the changed database, and their read-back
+.PHONY: eco-handoff eco-handoff-check
 eco-handoff:
 	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
 	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)
+
+eco-handoff-check:
+	$(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO)/handoff
+
+# the integration notes' tables of release 1.5, from its hand-off
+.PHONY: eco-integration-tables
+eco-integration-tables:
+	test -s $(ECO)/handoff/clock_insertion.txt || { echo "integration tables: run make eco-handoff first"; exit 1; }
+	tclsh scripts/integration_tables.tcl $(ECO)/handoff doc/integration_tables_1_5.inc
 
 # every touched pin's transition on the changed layout at ss and tt, with the
 # parasitics of the change's sign-off run; the limit is the grade's

@@ -182,6 +182,57 @@ item                        release 1.4
 The four ``ev_data[63:60]`` outputs now switch and have port drivers like the
 other outputs.
 
+Release 1.5
+-----------
+
+Release 1.5 is a change in the metal and via layers of release 1.4. Every
+cell, pin, supply strap and clock tree cell stands as in release 1.4, so the
+footprint, the LEF abstract and the supply connections are the same. At the
+ports, beat 0 carries the edge flags and ``ID`` reads 3:
+
+==========================  =========================================================
+item                        release 1.5
+==========================  =========================================================
+``ev_data[59:56]``, beat 0  edge flag of channels 3 to 0: set when a pixel of that
+                            channel on row or column 0 or 31 of the tile has its
+                            dilated mask bit set (zero in beat 0 up to release 1.4);
+                            beats 3, 6, 9 and 12 keep ``S_hom`` in bits 59:41
+``ID[3:0]``                 block revision, 3; the header carries the edge flags
+                            from revision 3 on and the clipped flags from 1 on
+==========================  =========================================================
+
+The change hangs four spare flops on four pixel-clock leaves and routes those
+leaves again, so the clock figures move a little. Four spare flops join the
+scan chains, so chain order and lengths change, and the chip's scan patterns
+must take release 1.5's chain list. The figures of the layout of the run
+record *Release 1.5*, with sign-off's own parasitics, beside release 1.4's:
+
+.. figures of the layout of the run record "Release 1.5"
+
+=================================================================  =================  =================
+figure                                                             release 1.5        release 1.4
+=================================================================  =================  =================
+``pix_clk`` arrival over every sink, ss aged, routed               2.400 to 2.852 ns  2.400 to 2.851 ns
+``pix_clk`` skew over every sink, ss aged, routed                  0.452 ns           0.452 ns
+``pix_clk`` arrival over every sink, tt, routed                    1.282 to 1.530 ns  1.282 to 1.530 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.352 ns           2.351 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.295 ns           1.295 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.899 ns           0.899 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.266 ns           1.266 ns
+clock slew at the registers, tt, sign-off                          144.0 ps           132.1 ps
+registers on ``pix_clk``                                           8,620              8,616
+=================================================================  =================  =================
+
+The chains of release 1.5 (from its hand-off):
+
+.. include:: integration_tables_1_5.inc
+   :start-after: .. chain-table-start
+   :end-before: .. reference-table-start
+
+Release 1.4's chains hold 1,231 flops each on ``pix_clk`` (1,230 on chain 3)
+and 835 on ``fab_clk``. The used spare flops went into chains 2, 3 and 4 (two
+in chain 4), next to the pixel-clock flops nearest them.
+
 Constraints
 ===========
 
