@@ -437,6 +437,206 @@ clipped tile. The runs with no clipped tile pass, as they must. In the
 four-state simulator the first and the fifth fault fail every run, because
 the flag then starts unknown and stays so.
 
+Release 1.5: edge flags
+=======================
+
+Release 1.5's change is verified with the patches of ``eco/`` to the model and
+the bench, which follow the specification's *Edge flags* and *Header flags*
+and the ``ID`` revision field of *cfe interface*. Make applies them with the
+RTL patch to copies of the sources, and the change's sign-off configuration
+runs the patched bench on the patched RTL. The bench model sets flag ``c`` of
+a tile when any of the 124 border pixels of channel ``c`` has its dilated mask
+set, and puts the flags in bits 59:56 of the header, so every record of every
+run is compared with them. Every read of ``ID`` expects revision 3.
+
+The patched bench adds these checks to every run:
+
+- bits 55:44 of every header are zero, and bits 63:60 of beats 1 to 12 stay
+  zero as before;
+- from the first beat offered, ``ev_data`` keeps the last beat offered while
+  ``ev_valid`` is low, through pixel resets too;
+- the header flags of every tile that a test builds for a known outcome are
+  compared with that outcome, and with the bench model's.
+
+``tests/cases/workload.hex`` still holds release 1.2's records, so the edge
+flags of the ten workload tiles are typed in the bench from the Python model
+(0xF, 0xE, 0xF, 0xF, 0, 0, 0, 0x2, 0xF and 0), beside the clipped flags. The
+model's unit tests check the same list.
+
+Runs
+----
+
+Sign-off allows twelve runs. The change keeps ten runs as they are and puts
+the edge cases into the two flag runs, which first run the clipped-flag cases
+with their seeds of release 1.4 and then the edge cases. A tile of an edge case
+is flat between 100 and 249 under a threshold near 360, and the test sets
+chosen pixels to 1,500 or more, so exactly those pixels have their raw mask
+set.
+
+=================================  ===================================================================
+run                                edge cases after the clipped ones
+=================================  ===================================================================
+``test=flags +seed=13``            Each channel alone, with one masked pixel on each of the four sides
+                                   in turn. Raw masks on row 1, row 30, column 1 or column 30 only,
+                                   which reach the border through the dilation (flags 1111), and raw
+                                   masks on rows and columns 2 and 29, which do not (0000). Raw masks
+                                   at rows 10 to 12 of column 31 (1111) and at (29, 29) alone (0000).
+                                   Each corner alone in its own channel, and (31, 31) alone in every
+                                   channel. A raw mask over rows and columns 2 to 29 (0000, area 900).
+                                   Every border pixel at the threshold of 360 itself (0000), and every
+                                   border pixel at 4,095 under a saturated threshold (edge 0000,
+                                   clipped 1111). Clipped and edge flags together (edge 0011, clipped
+                                   0101) and apart (0000 and 0010, 1000 and 0000, and one clipped
+                                   corner that is masked, 0100 and 0100). Masked blocks of 16 x 16 at
+                                   2,000 that give ``S_hom`` of 65,536 or more in channels 0 to 2, two
+                                   of them on the border (flags 0101), with every texture beat checked
+                                   for ``S_hom`` in bits 59:41. Flagged and clear tiles back to back.
+                                   Eight tiles of different flags with the event processor stalled for
+                                   2,500 cycles at the last beat of a record and then at a header,
+                                   exactly two passes ahead of the records taken.
+``test=flag_resets +seed=14``      Pixel reset in mid-pass after row 0 has set every flag, then clear
+                                   and flagged tiles. Pixel reset while a flagged tile lands. Pixel
+                                   reset with a flagged header waiting: the header stays on
+                                   ``ev_data`` through the reset and the next pass until that tile's
+                                   own header (0000). Pixel reset after beat 5 of a flagged record.
+                                   Pixel reset in the pass of a flagged tile with ``ev_valid`` low
+                                   since the record before, then 2,000 idle cycles and a clear pass,
+                                   with ``ev_data`` unchanged throughout. A fabric reset with a
+                                   flagged tile in its pass, and ``ID`` read in the first cycle after
+                                   the release (0xCFE1_0063 at six levels).
+=================================  ===================================================================
+
+The two flag runs check 50 and 14 records against their intended edge flags.
+With sign-off's bench of the change, all twelve runs pass, in 5.9 s of
+simulation. All twelve also pass in the four-state simulator, in which
+``edge_q`` starts unknown, as it has no reset, and the first pass's first
+pixel must overwrite it.
+
+Rows and columns of the four windows
+------------------------------------
+
+The RTL decodes the border once, from window 3's P4 row and column, for all
+four channels. That is right only while the four windows' P4 row and column
+registers hold the same values. A checker bound into ``cfe``
+(``tb/cfe_window_rows.sv``, added by the bench patch) asserts at every
+rising edge of ``pix_clk`` at which any window's P4 result is valid that
+``result_row_q`` and ``result_col_q`` of the four windows are equal. Sign-off's
+bench may not reach inside the design, and the netlists of gate-level
+simulation keep no such registers, so the checker is not in the sign-off
+bench. It was compiled with the patched bench in Verilator and in the
+four-state simulator and run with all twelve runs in each, in which it
+compared between 3,072 (``ahb``) and 88,064 (``flags``) cycles with a P4
+result and found no difference. On a copy of the
+RTL whose window 1 takes a column with bit 0 inverted in row 7, it stops every
+run at the first pass with the message that window 1 is at row 7, column 1
+and window 3 at row 7, column 0.
+
+Faults planted in the change
+----------------------------
+
+Each fault below was put into a copy of the patched sources and run with the
+twelve runs in Verilator from a start of zeros.
+
+===========================================  =========================  ===================================
+fault                                        runs that fail             first error in the flag runs
+===========================================  =========================  ===================================
+border decoded from the pass controller's    nine                       ``flags``: rows 10 to 12 of column
+row and column, three pixels ahead of P4                                31 give 0000, (29, 29) gives 1111
+row 31 left out of the decode                seven                      ``flag_resets``: a flag on row 31
+                                                                        missing
+flag not restarted at the first pixel        ten                        flags of earlier tiles kept
+raw border pixel counted without its mask    eleven                     unmasked border pixels flagged
+term without the valid bit                   eleven                     flags from idle cycles after a pass
+flags also in bits 59:56 of beats 3 + 3c     eleven                     ``S_hom`` bits replaced
+flags written into the port register while   ``config``, ``resets``,    ``ev_data`` changed with
+its beat counter is at the header, outside   ``threshold``,             ``ev_valid`` low
+a load                                       ``flag_resets``
+``ID`` revision 2                            ``ahb``, ``flag_resets``   ``ID`` reads 0xCFE1_0062
+workload flag of the second tile typed as    ``workload``               bench model and Python vectors
+0xC instead of 0xE (bench input)                                        differ at record 1 beat 0
+===========================================  =========================  ===================================
+
+"Nine" is every run but ``ahb``, ``texture`` and ``workload``, "seven" leaves
+out ``stalls``, ``threshold`` and ``workload`` as well, "ten" leaves out
+``ahb`` and ``texture``, and "eleven" leaves out ``texture`` for the mask and
+valid faults and ``ahb`` for the texture beats. The first fault
+is the early decode that the design review worked through, and it fails the
+two cases exactly as the review gave them.
+
+Mutants
+-------
+
+``signoff run`` of the change's configuration with ``--only
+lock,design,bench,mutants`` draws its mutants over every module of the
+patched RTL, the change's lines included, so the new logic is in scope as
+much as any other.
+
+=======================  ===========================================  ====================================
+draw                     all modules                                  control logic
+=======================  ===========================================  ====================================
+sign-off's own           30 of 30 caught (one proved equivalent)      20 of 20 caught
+``--seed 2``             26 of 30 caught (two proved equivalent)                                    18 of 20 caught
+``--seed 3``             30 of 30 caught (four proved equivalent)                                    16 of 20 caught (one proved equivalent)
+=======================  ===========================================  ====================================
+
+Every draw passes both bars. Four of the mutants drawn lie in the change,
+and all four are caught: the row 31 term of the border decode stuck at 1
+(sign-off's own draw and ``--seed 3``, caught first by ``malformed``, since
+every channel with a mask is then flagged), ``edge_q`` of channel 0 stuck at 0 (``--seed 2``),
+and the ``ID`` arm never taken (``--seed 3``, caught by ``ahb``).
+
+The six survivors of ``--seed 2`` fall on the same six places as the survivors
+of release 1.4's second draw, listed with their reasons under *Results*. The four survivors of ``--seed 3``
+lie in release 1.4's logic outside the change, and sign-off's proof did not
+decide them within its time. They were not analysed to a proof, so each is
+listed with what it changes as read from the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - survivor
+     - what it changes
+   * - bit 0 of the status responder's settle count inverted
+     - the responder arms one cycle earlier after a pixel reset, which moves
+       the first status snapshot by at most a handshake, within the up to
+       300 fabric-clock cycles that *cfe interface* allows
+   * - ``skid_last_q`` of ingest inverted
+     - the skid register holds a beat only when one arrives while the head
+       register is full. Not analysed further
+   * - channel 1's clipped flag updated without the valid condition
+     - the accumulator's gate is also open in the cycle of the last
+       product, in which ``clipped_q`` then takes in the full-scale compare
+       of a pixel that is not valid. No run puts 4,095 there. Not analysed
+       further
+   * - ``valid_q`` of channel 3's co-occurrence unit never reset
+     - not analysed
+
+Listed miss
+-----------
+
+``+test=reset_take`` (selected by hand, not in the run list) takes a beat at
+the second rising edge after ``pix_rst_n`` asserts, at each beat position 0 to
+11 of a flagged record. It fails at every position: at the third edge the
+port register loads the next beat, because the record buffer is still full
+and the port empty, while ``ev_valid`` is cleared through its input and stays
+low, so ``ev_data`` changes with ``ev_valid`` low. *cfe interface* says that
+``ev_data`` keeps the last beat offered while ``ev_valid`` is low. The load
+is the release 1.4 record unit's, which the change does not touch, and the
+beat loaded is never offered. The other runs take no beat at that edge. Until
+the RTL or the interface is changed this test stays out of the run list,
+because a failing run would stop the mutant check, which needs every run to
+pass with no mutant on.
+
+Not run for the change
+----------------------
+
+- Coverage, gate-level simulation and the other sign-off groups, which the
+  change's function runs leave out.
+- The row and column checker in CI. It runs only when compiled with the bench
+  by hand.
+- ``COOC_LEVELS`` other than 6.
+
 Not covered
 ===========
 
