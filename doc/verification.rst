@@ -460,8 +460,17 @@ The patched bench adds these checks to every run:
 
 ``tests/cases/workload.hex`` still holds release 1.2's records, so the edge
 flags of the ten workload tiles are typed in the bench from the Python model
-(0xF, 0xE, 0xF, 0xF, 0, 0, 0, 0x2, 0xF and 0), beside the clipped flags. The
-model's unit tests check the same list.
+(0xF, 0xE, 0xF, 0xF, 0, 0, 0, 0x2, 0xF and 0), beside the clipped flags.
+
+The patched model's unit tests cover each channel alone on each side, reach
+through the dilation from row 1 and column 30 and none from row 2 and column
+29, rows 10 to 12 of column 31 and (29, 29) alone, a mask over rows and
+columns 2 to 29, each corner, (31, 31) alone with exactly three border pixels
+masked, border pixels at the threshold and clipped ones under a saturated
+threshold, ``S_hom`` of 65,536 or more kept in its texture beat, a flagged
+tile followed by a clear one, revision 3 and the workload's flags. All 24
+tests pass. With the flag taken from the raw mask instead of the dilated
+one, the dilation test and the workload's flags fail.
 
 Runs
 ----
