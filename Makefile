@@ -212,6 +212,7 @@ ci:
 	$(MAKE) check-floorplan
 	$(MAKE) eco-sources
 	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
+	$(MAKE) eco-window-rows
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF ?= $(BUILD)/handoff
@@ -655,6 +656,12 @@ eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_f
 	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' signoff/cfe_eco.toml); \
 	if [ "$$bound" != "$$((listed + 1))" ]; then \
 	    echo "eco: signoff/cfe_eco.toml bounds nets_rerouted at $$bound, but the change lists $$listed nets and the fill"; exit 1; fi
+
+# the four windows' P4 rows and columns, which the shared border decode
+# relies on, compared in every run of the change's bench
+.PHONY: eco-window-rows
+eco-window-rows: $(ECO_SRC)/done
+	SIM_RUN="$(SIM_RUN)" ECO_SRC=$(ECO_SRC) WINDOW_ROWS_DIR=build/checks/window_rows scripts/window_rows.sh
 
 # hand-off views of release 1.5 from the changed database, and their read-back
 .PHONY: eco-handoff eco-handoff-check

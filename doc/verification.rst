@@ -532,7 +532,10 @@ rising edge of ``pix_clk`` at which any window's P4 result is valid that
 ``result_row_q`` and ``result_col_q`` of the four windows are equal. Sign-off's
 bench may not reach inside the design, and the netlists of gate-level
 simulation keep no such registers, so the checker is not in the sign-off
-bench. It was compiled with the patched bench in Verilator and in the
+bench. ``make eco-window-rows``, a step of ``make ci``, runs it in the
+four-state simulator with all twelve runs and then on a copy of the RTL
+whose window 1 takes column bit 0 inverted in row 7, which it must stop
+(``scripts/window_rows.sh``). It was first compiled with the patched bench in Verilator and in the
 four-state simulator and run with all twelve runs in each, in which it
 compared between 3,072 (``ahb``) and 88,064 (``flags``) cycles with a P4
 result and found no difference. On a copy of the
