@@ -492,7 +492,7 @@ signoff: gds $(FROZEN_START) eco
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
 	$(SIGNOFF) run signoff/cfe_eco.toml || status=1; \
-	for check in $(LAYOUT_CHECKS); do \
+	for check in $(LAYOUT_CHECKS) eco-transitions; do \
 	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
 	done; \
 	exit $$status
