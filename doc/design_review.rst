@@ -762,3 +762,112 @@ minor ones, folded into the plan as below.
      - passes, r16: registers within 146.5 um; clock slew at the registers
        132.1 ps at tt (release 1.2: 143.9 ps); no cluster in a capture
        region or a channel
+
+Release 1.5
+===========
+
+Release 1.4 is signed off, and no metal-only change had closed on the block
+before it. The next product field goes in as a metal-only change on release
+1.4's routed layout, which eases no requirement. The layout carries metal
+fill, so sign-off runs the kit's density rules on both layouts from this
+release on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - reason
+     - amendment
+     - covered by
+     - result
+   * - A-8
+     - The event processor must tell objects cut by the tile's border from
+       whole ones, and release 1.4's spare plan, sized by release 1.3's
+       change, had not carried a change.
+     - Release 1.5: an edge flag per channel in bit 56 + c of beat 0 (any
+       pixel of channel c on row or column 0 or 31 with its dilated mask
+       set), ``ID`` revision 3, made as a metal-only change on release 1.4's
+       routed database under the release 1.3 procedure and signed with its
+       own configuration and ``[frozen]`` table.
+     - one clean ``make signoff`` signing release 1.4 and the change, density
+       included; the bench on the patched RTL; the change's hand-off
+       read-back
+     - see the run record *Release 1.5* and the README
+
+One reader who had no part in A-8 reviewed it against the requirements, the
+released RTL and runs, and release 1.3's change scripts by working cases. It
+found three serious faults and one minor one, folded into the plan as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 26 14 16
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+     - result
+   * - R-20
+     - serious
+     - Bits 59:56 are not free outside beat 0. Beats 3 + 3c carry ``S_hom``
+       in bits 59:41, often above 65,535, and ``ev_data_q[59:56]`` and their
+       port buffers exist since release 1.2. Four new flops and port drivers
+       would give ``ev_data[56..59]`` two drivers or drop ``S_hom[18:15]``,
+       and a term at the register's D pin gated by the beat-0 decode alone
+       would let the port follow ``edge_q`` after a pixel reset while
+       ``ev_valid`` is low.
+     - Only beat 0 carries the flags. Each flag joins its bit's beat data
+       ahead of the existing register's load: the layout's load is an
+       ``o21ai`` fed by an ``a221oi`` whose last input carries the other
+       beats' terms from the west, and the flag, gated by the beat-0
+       decode, is ORed into that input (an ``and2`` and ``or2``, or
+       ``nand2``, ``inv`` and ``nand2``). In beat 0 every other term is low,
+       so this is the multiplexer of the plan. No flop or port driver is
+       added.
+     - bench runs ``flags`` and ``flag_resets`` (texture beat with ``S_hom``
+       at or above 65,536, ``ev_data`` held while ``ev_valid`` is low after
+       a pixel reset); sign-off's ``rtl`` and ``equiv`` on the changed layout
+     - see the run record *Release 1.5*
+   * - R-21
+     - serious
+     - Leaf room. Rerouting a leaf with a 19 um stub raised one of release
+       1.3's leaves by 24.2 ps at tt, more than the 17.9 ps between release
+       1.4's worst leaf (132.1 ps) and the 150 ps limit.
+     - Release 1.3's leaf rule stands: a leaf takes a new flop only at
+       most 125 ps at tt and 0.36 ns at ss on release 1.4's parasitics,
+       through a stub of at most 40 um. ``edge_q`` needs no enable, so it
+       sits on ungated pixel-clock leaves, and the RTL patch puts it on
+       the ungated clock.
+     - sign-off's ``clocks`` check and the clock report on the changed
+       layout
+     - see the run record *Release 1.5*
+   * - R-22
+     - serious
+     - A border decode at the pass controller is three pixels early, since
+       its row and column lead P4 by three cycles. Raw mask at rows 10 to 12
+       of column 31 would leave the flag clear, and a raw mask at (29, 29)
+       alone would set it.
+     - The border is decoded from the P4 registers. The four windows'
+       ``result_row_q`` and ``result_col_q`` are copies (same inputs, clock,
+       no reset, no enable), so one decode of window 3's copy serves every
+       channel, and the RTL patch says so. The decode uses the co-occurrence
+       unit's own "row not 0" and "column not 0" terms and decodes row and
+       column 31 in spares.
+     - bench cases of raw mask at rows 10 to 12 of column 31 and at (29, 29)
+       alone, each channel alone, corners and the last pixel; the bench
+       check that the four windows' copies agree, in the project's own
+       simulator runs
+     - see the run record *Release 1.5*
+   * - R-23
+     - minor
+     - The ``ID`` bit needs more than one gate. ``ahb_hrdata`` is the read
+       word gated by a read transfer, and bit 0 gathers bit 0 of every
+       register. Release 1.3's mapping spilt into a second cluster.
+     - Eight gates in one cluster's mix beside the AHB-Lite registers, on
+       the read enable that gates the read data (a strong ``and3b_4``), cut
+       into the read-data net ahead of its port buffer.
+     - the mapping report (one cluster); the trunk report on the changed
+       layout
+     - see the run record *Release 1.5*
