@@ -201,18 +201,21 @@ scan-shift: $(CHECK_DEF)
 
 # continuous integration
 .PHONY: ci
+# The change's bench and mutants run beside the rest, with their report
+# printed at the end.
 ci:
-	$(SIGNOFF) run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
-	$(MAKE) xcheck
-	$(MAKE) ci-flow
-	$(MAKE) equiv
-	$(MAKE) check-grade
-	$(MAKE) def
-	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
-	$(MAKE) check-floorplan
 	$(MAKE) eco-sources
-	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change
-	$(MAKE) eco-window-rows
+	mkdir -p build/signoff
+	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change \
+	    > build/signoff/ci-change.log 2>&1 & change=$$!; \
+	status=0; \
+	{ $(SIGNOFF) run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function \
+	  && $(MAKE) xcheck && $(MAKE) ci-flow && $(MAKE) equiv && $(MAKE) check-grade && $(MAKE) def \
+	  && $(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF) && $(MAKE) check-floorplan \
+	  && $(MAKE) eco-window-rows; } || status=1; \
+	wait $$change || status=1; \
+	cat build/signoff/ci-change.log; \
+	exit $$status
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF ?= $(BUILD)/handoff
