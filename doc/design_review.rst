@@ -793,7 +793,7 @@ release on.
      - one clean ``make signoff`` signing release 1.4 and the change, density
        included; the bench on the patched RTL; the change's hand-off
        read-back
-     - see the run record *Release 1.5* and the README
+     - passes, r17: ``make signoff`` gives SIGNOFF PASS for release 1.4 and the change, density included; the change's hand-off reads back
 
 One reader who had no part in A-8 reviewed it against the requirements, the
 released RTL and runs, and release 1.3's change scripts by working cases. It
@@ -829,7 +829,7 @@ found three serious faults and one minor one, folded into the plan as below.
      - bench runs ``flags`` and ``flag_resets`` (texture beat with ``S_hom``
        at or above 65,536, ``ev_data`` held while ``ev_valid`` is low after
        a pixel reset); sign-off's ``rtl`` and ``equiv`` on the changed layout
-     - see the run record *Release 1.5*
+     - passes, r17: bench runs pass on the patched RTL, mutants 30 of 30; sign-off ``rtl`` and ``equiv`` pass on the changed layout
    * - R-21
      - serious
      - Leaf room. Rerouting a leaf with a 19 um stub raised one of release
@@ -842,7 +842,7 @@ found three serious faults and one minor one, folded into the plan as below.
        the ungated clock.
      - sign-off's ``clocks`` check and the clock report on the changed
        layout
-     - see the run record *Release 1.5*
+     - passes, r17: leaves at 118.8 to 122.5 ps before; worst register clock slew 144.0 ps at tt after the change (leaf 77), skew 0.452 ns, insertion 2.852 ns
    * - R-22
      - serious
      - A border decode at the pass controller is three pixels early, since
@@ -859,7 +859,7 @@ found three serious faults and one minor one, folded into the plan as below.
        alone, each channel alone, corners and the last pixel; the bench
        check that the four windows' copies agree, in the project's own
        simulator runs
-     - see the run record *Release 1.5*
+     - passes, r17: the two cases give 1 and 0 as specified; ``make eco-window-rows`` finds the copies equal in all twelve runs
    * - R-23
      - minor
      - The ``ID`` bit needs more than one gate. ``ahb_hrdata`` is the read
@@ -870,4 +870,4 @@ found three serious faults and one minor one, folded into the plan as below.
        into the read-data net ahead of its port buffer.
      - the mapping report (one cluster); the trunk report on the changed
        layout
-     - see the run record *Release 1.5*
+     - passes, r17: eight cells in cluster 29_61; trunk report 157 of 157 on the changed layout

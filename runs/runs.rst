@@ -25,7 +25,13 @@ figures are the change's. Their routing and DRC columns are the change's own rou
 and its check of the touched nets. Rows r16a and r16b are trial builds of
 release 1.4 in scratch copies (r16a on release 1.3's RTL patch with ``ID`` 2,
 r16b on the merged sources, with every sign-off check but DRC and LVS), and
-row r16 is the signing run of release 1.4. Every SRAM path figure is an
+row r16 is the signing run of release 1.4. Rows r17a to r17d are mappings
+of the release 1.5 change on the rebuilt release 1.4 layout, timed by
+sign-off's slack, electrical, clock, frozen and equivalence checks (r17a with
+its goals too); mapping r17b is that of 99d0f9f with the transfer register
+tapped in place of the read enable. Row r17e is the record of the change's figures, and row r17
+the signing run of release 1.5, which signs the rebuilt base and then the
+change; its figures are the change's. Every SRAM path figure is an
 estimate, since the macro has only a typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
@@ -60,4 +66,10 @@ r15    40fa6aa   sign-off x2      +0.221    0         +0.095     0         0    
 r16a   1791a94   sign-off, part   +0.512    0         +0.119     1 edge    0      n/r          ``r16_release_1_4.rst``
 r16b   e361d0f   sign-off, part   +0.699    0         +0.136     0         0      497,577      ``r16_release_1_4.rst``
 r16    a1592fa   sign-off         +0.699    0         +0.136     0         0      497,577      ``r16_release_1_4.rst``
+r17a   32fc9be   change, timed    +0.587    0         +0.136     0         0      497,577      ``r17_release_1_5.rst``
+r17b   n/r       change, timed    +0.698    0         +0.135     0         0      n/r          ``r17_release_1_5.rst``
+r17c   99d0f9f   change, timed    +0.698    0         +0.135     0         0      n/r          ``r17_release_1_5.rst``
+r17d   3db65b8   change, timed    +0.698    0         +0.135     0         0      n/r          ``r17_release_1_5.rst``
+r17e   cfb121b   change, part     +0.698    0         +0.135     0         0      497,577      ``r17_release_1_5.rst``
+r17    8a865ef   sign-off x2      +0.698    0         +0.135     0         0      497,577      ``r17_release_1_5.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
