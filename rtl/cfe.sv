@@ -59,6 +59,8 @@ module cfe
   // configuration and status
   cfg_t      committed;
   logic      commit;
+  logic      commit_restart;
+  logic      snap_taken;
   logic      pending;
   status_t   status;
   cfg_t      snap;
@@ -83,6 +85,7 @@ module cfe
     .ahb_hresp     (ahb_hresp),
     .committed     (committed),
     .commit        (commit),
+    .commit_restart (commit_restart),
     .pending       (pending),
     .status        (status)
   );
@@ -94,10 +97,12 @@ module cfe
     .pix_rst_n  (rst_n),
     .committed  (committed),
     .commit     (commit),
+    .commit_restart (commit_restart),
     .pending    (pending),
     .status     (status),
     .snap       (snap),
     .snap_valid (snap_valid),
+    .snap_taken (snap_taken),
     .pix_status (pix_status)
   );
 
@@ -141,6 +146,7 @@ module cfe
     .of_data         (of_data),
     .of_ready        (of_ready),
     .snap            (snap),
+    .snap_taken      (snap_taken),
     .snap_valid      (snap_valid),
     .reload          (bg_reload),
     .init_mean       (bg_init_mean),
@@ -378,8 +384,17 @@ module cfe
   accum_result_t [3:0] accum;
   logic [3:0]          accum_valid;
   logic [3:0]          accum_clipped;
+  logic [3:0]          accum_edge;
+  logic                pixel_border;
   texture_t [3:0]      texture;
   logic [3:0]          texture_valid;
+
+  // border of the P4 pixel. The four windows' P4 row and column
+  // registers are copies: each takes the pass controller's row and column
+  // through the same three stages on the same clock, with no reset and no
+  // enable, so one decode of window 3's copy serves every channel.
+  assign pixel_border = (pixel[3].row == 5'd0) | (pixel[3].row == 5'd31)
+                      | (pixel[3].col == 5'd0) | (pixel[3].col == 5'd31);
 
   cfe_window u_window_c0 (
     .clk          (pix_clk),
@@ -404,6 +419,8 @@ module cfe
     .result       (accum[0]),
     .result_valid (accum_valid[0]),
     .clipped      (accum_clipped[0]),
+    .border       (pixel_border),
+    .edge_flag    (accum_edge[0]),
     .result_take  (record_take)
   );
 
@@ -443,6 +460,8 @@ module cfe
     .result       (accum[1]),
     .result_valid (accum_valid[1]),
     .clipped      (accum_clipped[1]),
+    .border       (pixel_border),
+    .edge_flag    (accum_edge[1]),
     .result_take  (record_take)
   );
 
@@ -482,6 +501,8 @@ module cfe
     .result       (accum[2]),
     .result_valid (accum_valid[2]),
     .clipped      (accum_clipped[2]),
+    .border       (pixel_border),
+    .edge_flag    (accum_edge[2]),
     .result_take  (record_take)
   );
 
@@ -521,6 +542,8 @@ module cfe
     .result       (accum[3]),
     .result_valid (accum_valid[3]),
     .clipped      (accum_clipped[3]),
+    .border       (pixel_border),
+    .edge_flag    (accum_edge[3]),
     .result_take  (record_take)
   );
 
@@ -557,6 +580,7 @@ module cfe
     .accum         (accum),
     .accum_valid   (accum_valid),
     .accum_clipped (accum_clipped),
+    .accum_edge    (accum_edge),
     .texture       (texture),
     .texture_valid (texture_valid),
     .pass_cfg      (pass_cfg),

@@ -8,6 +8,8 @@ module cfe_accum
   output accum_result_t result,
   output logic          result_valid,
   output logic          clipped,
+  input  logic          border,
+  output logic          edge_flag,
   input  logic          result_take
 );
 
@@ -90,6 +92,19 @@ module cfe_accum
       clipped_q <= clipped_q | full_scale;
   end
 
+  // edge flag (release 1.5): a pixel of the tile's border with its dilated
+  // mask bit set. border is the P4 pixel's row or column at 0 or 31. The term
+  // contains the valid bit, so the register holds between pixels without an
+  // enable; it sits on the ungated pixel clock.
+  logic edge_term;
+  logic edge_q;
+
+  assign edge_term = pixel.valid & pixel.dmask & border;
+
+  always_ff @(posedge clk) begin
+    edge_q <= edge_term | (edge_q & ~start);
+  end
+
   // result handshake
   logic result_valid_q;
 
@@ -109,5 +124,6 @@ module cfe_accum
   assign result.spots = spots_q;
   assign result_valid = result_valid_q;
   assign clipped = clipped_q;
+  assign edge_flag = edge_q;
 
 endmodule

@@ -15,6 +15,7 @@ module cfe_ahb_regs
   output logic        ahb_hresp,
   output cfg_t        committed,
   output logic        commit,
+  output logic        commit_restart,
   input  logic        pending,
   input  status_t     status
 );
@@ -189,6 +190,8 @@ module cfe_ahb_regs
   end
 
   // committed set
+  // a restart commit is kept by the configuration crossing until the hold
+  // register takes it, so the set's own restart field stays 0
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       committed_q.seq <= 8'd0;
@@ -204,7 +207,6 @@ module cfe_ahb_regs
       end
     end else if (commit_strobe) begin
       committed_q.seq <= committed_q.seq + 8'd1;
-      committed_q.restart <= committed_q.restart ^ ahb_hwdata[1];
       committed_q.bg_shift <= bg_shift_q;
       committed_q.k <= k_q;
       committed_q.init_mean <= init_mean_q;
@@ -219,7 +221,7 @@ module cfe_ahb_regs
   always_comb begin
     read_word = '0;
     case (index_q)
-      INDEX_ID: read_word = {16'hCFE1, 8'h00, 4'(COOC_LEVELS), 4'h2};
+      INDEX_ID: read_word = {16'hCFE1, 8'h00, 4'(COOC_LEVELS), 4'h4};
       INDEX_CTRL: read_word = ctrl_word;
       INDEX_STATUS: read_word = {14'd0, status.snap_valid, pending, status.snap_seq, committed_q.seq};
       INDEX_K: read_word = k_word;
@@ -248,5 +250,6 @@ module cfe_ahb_regs
   assign ahb_hresp = error_first_q | error_last_q;
   assign committed = committed_q;
   assign commit = commit_strobe;
+  assign commit_restart = commit_strobe & ahb_hwdata[1];
 
 endmodule

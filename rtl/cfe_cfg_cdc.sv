@@ -7,10 +7,12 @@ module cfe_cfg_cdc
   input  logic    pix_rst_n,
   input  cfg_t    committed,
   input  logic    commit,
+  input  logic    commit_restart,
   output logic    pending,
   output status_t status,
   output cfg_t    snap,
   output logic    snap_valid,
+  input  logic    snap_taken,
   input  status_t pix_status
 );
 
@@ -25,6 +27,7 @@ module cfe_cfg_cdc
   logic       req_armed_q;
   logic       ack_q;
   logic       change_q;
+  logic       restart_req_q;
   logic       cfg_load;
   cfg_t       cfg_hold_q;
 
@@ -39,6 +42,7 @@ module cfe_cfg_cdc
   logic       req_abandon;
   cfg_t       cfg_snap_q;
   logic       snap_valid_q;
+  logic       snap_restart_q;
 
   // status, fabric side
   logic       stat_ack_sync;
@@ -105,11 +109,15 @@ module cfe_cfg_cdc
       req_armed_q <= 1'b0;
       ack_q <= 1'b0;
       change_q <= 1'b1;
+      restart_req_q <= 1'b0;
     end else begin
       req_settle_q <= {req_settle_q[0], 1'b1};
       req_armed_q <= req_armed_q | (req_settle_q[1] & ~req_sync);
       ack_q <= req_sync & (ack_q | cfg_load);
       change_q <= commit | (change_q & ~cfg_load);
+      // a restart commit is kept until the hold register takes it, so every
+      // one reaches the pixel side however many come before the next load
+      restart_req_q <= commit_restart | (restart_req_q & ~cfg_load);
     end
   end
 
@@ -117,6 +125,7 @@ module cfe_cfg_cdc
   always_ff @(posedge fab_clk) begin
     if (cfg_load) begin
       cfg_hold_q <= committed;
+      cfg_hold_q.restart <= restart_req_q;
     end
   end
 
@@ -156,6 +165,18 @@ module cfe_cfg_cdc
     end else if (cfg_capture) begin
       cfg_snap_q <= cfg_hold_q;
       snap_valid_q <= 1'b1;
+    end
+  end
+
+  // the snapshot's restart request stays set until a tile's copy takes it,
+  // through any later snapshot
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      snap_restart_q <= 1'b0;
+    end else if (cfg_capture) begin
+      snap_restart_q <= cfg_hold_q.restart | (snap_restart_q & ~snap_taken);
+    end else if (snap_taken) begin
+      snap_restart_q <= 1'b0;
     end
   end
 
@@ -216,7 +237,10 @@ module cfe_cfg_cdc
 
   assign pending = change_q;
   assign status = stat_q;
-  assign snap = cfg_snap_q;
+  always_comb begin
+    snap = cfg_snap_q;
+    snap.restart = snap_restart_q;
+  end
   assign snap_valid = snap_valid_q;
 
 endmodule

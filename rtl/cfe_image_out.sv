@@ -20,12 +20,13 @@ module cfe_image_out
 
   // p5 image-store beat
   // the port registers have no reset pin and are cleared through d by run.
+  // the tag keeps its value through a reset, so its load waits for run too.
   assign beat_valid = run & pixel[0].valid;
 
   always_ff @(posedge clk) begin
     is_start_q <= run & start_next;
     is_valid_q <= beat_valid;
-    if (start_next) begin
+    if (run & start_next) begin
       is_tag_q <= tag;
     end
     for (int c = 0; c < 4; c++) begin

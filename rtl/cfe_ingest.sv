@@ -11,6 +11,7 @@ module cfe_ingest
   input  logic [95:0]                          of_data,
   output logic                                 of_ready,
   input  cfg_t                                 snap,
+  output logic                                 snap_taken,
   input  logic                                 snap_valid,
   output logic                                 reload,
   output logic [CHANNELS-1:0][11:0]            init_mean,
@@ -115,10 +116,25 @@ module cfe_ingest
   // configuration copy and tag at of_first
   // of_ready stays low from the last beat of a tile to the end of its update,
   // so the copy of an accepted tile is never overwritten before it lands
+  assign snap_taken = arrive & of_first;
+
   always_ff @(posedge clk) begin
-    if (arrive & of_first) begin
+    if (snap_taken) begin
       copy_q <= snap;
       tag_q <= of_tag;
+    end
+  end
+
+  // reload request of the copy: the snapshot's restart request, and one that
+  // an earlier copy carried but no tile start has used, since a copy can be
+  // replaced before its tile starts. a start uses it up.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      restart_q <= 1'b0;
+    end else if (snap_taken) begin
+      restart_q <= snap.restart | (restart_q & ~start);
+    end else if (start) begin
+      restart_q <= 1'b0;
     end
   end
 
@@ -187,10 +203,10 @@ module cfe_ingest
   end
 
   // object finder ready
-  // received counts the beats of the open tile that are taken or may be taken
-  // at this edge, so no beat after the 512th enters while the tile is open
+  // received counts the beats of the open tile that have been taken once this
+  // edge has passed, so no beat after the 512th enters while the tile is open
   assign held = {1'b0, head_valid_q} + {1'b0, skid_valid_q} - {1'b0, pop};
-  assign received = {1'b0, beat_next} + {8'd0, held} + {9'd0, of_ready_q};
+  assign received = {1'b0, beat_next} + {8'd0, held} + {9'd0, arrive};
   assign ready_next = snap_valid & wr_ready & ~skid_valid_next & (open_next | (state_next == IDLE)) & ~received[9];
 
   always_ff @(posedge clk) begin
@@ -203,14 +219,12 @@ module cfe_ingest
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       loaded_q <= 1'b0;
-      restart_q <= 1'b0;
     end else if (start) begin
       loaded_q <= 1'b1;
-      restart_q <= copy_q.restart;
     end
   end
 
-  assign reload = start & (~loaded_q | (copy_q.restart != restart_q));
+  assign reload = start & (~loaded_q | restart_q);
   assign form = start;
   assign init_mean = copy_q.init_mean;
   assign init_dev = copy_q.init_dev;

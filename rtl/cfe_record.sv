@@ -7,6 +7,7 @@ module cfe_record
   input  accum_result_t [3:0] accum,
   input  logic [3:0]          accum_valid,
   input  logic [3:0]          accum_clipped,
+  input  logic [3:0]          accum_edge,
   input  texture_t [3:0]      texture,
   input  logic [3:0]          texture_valid,
   input  tile_cfg_t           pass_cfg,
@@ -63,17 +64,21 @@ module cfe_record
   // beat select
   // a beat is loaded only into an empty port register, so ev_ready reaches no
   // wide mux. the port then carries a beat every second cycle.
-  // the header reads the accumulators' flags without a copy. it is loaded the
+  // the header reads the accumulators' clipped and edge flags without a copy. it is loaded the
   // cycle after the take, and no pass starts before the take, so the next
   // pass's first pixel updates the flags five cycles after the load at the
   // earliest.
-  assign load = full_q & ~ev_valid_q;
+  // the load waits for run, so that at the third edge of a pixel reset, when
+  // ev_valid falls and the buffer is not yet reset, ev_data keeps the beat
+  // last offered.
+  assign load = run & full_q & ~ev_valid_q;
 
   always_comb begin
     beat_data = '0;
     if (fetch_q == 4'd0) begin
       beat_data[43:0] = {records_q, 4'(COOC_LEVELS), seq_q, tag_q};
       beat_data[63:60] = accum_clipped;
+      beat_data[59:56] = accum_edge;
     end
     for (int c = 0; c < 4; c++) begin
       if (fetch_q == 4'(1 + 3 * c)) begin
