@@ -42,7 +42,6 @@ module cfe_cfg_cdc
   logic       req_abandon;
   cfg_t       cfg_snap_q;
   logic       snap_valid_q;
-  logic       snap_restart_q;
 
   // status, fabric side
   logic       stat_ack_sync;
@@ -162,21 +161,18 @@ module cfe_cfg_cdc
     if (!pix_rst_n) begin
       cfg_snap_q <= '0;
       snap_valid_q <= 1'b0;
-    end else if (cfg_capture) begin
-      cfg_snap_q <= cfg_hold_q;
-      snap_valid_q <= 1'b1;
-    end
-  end
-
-  // the snapshot's restart request stays set until a tile's copy takes it,
-  // through any later snapshot
-  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
-    if (!pix_rst_n) begin
-      snap_restart_q <= 1'b0;
-    end else if (cfg_capture) begin
-      snap_restart_q <= cfg_hold_q.restart | (snap_restart_q & ~snap_taken);
-    end else if (snap_taken) begin
-      snap_restart_q <= 1'b0;
+    end else begin
+      if (cfg_capture) begin
+        cfg_snap_q <= cfg_hold_q;
+        snap_valid_q <= 1'b1;
+      end
+      // the snapshot's restart request stays set until a tile's copy takes
+      // it, through any later snapshot
+      if (cfg_capture) begin
+        cfg_snap_q.restart <= cfg_hold_q.restart | (cfg_snap_q.restart & ~snap_taken);
+      end else if (snap_taken) begin
+        cfg_snap_q.restart <= 1'b0;
+      end
     end
   end
 
@@ -237,10 +233,7 @@ module cfe_cfg_cdc
 
   assign pending = change_q;
   assign status = stat_q;
-  always_comb begin
-    snap = cfg_snap_q;
-    snap.restart = snap_restart_q;
-  end
+  assign snap = cfg_snap_q;
   assign snap_valid = snap_valid_q;
 
 endmodule
