@@ -58,11 +58,14 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 export PRE_RESIZE_TCL = $(CFE_FLOW_DIR)/spare_cells.tcl
 # spare clusters within these reaches of every register, signal pin and row
-# point; the plan keeps the margin under them for the legalizer's moves
+# point; the plan keeps the margins under them for the clusters' offsets and,
+# on registers, for the moves of repair and detailed placement after the plan
+# (up to 16.2 um in release 1.6's first build)
 export SPARE_REGISTER_REACH = 150
 export SPARE_PIN_REACH = 200
 export SPARE_ROW_REACH = 300
 export SPARE_PLAN_MARGIN = 5
+export SPARE_REGISTER_MARGIN = 15
 export PRE_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/tie_padding.tcl
 export POST_DETAIL_PLACE_TCL = $(CFE_FLOW_DIR)/placed_report.tcl
 export BIN_REGISTER_PATTERN = *u_cooc_c*count_q*

@@ -40,7 +40,7 @@ proc ungated_clock_net {net} {
             return 1
         }
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_} [[[$driver getInst] getMaster] getName]]} {
+        if {$driver eq "NULL" || ![regexp {__(bufbuf|bufinv|buf|clkbuf|inv|clkinv|dlygate4sd\d|clkdlybuf4s\d+|dlymetal6s\d+s)_} [[[$driver getInst] getMaster] getName]]} {
             return 0
         }
         set next ""

@@ -122,8 +122,8 @@ foreach line $layout {
 }
 
 # Cluster centres come from a cover of the registers, the signal pins and
-# the rows by their reaches, computed outside with a margin for the
-# legalizer's moves and for the clusters' own offsets.
+# the rows by their reaches, computed outside with margins for the clusters'
+# own offsets and for the registers' later moves.
 set plan_dir $::env(CFE_REPORT_DIR)
 set stream [open $plan_dir/spare_layout.txt w]
 puts $stream "units $units"
@@ -146,7 +146,7 @@ foreach pin $pins {
 close $stream
 set margin $::env(SPARE_PLAN_MARGIN)
 puts [exec python3 [file join $::env(CFE_FLOW_DIR) spare_plan.py] $plan_dir/spare_layout.txt $plan_dir/spare_plan.txt \
-    --register-reach [expr {$::env(SPARE_REGISTER_REACH) - $margin}] --pin-reach [expr {$::env(SPARE_PIN_REACH) - $margin}] \
+    --register-reach [expr {$::env(SPARE_REGISTER_REACH) - $::env(SPARE_REGISTER_MARGIN)}] --pin-reach [expr {$::env(SPARE_PIN_REACH) - $margin}] \
     --row-reach [expr {$::env(SPARE_ROW_REACH) - $margin}]]
 set centres {}
 set stream [open $plan_dir/spare_plan.txt]

@@ -368,10 +368,20 @@ class Router:
     def suggest_move(self, cluster):
         """The shortest shift of one cell along its row that lets a cluster place."""
         instances = sorted(set(item["inst"] for item in cluster))
+        # the trunk's cells stay held while the rows are legalized, so a shift
+        # onto one of them would be undone
+        held = {}
+        for data in self.design.nets.values():
+            for (name, mterm), pin in data["pins"].items():
+                held[name] = pin["bbox"]
         for sites in range(1, 16):
             for inst in instances:
                 for direction in (1, -1):
                     shift = direction * sites * self.site_width
+                    xl, yl, xh, yh = held[inst]
+                    if any(other != inst and xl + shift < box[2] and box[0] < xh + shift and yl < box[3] and box[1] < yh
+                           for other, box in held.items()):
+                        continue
                     trial = []
                     for item in cluster:
                         if item["inst"] == inst:
