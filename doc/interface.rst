@@ -97,7 +97,7 @@ reset, while no bank is free, for a few cycles after a taken ``of_first``
 while the threshold is formed, and for a few cycles after a taken ``of_last``
 while the background is updated. The object finder must not rely on a count
 of these cycles. Inside a tile ``of_ready`` is high from the taking of beat 15
-until beat 510 is taken, so beats 16 to 510 are never held back by the block.
+until beat 511 is taken, so beats 16 to 511 are never held back by the block.
 
 Image store
 -----------
@@ -139,7 +139,8 @@ with that record's header.
 A record is offered only when it is complete. Its first beat comes after the
 last image-store beat of the same tile. The pass of a tile starts only once the
 record of the tile before it has moved into the record buffer, which holds one
-record, so ``is_start`` runs at most two tiles ahead of the records taken.
+record, so ``is_start`` runs at most two tiles ahead of the records whose last
+beat was taken.
 
 A pixel reset cuts a record, which is never resumed, so the event processor
 drops a record that has no ``ev_last`` before the next ``ev_first``. From just
@@ -178,13 +179,15 @@ side. From the third rising edge after the assertion, ``of_ready``,
 ``is_start``, ``is_valid``, ``is_data`` and ``ev_valid`` are 0, and just after
 that edge the rest of the pixel logic is reset. ``of_ready`` stays low after
 the release until a snapshot requested after the release has arrived, which
-takes at least 26 cycles of ``pix_clk``. The registers keep their values.
+takes at least 26 cycles of ``pix_clk``. Cycle counts that involve both clocks
+hold at the rated periods. The registers keep their values.
 
 ``fab_rst_n`` is the AHB-Lite bus reset. It may assert at any time and must be
 released synchronously to ``fab_clk``. While it is low, ``ahb_hreadyout`` is 1,
 ``ahb_hresp`` and ``ahb_hrdata`` are 0, and no transfer is taken. A transfer
 whose data phase is in progress when the reset asserts is lost. The slave
-takes a transfer at the first rising edge with ``fab_rst_n`` high.
+takes a transfer at the first rising edge with ``fab_rst_n`` high. While
+``fab_rst_n`` is high, ``fab_clk`` may stop only while ``STATUS[16]`` reads 0.
 
 What each reset does to the rest of the block is in the specification's
 *Each reset alone*.
@@ -207,7 +210,8 @@ Chains 0 to 6 run from ``scan_in[6:0]`` to ``scan_out[6:0]`` on ``pix_clk``
 and chain 7 from ``scan_in[7]`` to ``scan_out[7]`` on ``fab_clk``. In the RTL
 ``scan_out`` is tied to 0. In the stitched netlist each ``scan_out`` is the
 output of the last flip-flop of its chain, which in the functional mode is an
-ordinary register, so ``scan_out`` has no meaning there.
+ordinary register, so ``scan_out`` has no meaning there. In the shift mode the
+functional outputs carry scan data and have no meaning.
 
 Record layout
 =============
@@ -347,7 +351,7 @@ Fields
      - restart
      - WO
      - 0
-     - with commit = 1, toggles the committed restart flag. Reads 0.
+     - with commit = 1, requests a reload of the background. Reads 0.
    * - ``STATUS``
      - 7:0
      - committed sequence
@@ -426,7 +430,8 @@ Fields
      - tiles
      - RO
      - 0
-     - tiles accepted since the pixel reset, modulo 65,536
+     - tiles accepted since the pixel reset, modulo 65,536, counted within 8
+       pixel-clock cycles of the taking of the tile's beat 511
    * - ``TILES``
      - 31:16
      - records
@@ -438,7 +443,9 @@ Fields
      - drops
      - RO
      - 0
-     - tiles dropped by the framing since the pixel reset, modulo 65,536
+     - tiles dropped by the framing since the pixel reset, modulo 65,536,
+       counted within 8 pixel-clock cycles of the taking of the beat that
+       breaks the framing
 
 The revision in ``ID[3:0]`` tells software which flags the record header
 carries. It carries the clipped flags when the revision is 1 or more and the
@@ -452,33 +459,44 @@ revision  release                                         header bits 63:60  hea
 1         1.3, metal-only change on release 1.2's layout  clipped flags      zero
 2         1.4, built through the whole flow               clipped flags      zero
 3         1.5, metal-only change on release 1.4's layout  clipped flags      edge flags
+4         1.6, built through the whole flow               clipped flags      edge flags
 ========  ==============================================  =================  =================
 
 A write of 1 to ``COMMIT[0]`` in byte lane 0 copies ``CTRL``, ``K``, ``BG0``
 to ``BG3``, ``SPOT01``, ``SPOT23`` and ``QUANT0`` to ``QUANT3`` into the
 committed set, adds one to the committed sequence number modulo 256 and sets
-``STATUS[16]``, all at the rising edge that ends the write's data phase. With
-``COMMIT[1]`` also 1 the committed restart flag toggles, and the background is
-reloaded from ``BG0`` to ``BG3`` when the first tile that uses the new
-configuration starts. The pixel side then requests the new set, and it applies
-from the first tile whose ``of_first`` is taken after the snapshot has arrived.
+``STATUS[16]``, all at the rising edge that ends the write's data phase. The
+pixel side then requests the new set, and it applies from the first tile whose
+``of_first`` is taken after the snapshot has arrived. In steady operation the
+snapshot arrives within 32 pixel-clock cycles of the rising edge that ends the
+``COMMIT`` write.
+
+With ``COMMIT[1]`` also 1 the commit requests a reload of the background from
+``BG0`` to ``BG3``. The reload happens when the first tile starts that uses a
+configuration committed with that request or after it. Every restart commit
+is served, and restart commits whose sets reach the pixel side before that
+tile's ``of_first`` is taken give one reload together. A fabric reset discards
+a request whose set has not yet been loaded into the hold register, together
+with that set.
 
 ``STATUS[15:8]``, ``STATUS[17]``, ``TILES`` and ``DROPS`` come from the pixel
-side through the status snapshot and lag it by about ten fabric-clock cycles.
+side through the status snapshot and lag it by at most 16 fabric-clock cycles
+in steady operation.
 A pixel reset cuts the status handshake, which the fabric side abandons and
 restarts after 256 of its cycles, so after a pixel reset these fields can keep
 their old values for up to 300 fabric-clock cycles before they read the pixel
 side's reset values. After a fabric reset the fabric side waits 16 of its
 cycles before it requests status, so these fields read zero in every transfer
 whose address phase is taken at one of the first 20 rising edges of ``fab_clk``
-after the release. ``STATUS[16]`` falls a few pixel-clock cycles before the
+after the release, and zero until the first status capture, which comes within
+32 fabric-clock cycles of the release while the pixel side is out of reset. ``STATUS[16]`` falls a few pixel-clock cycles before the
 snapshot is taken, and ``STATUS[15:8]`` equal to ``STATUS[7:0]`` with
 ``STATUS[17]`` set and ``STATUS[16]`` clear shows that the pixel side holds the
 committed set.
 
 A fabric reset returns every register and the committed set to the reset
-values of the table, the committed sequence number to 0 and the restart flag
-to 0, and sets ``STATUS[16]``. The pixel side then requests the defaults as a
+values of the table and the committed sequence number to 0, and sets
+``STATUS[16]``. The pixel side then requests the defaults as a
 new snapshot.
 
 Where requests meet
@@ -511,6 +529,11 @@ cases below can meet on one register or resource. Each row gives the outcome.
    * - two commits before the pixel side requests
      - the pixel side gets the later set only, and the sequence number that
        the records carry skips by two
+   * - two or more restart commits before the next tile starts, waited for
+       or in consecutive transfers
+     - the background is reloaded once, when the first tile starts whose
+       ``of_first`` is taken after the snapshot of the last of them arrived,
+       and a tile started between two of them reloads it as well
    * - snapshot arriving in the cycle in which an ``of_first`` is taken
      - the tile keeps the snapshot from before, and the new one applies from
        the next ``of_first``

@@ -17,12 +17,15 @@ cycles in sustained operation, which is about 72,000 cells per second.
 Ports, registers, the record layout and the ordering rules at every port are
 given in the interface document (*cfe interface*). This document gives the
 function, the memories, the clocks and resets, the floorplan and the budgets.
-Both describe release 1.5, a metal-only change on release 1.4's layout.
-Release 1.4 builds release 1.3's function in the base layers. Releases 1.3
-and 1.4 differ from release 1.2 at the ports only in the clipped-pixel flags of
-the record header and the revision field of ``ID``, and release 1.5 differs
-from release 1.4 only in the edge flags of the record header and the
-revision.
+Both describe release 1.6, which is built through the whole flow on release
+1.2's die, core and signal pins. Releases 1.3 and 1.4 differ from release 1.2
+at the ports only in the clipped-pixel flags of the record header and the
+revision field of ``ID``, and release 1.5 differs from release 1.4 only in the
+edge flags of the record header and the revision. Release 1.6 carries release
+1.5's function with three mends at the ports: the event-processor data and the
+image-store tag keep their values at the third rising edge of a pixel reset,
+every restart commit reloads the background, and ``of_ready`` stays high while
+beat 511 of a tile is due.
 
 Function
 ========
@@ -82,10 +85,13 @@ is thresholded. When a tile is accepted the running values are updated:
 
 ``M`` and ``D`` are loaded from the initial values of the configuration
 (``BG0`` to ``BG3``) when the ``of_first`` of the first tile after a pixel
-reset is taken, and when a tile starts whose configuration copy carries a
-restart flag other than that of the tile started before it (the flag toggles
-on every restart command). A tile that is later dropped counts as started. A
-first tile is therefore never thresholded at zero.
+reset is taken, and after a restart commit. Every restart commit reloads the
+background when the first tile starts that uses a configuration committed
+with it or after it. The fabric side keeps the request until the hold
+register takes it, the snapshot keeps it until a tile's configuration copy
+takes it, and the copy keeps it until a tile starts, so any number of restart
+commits before that start give one reload there. A tile that is later dropped
+counts as started. A first tile is therefore never thresholded at zero.
 
 The tile's configuration copy is taken at ``of_first``, before the threshold
 is formed. Ingest holds ``of_ready`` low for the cycles in which it reloads
@@ -244,8 +250,8 @@ through a pixel reset and while a later pass changes the flags, because the
 flags reach the port only with a header beat.
 
 ``ID[3:0]`` gives the block revision: 0 up to release 1.2, 1 for release
-1.3's metal-only change, 2 for release 1.4 and 3 for release 1.5's metal-only
-change. The header carries the clipped flags when the revision is 1 or more
+1.3's metal-only change, 2 for release 1.4, 3 for release 1.5's metal-only
+change and 4 for release 1.6. The header carries the clipped flags when the revision is 1 or more
 and the edge flags when it is 3 or more. Release 1.2 and earlier keep no
 flags, and their records carry zero in bits 63:60 of every beat. Releases 1.2
 to 1.4 carry zero in bits 59:56 of the header.
@@ -332,7 +338,8 @@ Software writes the configuration registers, which are staged, and then writes
 ``COMMIT``. The commit copies every staged register into the committed set in
 one fabric-clock cycle and advances the 8-bit sequence number, so that a
 configuration spread over several registers never reaches a tile half written.
-A commit with the restart bit also toggles the committed restart flag.
+A commit with the restart bit also requests a background reload, which
+travels with the next snapshot.
 
 The pixel side holds a snapshot of the committed set. It requests one after
 its own reset and whenever the fabric side signals a commit or a fabric reset,
@@ -364,7 +371,7 @@ until a snapshot taken after the last pixel reset has arrived.
 
 Status returns the same way: the fabric side requests, the pixel side loads its
 status hold register, and the fabric side captures it. The fabric side repeats
-this continuously, so status registers lag the pixel side by about ten
+this continuously, so status registers lag the pixel side by at most 16
 fabric-clock cycles in steady operation, and by up to 300 after a pixel reset
 that cuts a status handshake.
 
