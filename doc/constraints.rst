@@ -117,7 +117,8 @@ file                                                   content
                                                        sourced by both SDC files
 ``sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib``  the SRAM view without the 0.04 ns
                                                        ``max_transition`` of ``addr0``, ``wmask0`` and
-                                                       ``addr1``
+                                                       ``addr1``, the one limit in which the grade
+                                                       loosens the kit
 ``sky130_sram_2kbyte_1rw1r_32x512_8.lef``              the SRAM abstract with ``ANTENNAGATEAREA 0.06`` on
                                                        each of its 59 input pins
 ``clock_trunk.tcl``                                    ``create_ndr`` of the rule ``clock_trunk``
@@ -189,7 +190,9 @@ script stops if a limit of the grade would not be tighter. The SRAM's own limit
 of 0.04 ns on its address and mask pins is met by no cell. The run-time copy of
 its view drops it, so that the flow can repair those nets to the SDC's limit,
 and sign-off holds the same pins to the SDC's limit by their
-``[[timing.macro_pin]]`` entry.
+``[[timing.macro_pin]]`` entry. This is the one limit in which the grade
+loosens the kit, and the kit's figure stands as a miss in the table of
+targets.
 
 Trunk rule
 ----------

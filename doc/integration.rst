@@ -119,7 +119,9 @@ clock        edge   func     shift  target
 ``pix_clk``  north  12.5 ns  40 ns  insertion at most 3.5 ns and skew at most
                                     0.6 ns over every sink, at ss with the aging
                                     derate
-``fab_clk``  south  20 ns    40 ns  no cap, a small tree of its own
+``fab_clk``  south  20 ns    40 ns  no cap, a small tree of its own; while
+                                    ``fab_rst_n`` is high, ``fab_clk`` may stop only
+                                    while ``STATUS[16]`` reads 0
 ===========  =====  =======  =====  ===============================================
 
 The two clocks are asynchronous to each other. Every crossing inside the block
@@ -201,37 +203,32 @@ item                        release 1.5
                             from revision 3 on and the clipped flags from 1 on
 ==========================  =========================================================
 
-The change hangs four spare flops on four pixel-clock leaves and routes those
-leaves again, so the clock figures move a little. Four spare flops join the
-scan chains, so chain order and lengths change, and the chip's scan patterns
-must take release 1.5's chain list. The figures of the layout of the run
-record *Release 1.5*, with sign-off's own parasitics, beside release 1.4's:
+Release 1.6
+-----------
 
-.. figures of the layout of the run record "Release 1.5"
+Release 1.6 carries release 1.5's function, built through the whole flow on
+release 1.2's die, core, macro places, signal pins and supply straps. The
+footprint, the pins and the supply connections are the same, but every cell
+was placed and routed anew, so the clock tree, the scan chains and every
+figure in this document are release 1.6's, and the chip must take its views,
+chain list and patterns. At the ports three rules of *cfe interface* now hold
+that release 1.5 broke, and ``ID`` reads 4:
 
-=================================================================  =================  =================
-figure                                                             release 1.5        release 1.4
-=================================================================  =================  =================
-``pix_clk`` arrival over every sink, ss aged, routed               2.400 to 2.852 ns  2.400 to 2.851 ns
-``pix_clk`` skew over every sink, ss aged, routed                  0.452 ns           0.452 ns
-``pix_clk`` arrival over every sink, tt, routed                    1.282 to 1.530 ns  1.282 to 1.530 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.352 ns           2.351 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.295 ns           1.295 ns
-``pix_clk`` mean register arrival, ff, sign-off                    0.899 ns           0.899 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.266 ns           1.266 ns
-clock slew at the registers, tt, sign-off                          144.0 ps           132.1 ps
-registers on ``pix_clk``                                           8,620              8,616
-=================================================================  =================  =================
-
-The chains of release 1.5 (from its hand-off):
-
-.. include:: integration_tables_1_5.inc
-   :start-after: .. chain-table-start
-   :end-before: .. reference-table-start
-
-Release 1.4's chains hold 1,231 flops each on ``pix_clk`` (1,230 on chain 3)
-and 835 on ``fab_clk``. The used spare flops went into chains 2, 3 and 4 (two
-in chain 4), next to the pixel-clock flops nearest them.
+=============================  =========================================================
+item                           release 1.6
+=============================  =========================================================
+``ev_data``, ``is_tag``        keep their values at the third rising edge after
+                               ``pix_rst_n`` asserts (release 1.5 could load a beat or
+                               tag there that was never offered)
+``COMMIT[1]``                  every restart commit reloads the background once, at
+                               the first tile that uses a set committed with it or
+                               after it (release 1.5 lost the reload for an even
+                               number of restart commits between two tiles)
+``of_ready``                   stays high until beat 511 is taken (release 1.5 could
+                               toggle it while beat 511 was due, against an object
+                               finder that presents beats on alternate cycles)
+``ID[3:0]``                    block revision, 4
+=============================  =========================================================
 
 Constraints
 ===========
@@ -276,7 +273,11 @@ Worst slack in ns, in the sessions that wrote the files:
 The grade
 =========
 
-The long-life grade only tightens the kit. ``grade/grade_setup.tcl`` makes it
+The long-life grade tightens the kit in every limit but one. The kit's
+``max_transition`` of 0.04 ns on the SRAM's ``addr0``, ``addr1`` and
+``wmask0`` pins is met by no cell, so the grade's run-time SRAM view drops it
+and those pins are held to the 0.75 ns data limit instead, which sign-off
+reports as a macro-pin case. ``grade/grade_setup.tcl`` makes the grade
 at build time from the installed kit: it reads the default transition limit
 of each corner's cell library and the SRAM's views under ``$PDK_ROOT/sky130A``,
 and the width and spacing of met3 and met4 from the technology LEF of the
@@ -303,6 +304,8 @@ variation at every corner      early cell delays x 0.95, nets x 1.05 late and 0.
                                SRAM early x 0.90 and late x 1.10 where no aging applies
 transition limits              0.75 ns on data nets, 0.40 ns on clock paths (the kit's
                                libraries allow 1.5 ns)
+SRAM address and mask pins     the kit's 0.04 ns dropped from the run-time view, the
+                               0.75 ns data limit applied instead
 clock trunk rule               non-default rule ``clock_trunk``: met3 and met4 at 0.6 um
                                width and 0.6 um spacing, twice the technology LEF's 0.3 um
 =============================  ============================================================
