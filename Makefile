@@ -29,8 +29,6 @@ $(error no thread count in $(BASE_FINGERPRINT))
 endif
 
 RTL_FILES ?= $(shell python3 -c "import json; print(' '.join(json.load(open('$(DESIGN)'))['files']))")
-# the frozen sources, which the change's target-specific RTL_FILES must not replace
-FROZEN_RTL_FILES := $(RTL_FILES)
 RTL_UNITS = $(basename $(notdir $(filter-out %_pkg.sv %/cfe.sv,$(RTL_FILES))))
 KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_LIB = $(GRADE_DIR)/sky130_sram_2kbyte_1rw1r_32x512_8_TT_1p8V_25C.lib
@@ -201,21 +199,17 @@ scan-shift: $(CHECK_DEF)
 
 # continuous integration
 .PHONY: ci
-# The change's bench and mutants run beside the rest, with their report
-# printed at the end.
 ci:
-	$(MAKE) eco-sources
 	mkdir -p build/signoff
-	$(SIGNOFF) run signoff/cfe_eco.toml --only lock,design,bench,mutants -j $(THREADS) --out build/signoff/ci-change \
-	    > build/signoff/ci-change.log 2>&1 & change=$$!; \
-	status=0; \
-	{ $(SIGNOFF) run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function \
-	  && $(MAKE) xcheck && $(MAKE) ci-flow && $(MAKE) equiv && $(MAKE) check-grade && $(MAKE) def \
-	  && $(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF) && $(MAKE) check-floorplan \
-	  && $(MAKE) eco-window-rows; } || status=1; \
-	wait $$change || status=1; \
-	cat build/signoff/ci-change.log; \
-	exit $$status
+	$(SIGNOFF) run signoff/cfe.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci-function
+	$(MAKE) xcheck
+	$(MAKE) window-rows
+	$(MAKE) ci-flow
+	$(MAKE) equiv
+	$(MAKE) check-grade
+	$(MAKE) def
+	$(SIGNOFF) run signoff/cfe.toml --early $(PLACED_DEF)
+	$(MAKE) check-floorplan
 
 # hand-off views from the routed database, with no stage rebuilt in between
 HANDOFF ?= $(BUILD)/handoff
@@ -474,239 +468,18 @@ base-fingerprint-check:
 # the whole sign-off and the project's own checks on a build from the sources;
 # every check runs, and the target fails if any of them fails
 LAYOUT_CHECKS = check-floorplan clock-report trunk-report trunk-parasitics scan-shift xcheck check-grade
-ECO_CHECKS = CHECK_LAYOUT=$(ECO)/final/cfe.def CHECK_DEF=$(ECO)/final/cfe.def CHECK_DB=$(ECO_RESULTS)/6_final.odb \
-    CHECK_CHAINS=$(ECO)/scan_chains.txt CHECK_SYNTH=$(ECO_NETLIST) CHECK_DESIGN=eco/design.json CHECK_REPORTS=$(ECO_REPORTS) \
-    CHECK_OUT=build/checks/eco CLOCK_SPEF_DIR=$(ECO_SPEF_DIR) TRUNK_SPEF_DIR=$(ECO_SPEF_DIR)
-
-# the change's own checks on its layout, after its sign-off run
-.PHONY: eco-checks
-eco-checks:
-	status=0; \
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
-	done; \
-	exit $$status
 
 .PHONY: signoff
-signoff: gds $(FROZEN_START) eco
+signoff: gds $(FROZEN_START)
 	status=0; \
 	$(SIGNOFF) run signoff/cfe.toml || status=1; \
 	for check in $(LAYOUT_CHECKS); do \
 	    $(MAKE) $$check CHECK_LAYOUT=$(BUILD)/final/cfe.def CLOCK_SPEF_DIR=build/signoff/cfe/parasitics || status=1; \
 	done; \
-	$(SIGNOFF) run signoff/cfe_eco.toml || status=1; \
-	for check in $(LAYOUT_CHECKS) eco-transitions; do \
-	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
-	done; \
 	exit $$status
-
-	for check in $(LAYOUT_CHECKS); do \
-	    $(MAKE) $$check $(ECO_CHECKS) || status=1; \
-	done; \
-	exit $$status
-
-# release 1.5 change: the patches of eco/ applied to copies of the frozen
-# sources, which stay as released
-ECO = build/eco
-ECO_SRC = $(ECO)/src
-ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch eco/tb.patch)
-
-$(ECO)/stamps/src.key: FORCE
-	$(call content_key,$(ECO_PATCHES) $(FROZEN_RTL_FILES) $(wildcard model/*.py tb/*.sv))
-
-$(ECO_SRC)/done: $(ECO)/stamps/src.key
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $$patch; done
-	touch $@
-
-.PHONY: eco-sources
-eco-sources: $(ECO_SRC)/done
-
-# the patched RTL, synthesized as the netlist that equivalence compares with
-ECO_RTL_FILES := $(addprefix $(ECO_SRC)/,$(FROZEN_RTL_FILES))
-ECO_NETLIST = $(ECO)/synth/cfe.v
-
-$(ECO_NETLIST): RTL_FILES = $(ECO_RTL_FILES)
-$(ECO_NETLIST): $(ECO_SRC)/done $(GRADE_DIR)/done $(SDC_FUNC) tools/synth.tcl
-	mkdir -p $(@D) $(ECO)/reports
-	/usr/bin/time -f "synth %e s" -o $(ECO)/reports/synth.time $(SYNTH_ENV) SYNTH_UNITS="" $(SYNTH_RUN) > $(@D)/synth.log 2>&1 \
-	    || { tail -20 $(@D)/synth.log; exit 1; }
-
-.PHONY: eco-synth
-eco-synth: $(ECO_NETLIST)
-
-# The change is made on the rebuilt release 1.4 layout, and only once the
-# rebuild matches the committed fingerprint.
-ECO_RESULTS = $(BUILD)/orfs/results/sky130hd/cfe/eco
-ECO_REPORTS = $(ECO)/reports
-
-$(ECO)/base_fingerprint.ok: $(BUILD)/final/cfe.def $(BASE_FINGERPRINT)
-	mkdir -p $(@D)
-	$(MAKE) --no-print-directory base-fingerprint-check
-	touch $@
-
-# pixel-clock leaves of the base with their room, at ss and tt
-$(ECO)/plan/leaves_%.txt: PNR_ROLE = $$role
-$(ECO)/plan/leaves_%.txt: $(RESULTS)/6_final.odb $(BUILD)/parasitics/%.spef flow/eco_leaves.tcl
-	mkdir -p $(@D)
-	case $* in ss_*) role=slow;; tt_*) role=typical;; *) echo "no role for $*"; exit 1;; esac; \
-	CLOCK_CORNER=$* DB_IN=$(abspath $(RESULTS)/6_final.odb) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(BUILD)/parasitics/$*.spef) \
-	    LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$*.lib $(abspath $(SRAM_LIB))" LEAVES_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_leaves.tcl > $(@D)/leaves_$*.log 2>&1 || { tail -5 $(@D)/leaves_$*.log; exit 1; }
-
-# the change mapped onto spare cells, and its connection edits
-$(ECO)/plan/edits.txt: $(ECO)/base_fingerprint.ok $(ECO)/plan/leaves_ss_100C_1v60.txt $(ECO)/plan/leaves_tt_025C_1v80.txt \
-        flow/eco_plan.py $(BUILD)/final/cfe.def $(SCAN_CHAINS)
-	mkdir -p $(ECO_REPORTS)
-	python3 flow/eco_plan.py --def-in $(BUILD)/final/cfe.def \
-	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef --lef $(SRAM_LEF) \
-	    --leaves-slow $(ECO)/plan/leaves_ss_100C_1v60.txt --leaves-typical $(ECO)/plan/leaves_tt_025C_1v80.txt \
-	    --chains-in $(SCAN_CHAINS) --chains-out $(ECO)/scan_chains.txt --edits-out $@ --report-out $(ECO_REPORTS)/eco_plan.txt \
-	    --layers-out $(ECO)/plan/layers.txt
-
-$(ECO)/change/changed.def: $(ECO)/plan/edits.txt flow/eco_change.tcl
-	mkdir -p $(@D)
-	DB_IN=$(abspath $(RESULTS)/6_final.odb) EDITS_IN=$(abspath $<) NETS_OUT=$(abspath $(@D))/nets.txt DEF_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_change.tcl > $(@D)/change.log 2>&1 || { tail -5 $(@D)/change.log; exit 1; }
-	grep "^eco change" $(@D)/change.log
-
-# the mapping's estimate of every touched pin's transition at ss
-$(ECO)/change/estimate.txt: PNR_ROLE = slow
-$(ECO)/change/estimate.txt: $(ECO)/change/changed.def flow/eco_estimate.tcl
-	TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	    SRAM_LEF=$(abspath $(SRAM_LEF)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__ss_100C_1v60.lib $(abspath $(SRAM_LIB))" \
-	    DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) RC_TCL=$(FLOW_HOME)/platforms/sky130hd/setRC.tcl CORNER=ss_100C_1v60 \
-	    NETS_IN=$(abspath $(@D))/nets.txt ESTIMATE_LIMIT=0.65 ESTIMATE_OUT=$(abspath $@).new \
-	    $(PNR_SCRIPT) flow/eco_estimate.tcl > $(@D)/estimate.log 2>&1 || { tail -5 $(@D)/estimate.log; exit 1; }
-	mv $@.new $@
-	grep "^eco estimate" $(@D)/estimate.log
-
-# the touched nets routed with every other net held, from a copy that no
-# other step rewrites while the router reads it
-$(ECO_RESULTS)/6_final.def: $(ECO)/change/changed.def $(ECO)/change/estimate.txt flow/eco_route.tcl flow/eco_wiring_faults.sh flow/eco_def.py tools/eco_route_hook.tcl
-	mkdir -p $(@D) $(ECO)/route $(ECO_REPORTS)
-	cp $< $(ECO)/route/changed.def
-	cp $(ECO)/change/nets.txt $(ECO)/route/nets.txt
-	cp $(ECO)/plan/layers.txt $(ECO)/route/layers.txt
-	ECO_DEF_IN=$(abspath $(ECO))/route/changed.def ECO_NETS=$(abspath $(ECO))/route/nets.txt ECO_NET_LAYERS=$(abspath $(ECO))/route/layers.txt ECO_WORK_DIR=$(abspath $(ECO))/route/work \
-	    ECO_DEF_OUT=$(abspath $@) ECO_REPORT=$(abspath $(ECO_REPORTS))/eco_route.txt \
-	    ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	    ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
-	    ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
-	    ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
-	    ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) ECO_BASE_DEF=$(abspath $(BUILD)/final/cfe.def) \
-	    $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO)/route/route.log 2>&1 || { tail -5 $(ECO)/route/route.log; rm -f $@; exit 1; }
-	flow/eco_wiring_faults.sh $(ECO)/route/route.log $(ECO)/route/nets.txt || { rm -f $@; exit 1; }
-
-# The routing stage on spoiled inputs, each of which must fail it: the change's
-# list without one spare cluster's tie net, whose pins moved, a clock trunk net
-# added to the list, and a routing log with a dead end on a routed net.
-ECO_ROUTE_CASES = $(ECO)/route_cases
-.PHONY: eco-route-cases
-eco-route-cases: $(ECO)/change/changed.def
-	rm -rf $(ECO_ROUTE_CASES)
-	mkdir -p $(ECO_ROUTE_CASES)
-	cp $(ECO)/change/changed.def $(ECO_ROUTE_CASES)/changed.def
-	tie=$$(grep -m1 '^spare_.*_tie$$' $(ECO)/change/nets.txt); \
-	grep -vx "$$tie" $(ECO)/change/nets.txt > $(ECO_ROUTE_CASES)/tie_dropped.txt; \
-	{ cat $(ECO)/change/nets.txt; echo clknet_0_pix_clk; } > $(ECO_ROUTE_CASES)/trunk_listed.txt; \
-	status=0; \
-	for case in tie_dropped trunk_listed; do \
-	    if ECO_DEF_IN=$(abspath $(ECO_ROUTE_CASES))/changed.def ECO_NETS=$(abspath $(ECO_ROUTE_CASES))/$$case.txt ECO_NET_LAYERS= \
-	        ECO_WORK_DIR=$(abspath $(ECO_ROUTE_CASES))/$$case ECO_DEF_OUT=$(abspath $(ECO_ROUTE_CASES))/$$case.def \
-	        ECO_REPORT=$(abspath $(ECO_ROUTE_CASES))/$$case.txt.report ECO_TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
-	        ECO_LEF_FILES="$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef $(abspath $(SRAM_LEF))" \
-	        ECO_FILL_CONFIG=$(FLOW_HOME)/platforms/sky130hd/fill.json ECO_TRUNK_CLEARANCE=0.60 \
-	        ECO_ANTENNA_LAYERS="met1-met3 met1-met2 met2-met4 met2-met3" ECO_THREADS=$(BASE_THREADS) \
-	        ECO_ROUTE_HOOK_TCL=$(abspath tools/eco_route_hook.tcl) ECO_BASE_DEF=$(abspath $(BUILD)/final/cfe.def) \
-	        $(PNR_SCRIPT) flow/eco_route.tcl > $(ECO_ROUTE_CASES)/$$case.log 2>&1; then \
-	        echo "eco route case $$case: the stage passed a spoiled input"; status=1; \
-	    else \
-	        echo "eco route case $$case: failed as it must: $$(grep -m1 '^Error' $(ECO_ROUTE_CASES)/$$case.log)"; \
-	    fi; \
-	done; \
-	if flow/eco_wiring_faults.sh tests/cases/eco_route/faults.log $(ECO)/change/nets.txt; then \
-	    echo "eco route case faults.log: a dead end on a routed net passed"; status=1; \
-	else echo "eco route case faults.log: failed as it must"; fi; \
-	exit $$status
-
-# views of the changed layout: the database, the DEF and the merged GDS
-TECH_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
-SC_LEF = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
-$(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/6_final.def flow/eco_database.tcl
-	TECH_LEF=$(TECH_LEF) SC_LEF=$(SC_LEF) SRAM_LEF=$(abspath $(SRAM_LEF)) DEF_IN=$(abspath $<) DB_OUT=$(abspath $@) \
-	    $(PNR_SCRIPT) flow/eco_database.tcl > $(ECO)/route/database.log 2>&1 || { tail -5 $(ECO)/route/database.log; exit 1; }
-
-$(ECO_RESULTS)/6_1_merged.gds: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(ECO)/logs
-	$(ORFS_RUN) do-gds-merged RESULTS_DIR=$(abspath $(ECO_RESULTS)) LOG_DIR=$(abspath $(ECO))/logs GDS_MERGED_FILE=$(abspath $@) \
-	    > $(ECO)/logs/gds.log 2>&1 || { tail -5 $(ECO)/logs/gds.log; exit 1; }
-
-$(ECO)/final/cfe.def: $(ECO_RESULTS)/6_final.def
-	mkdir -p $(@D)
-	cp $< $@
-
-$(ECO)/final/cfe.gds: $(ECO_RESULTS)/6_1_merged.gds flow/gds_finish.py
-	mkdir -p $(@D)
-	python3 flow/gds_finish.py $< $(ECO_RESULTS)/6_final.def $@
-
-# the change's own bound on rerouted nets: the listed nets and the fill
-.PHONY: eco
-eco: $(ECO_NETLIST) $(ECO)/final/cfe.def $(ECO)/final/cfe.gds $(ECO_RESULTS)/6_final.odb
-	listed=$$(grep -vc "^#" $(ECO)/change/nets.txt); \
-	bound=$$(sed -n '/figure = "nets_rerouted"/{n;s/^max = //p}' signoff/cfe_eco.toml); \
-	if [ "$$bound" != "$$((listed + 1))" ]; then \
-	    echo "eco: signoff/cfe_eco.toml bounds nets_rerouted at $$bound, but the change lists $$listed nets and the fill"; exit 1; fi
 
 # the four windows' P4 rows and columns, which the shared border decode
-# relies on, compared in every run of the change's bench
-.PHONY: eco-window-rows
-eco-window-rows: $(ECO_SRC)/done
-	SIM_RUN="$(SIM_RUN)" ECO_SRC=$(ECO_SRC) WINDOW_ROWS_DIR=build/checks/window_rows scripts/window_rows.sh
-
-# hand-off views of release 1.5 from the changed database, and their read-back
-.PHONY: eco-handoff eco-handoff-check
-eco-handoff:
-	$(MAKE) --no-print-directory handoff HANDOFF=$(ECO)/handoff HANDOFF_DB=$(ECO_RESULTS)/6_final.odb HANDOFF_GDS=$(ECO)/final/cfe.gds \
-	    HANDOFF_DEF=$(ECO)/final/cfe.def HANDOFF_CHAINS=$(ECO)/scan_chains.txt HANDOFF_REPORTS=$(ECO_REPORTS)
-
-eco-handoff-check:
-	$(MAKE) --no-print-directory handoff-check HANDOFF=$(ECO)/handoff
-
-# the integration notes' tables of release 1.5, from its hand-off
-.PHONY: eco-integration-tables
-eco-integration-tables:
-	test -s $(ECO)/handoff/clock_insertion.txt || { echo "integration tables: run make eco-handoff first"; exit 1; }
-	tclsh scripts/integration_tables.tcl $(ECO)/handoff doc/integration_tables_1_5.inc
-
-# every touched pin's transition on the changed layout at ss and tt, with the
-# parasitics of the change's sign-off run; the limit is the grade's
-ECO_SPEF_DIR ?= build/signoff/cfe-eco/parasitics
-.PHONY: eco-transitions
-eco-transitions: PNR_ROLE = $$role
-eco-transitions: $(ECO)/final/cfe.def
-	mkdir -p $(ECO_REPORTS)
-	status=0; \
-	for corner in ss_100C_1v60 tt_025C_1v80; do \
-	    case $$corner in ss_*) role=slow;; tt_*) role=typical;; esac; \
-	    test -s $(ECO_SPEF_DIR)/$$corner.spef || { echo "eco transitions: no $(ECO_SPEF_DIR)/$$corner.spef"; status=1; continue; }; \
-	    TECH_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef SC_LEF=$(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
-	        SRAM_LEF=$(abspath $(SRAM_LEF)) LIB_FILES="$(KIT_LIB_DIR)/sky130_fd_sc_hd__$$corner.lib $(abspath $(SRAM_LIB))" \
-	        DEF_IN=$(abspath $<) SDC_IN=$(abspath $(SDC_FUNC)) SPEF_IN=$(abspath $(ECO_SPEF_DIR))/$$corner.spef CORNER=$$corner \
-	        NETS_IN=$(abspath $(ECO))/change/nets.txt ESTIMATE_LIMIT=0.75 ESTIMATE_OUT=$(abspath $(ECO_REPORTS))/transitions_$$corner.txt \
-	        $(PNR_SCRIPT) flow/eco_estimate.tcl > $(ECO_REPORTS)/transitions_$$corner.log 2>&1 || status=1; \
-	    grep "^eco estimate" $(ECO_REPORTS)/transitions_$$corner.log || { tail -3 $(ECO_REPORTS)/transitions_$$corner.log; status=1; }; \
-	done; \
-	exit $$status
-
-# the release 1.5 change over the layout: used spare cells and the new nets' wires
-.PHONY: eco-picture
-eco-picture: $(ECO)/final/cfe.def
-	mkdir -p $(ECO)/picture
-	grep "^eco_" $(ECO)/change/nets.txt > $(ECO)/picture/nets.txt
-	python3 flow/eco_def.py shapes --def-in $< --nets $(ECO)/picture/nets.txt \
-	    --lef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef --tcl-out $(ECO)/picture/shapes.tcl
-	IMAGE_RESOLUTION=2.0 IMAGE_MARGIN=6 IMAGE_WIRE=1.5 DEF_IN=$(abspath $<) IMAGE_OUT=$(abspath doc/change_layout.png) \
-	    SHAPES_TCL=$(abspath $(ECO))/picture/shapes.tcl SRAM_LEF=$(abspath $(SRAM_LEF)) $(OPENROAD_SCRIPT) flow/eco_image.tcl
+# relies on, compared in every run of the bench
+.PHONY: window-rows
+window-rows:
+	SIM_RUN="$(SIM_RUN)" WINDOW_ROWS_DIR=build/checks/window_rows scripts/window_rows.sh

@@ -473,9 +473,11 @@ then the pins, then points every 10 um along every third row, each time
 taking the centre that covers the most points still bare, and drops any
 cluster that the others make redundant. It then takes clusters out one at a
 time where moving a single neighbour covers what the two left bare. The plan
-keeps 5 um under each reach for the legalizer's moves and the clusters' own
-offsets, and the rows' reach also loses half the diagonal between their
-sample points. The plan is written to ``build/cfe/reports/spare_plan.txt``.
+keeps 5 um under the pin and row reaches for the clusters' own offsets and
+15 um under the register reach, because repair and detailed placement move
+registers after the plan (up to 16.2 um in release 1.6's first build, which
+left one register 154.7 um from its cluster with 5 um). The rows' reach also
+loses half the diagonal between their sample points. The plan is written to ``build/cfe/reports/spare_plan.txt``.
 
 Each cluster is placed in three adjacent rows, in each row's own
 orientation, at the free sites nearest its planned centre: the flop, the
@@ -527,140 +529,14 @@ leaf net of its clock. Antennas on the new nets are repaired only with the
 cluster's diodes and by moving wire to another layer, since a diode inserted
 by the router would be a change of the base layers.
 
-Mapping a change
-~~~~~~~~~~~~~~~~
-
-Release 1.5 is the change that the head carries. ``make eco`` rebuilds
-release 1.4 at the fingerprint's thread count, stops unless its base layers
-equal ``release/base_fingerprint.txt``, and then runs five steps on the
-routed database. ``flow/eco_leaves.tcl`` lists every pixel-clock leaf with
-its worst sink transition and latency at ss and tt on the released layout's
-parasitics, and the clock gate behind it. ``flow/eco_plan.py`` maps the
-patch onto spare cells and writes the connection edits, the new scan chains
-and a report (``build/eco/reports/eco_plan.txt``). ``flow/eco_change.tcl``
-applies the edits, checks that every changed net keeps one driver and that
-no instance was added or removed, and lists the nets it touched.
-``flow/eco_estimate.tcl`` times every pin of those nets at ss on wires
-estimated from the placement and fails over 0.65 ns, which leaves room under
-the 0.75 ns limit for sign-off's extraction. The routing stage follows.
-
-The patch's logic is written in ``flow/eco_plan.py`` as two-input
-functions and registers, found by query in the released netlist: registers
-by name, and a few nets by their function. The script evaluates the cells
-within three levels of the named registers and takes a net only when its
-truth table is the one it needs: the co-occurrence unit's "row not 0" and
-"column not 0" terms of window 3, the accumulators' masked-pixel and
-first-pixel decodes (or a buffered copy with a drive of 2 or more), the
-record unit's beat-0 decode and the AHB-Lite read enable. The beat data of
-``ev_data_q[56 + c]`` is found by structure: an ``o21ai`` load whose hold
-term takes the register's output, fed by an ``a221oi`` (through a buffer)
-whose last input carries the other beats' terms. Each function goes to a
-spare kind that gives it with its unused inputs on the cluster's tie:
-
-========  ==============================================================
-function  spare kinds
-========  ==============================================================
-nand      ``nand2``
-nor       ``nor2``, ``a21oi`` (``A1`` and ``A2`` joined)
-and       ``and2``, ``mux2`` (``A0`` low, ``S`` and ``A1`` as inputs)
-and-not   ``mux2`` (``A1`` low, ``A0`` and ``S`` as inputs)
-or        ``or2``, ``mux2`` (``A1`` and ``S`` joined)
-buffer    ``buf4``, ``buf``, ``and2`` or ``or2`` with both inputs joined,
-          ``mux2`` (``S`` low)
-inverter  ``inv``, ``nand2`` or ``nor2`` with both inputs joined
-========  ==============================================================
-
-Gates that work together go to one cluster, the nearest to their inputs
-whose free cells take them all: the ``ID`` logic beside the AHB-Lite
-registers, the row and the column half of the border decode, each channel's
-update with its flop, and two channels' beat-0 joins. A channel's cluster
-must also have a leaf within 40 um of its flop with at most 125 ps at tt,
-0.36 ns at ss and a latency at least 0.04 ns below the latest sink; the
-``edge_q`` flops take ungated leaves only, as the RTL patch writes them.
-Each flop drives its own cluster and a buffer beside it. Every change net is
-then held to what its driver can drive at ss, taken as the spanning tree
-over its loads: 650 um for a ``buf4``, 450 um for an ``and2``, ``or2``,
-``mux2`` or ``inv``, 350 um for a ``buf``, 250 um for a ``nand2`` and 100
-to 130 um for a ``nor2``, ``a21oi`` or ``xor2``, scaled from release 1.3's
-measurements. A net over its budget is split in two over every choice of
-its loads, with a repeater at one of the free buffers nearest the far part
-(a ``buf4`` preferred, the driver's own cluster included), and the split
-that keeps both budgets with the least wire wins. A tap more than 60 um
-from a released net goes through a buffer within 60 um of that net where
-one is free. Nets whose farthest load is over 400 um away are routed on
-met3 and met4.
-
-Used spare flops are stitched between the two neighbours of a pixel-clock
-chain nearest them, with the scan enable of the first, and the new chain
-list is written for the scan shift check. A net that no repeater can reach
-is named in the report. The figures of release 1.5's mapping are in the run
-record *Release 1.5*.
-
-.. figure:: change_layout.png
-
-   Release 1.5's change: the used spare cells (marked 6 um beyond their
-   cells) and the wires of the change's new nets. ``make eco-picture``
-   draws it from the changed DEF.
-
-Routing a change
-~~~~~~~~~~~~~~~~
-
-``flow/eco_route.tcl`` routes the nets that the change touched and nothing
-else. Every other net keeps its wiring exactly, the clock trunk included,
-and the supply nets keep theirs with all of met5 and via4. The stage runs in
-the layout tool like the other flow scripts and takes its inputs from the
-environment.
-
-================================  ==============================================
-Variable                          Meaning
-================================  ==============================================
-``ECO_DEF_IN``                    DEF of the changed layout
-``ECO_NETS``                      the touched nets, one per line
-``ECO_NET_LAYERS``                nets held to a layer range
-``ECO_BASE_DEF``                  the released layout, for its own wiring faults
-``ECO_TECH_LEF``                  technology LEF
-``ECO_LEF_FILES``                 cell and SRAM LEFs (the grade's SRAM copy,
-                                  which has antenna values)
-``ECO_FILL_CONFIG``               the platform's fill rules (``fill.json``)
-``ECO_TRUNK_CLEARANCE``           0.60 um, the trunk's clearance on met3 and met4
-``ECO_ANTENNA_LAYERS``            layer ranges for antenna repair, in order
-``ECO_THREADS``                   thread count of the routers, 4
-``ECO_ROUTE_HOOK_TCL``            the layout tool's own commands
-``ECO_WORK_DIR``                  folder of the session's DEFs and reports
-``ECO_DEF_OUT``, ``ECO_REPORT``   the changed DEF and the stage's report
-================================  ==============================================
-
-The detailed router moves wires that are already in the design, whatever
-their wire type, so the stage routes in a session of its own, read from
-DEF, in which every net but the listed ones is a special net with exactly
-the same shapes. ``flow/eco_def.py`` writes that DEF, leaves the metal fill
-out of it and strips the listed nets' old wiring. The session stands the
-trunk stage's bands beside every met3 and met4 shape of each trunk net, and
-routes the listed nets on met1 to met4. A net that breaks an antenna rule is
-routed again on met1 to met3, met1 to met2, met2 to met4 and met2 to met3 in
-turn. A listed trunk net stops the stage.
-
-Only the listed nets' wiring is copied back into the input DEF. The fill
-comes back too, less the shapes within the fill's 3 um keep-away from a new
-wire or via on the same layer. The stage then reads its output back and
-fails on a design rule violation of a routed net with the bands in place,
-on any violation without them, on an antenna violation of a routed net, on
-a new met3 or met4 shape closer than 0.60 um to the trunk, on any difference
-from the input outside the listed nets and the removed fill, and on more
-opens and dead ends by metal than the released layout has. Release 1.4's
-layout has 12 dead ends of its own, on the clock nets
-``clknet_6_18__f_pix_clk``, ``clknet_6_29__f_pix_clk`` and
-``clknet_leaf_20_pix_clk`` near the north and south edges of the core, which
-sign-off's routing check passes and which the change leaves as released.
-``flow/eco_wiring_faults.sh`` fails the make step on any fault that names a
-routed net. With the thread count fixed the output repeats byte for byte.
-
-``make eco-route-cases`` runs the stage on spoiled inputs, and each must
-fail it: the change's list without one spare cluster's tie net, whose pins
-moved (the router finds those pins shut in by the tie net's held wiring),
-the list with the trunk net ``clknet_0_pix_clk`` added, and the fault filter
-on ``tests/cases/eco_route/faults.log``, which holds a dead end on a routed
-net.
+Release 1.5 was such a change, on release 1.4's routed layout. Its patches
+(``eco/``), its mapping onto spare cells (``flow/eco_plan.py``), its edit,
+estimate and routing stages (``flow/eco_*.tcl``, ``flow/eco_def.py``,
+``flow/eco_wiring_faults.sh``) and its sign-off configuration
+(``signoff/cfe_eco.toml``) stay in the tree for a later change, but they are
+written for release 1.4's netlist and layout, so they run only at commit
+9be67f7 (``make eco`` there), whose documents describe them. Release 1.6 is
+built through the whole flow and uses none of them.
 
 Checks
 ------

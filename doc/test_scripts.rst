@@ -22,37 +22,9 @@ placed DEF, the final DEF and database, the chain list, the synthesized
 netlist and the design file), by default the files of the build under
 ``build/cfe``, so that a later change can point them at its own layout.
 
-The same checks run on the layout of the release 1.5 change. ``make
-eco-checks`` (and the second half of ``make signoff``) sets the variables
-below to the change's files, and the checks write their results under
-``build/eco/reports`` and ``build/checks/eco``.
-
-==================  ================================  ==========================================
-variable            release 1.4 (default)             release 1.5 change
-==================  ================================  ==========================================
-``CHECK_LAYOUT``    ``build/cfe/cfe_placed.def``      ``build/eco/final/cfe.def``
-``CHECK_DEF``       ``build/cfe/final/cfe.def``       ``build/eco/final/cfe.def``
-``CHECK_DB``        the final database of the flow    the database of the changed DEF
-``CHECK_CHAINS``    ``build/cfe/scan_chains.txt``     ``build/eco/scan_chains.txt``
-``CHECK_SYNTH``     ``build/cfe/synth/cfe.v``         ``build/eco/synth/cfe.v`` (patched RTL)
-``CHECK_DESIGN``    ``design.json``                   ``eco/design.json`` (patched RTL files)
-``CLOCK_SPEF_DIR``  ``build/signoff/cfe/parasitics``  ``build/signoff/cfe-eco/parasitics``
-==================  ================================  ==========================================
-
-On a changed layout the floorplan check counts the spare cells in use (a
-spare with an input off its tie or a connected output) and holds the unused
-ones to the rules of an untouched cluster.
-
-Three checks belong to the change alone. ``make eco-transitions`` times every
-pin of the nets that the change touches at ss and tt on sign-off's
-parasitics of the changed layout and fails over the 0.75 ns limit, and the
-change's own estimate (``flow/eco_estimate.tcl``, a step of ``make eco``)
-does the same before routing on placement-estimated wires with a bound of
-0.65 ns. ``make eco`` also fails when the bound on rerouted nets in
-``signoff/cfe_eco.toml`` is not the number of nets that the change lists
-plus one for the fill (seen failing with the bound one too high), and ``make
-eco-route-cases`` runs the routing stage on three spoiled inputs, each of
-which must fail it (see the floorplan document, *Routing a change*).
+Release 1.5's metal-only change ran the same checks on its own layout
+through ``make eco-checks``, with three checks of its own. Those targets stand
+at commit 9be67f7 and are not part of release 1.6's make.
 
 The first two run their check and then the broken input, and exit non-zero
 when the check misses or when the broken input is not caught. Both use the

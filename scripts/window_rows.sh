@@ -1,8 +1,8 @@
 #!/bin/bash
-# The patched bench with the window-rows checker bound into cfe, in the
-# four-state simulator, for every run of the change's bench (or those in
-# WINDOW_ROWS_RUNS, separated by ';'), then once on a copy of the RTL whose
-# window 1 takes a wrong column, which the checker must stop.
+# The bench with the window-rows checker bound into cfe, in the four-state
+# simulator, for every run of the bench (or those in WINDOW_ROWS_RUNS,
+# separated by ';'), then once on a copy of the RTL whose window 1 takes a
+# wrong column, which the checker must stop.
 set -euo pipefail
 cd "$(dirname "$0")/.."
 
@@ -10,10 +10,9 @@ if [ -z "${SIM_RUN:-}" ]; then
   echo "window rows: SIM_RUN is not set; make passes the four-state simulator from tools/tools.mk" >&2
   exit 1
 fi
-src=${ECO_SRC:-build/eco/src}
 out=${WINDOW_ROWS_DIR:-build/checks/window_rows}
 kit=$PDK_ROOT/sky130A/libs.ref
-test -s "$src/tb/cfe_window_rows.sv" || { echo "window rows: no $src/tb/cfe_window_rows.sv" >&2; exit 1; }
+test -s tb/cfe_window_rows.sv || { echo "window rows: no tb/cfe_window_rows.sv" >&2; exit 1; }
 rm -rf "$out"
 mkdir -p "$out"
 
@@ -25,16 +24,15 @@ files() {
   echo "$kit/sky130_fd_sc_hd/verilog/primitives.v"
   echo "-v $kit/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v"
   echo "$kit/sky130_sram_macros/verilog/sky130_sram_2kbyte_1rw1r_32x512_8.v"
-  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' eco/design.json \
-    | sed "s#^build/eco/src/rtl/#$rtl_dir/#"
-  echo "$src/tb/cfe_tb_pkg.sv"
-  echo "$src/tb/cfe_tb.sv"
-  echo "$src/tb/cfe_window_rows.sv"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json \
+    | sed "s#^rtl/#$rtl_dir/#"
+  python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json
+  echo "tb/cfe_window_rows.sv"
 }
 
 failures=0
-files "$src/rtl" > "$out/good.f"
-default_runs=$(python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' eco/design.json)
+files rtl > "$out/good.f"
+default_runs=$(python3 -c 'import json, sys; print(";".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' design.json)
 IFS=';' read -r -a runs <<< "${WINDOW_ROWS_RUNS:-$default_runs}"
 index=0
 for run in "${runs[@]}"; do
@@ -53,7 +51,7 @@ done
 
 # the bad copy: window 1 takes column bit 0 inverted in row 7
 mkdir -p "$out/bad"
-cp -r "$src/rtl" "$out/bad/rtl"
+cp -r rtl "$out/bad/rtl"
 sed -i 's/^    result_col_q <= col_p3_q;$/    result_col_q <= col_p3_q ^ {4'"'"'d0, row_p3_q == 5'"'"'d7 \&\& window_id == 1};/' "$out/bad/rtl/cfe_window.sv"
 if ! grep -q "window_id == 1" "$out/bad/rtl/cfe_window.sv"; then
   echo "window rows: the bad copy's edit did not apply"; exit 1
