@@ -60,14 +60,14 @@
       "+test=stalls +seed=2",
       "+test=config +seed=3",
       "+test=resets +seed=4 +fab_ps=20011",
-      "+test=malformed +seed=6",
+      "+test=malformed,cadence +seed=6",
       "+test=ahb +seed=7",
       "+test=texture +seed=8",
-      "+test=threshold +seed=9",
+      "+test=threshold,restart +seed=9",
       "+test=random +seed=11",
       "+test=random +seed=12 +fab_ps=19987 +fab_phase_ps=11300",
-      "+test=clipped +seed=13",
-      "+test=clipped_resets +seed=14"
+      "+test=flags +seed=13",
+      "+test=flag_resets,reset_take +seed=14"
     ]
   },
   "spec": "doc/specification.rst",

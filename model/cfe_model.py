@@ -2,7 +2,7 @@
 """Reference model of cfe at the level of tiles, commits and records."""
 
 import sys
-from dataclasses import dataclass, field
+from dataclasses import dataclass, field, replace
 from pathlib import Path
 
 CHANNELS = 4
@@ -11,7 +11,7 @@ BEATS = 512
 RECORD_BEATS = 13
 MASK32 = 0xFFFFFFFF
 FULL_SCALE = 4095
-REVISION = 2
+REVISION = 4
 
 # homogeneity weights round(256 / (1 + d))
 WEIGHTS = [256, 128, 85, 64, 51, 43, 37, 32, 28, 26]
@@ -134,18 +134,26 @@ class Config:
 
 
 class Registers:
-    """Fabric side: staged registers, committed set and sequence number."""
+    """Fabric side: staged registers, committed set, sequence number and restart request."""
 
     def __init__(self, levels):
         self.levels = levels
         self.reset()
 
     def reset(self):
+        """Fabric reset. A restart request that the hold register has not taken is lost with the set."""
         self.staged = dict(DEFAULTS)
         self.seq = 0
-        self.restart = 0
+        self.restart_request = False
         self.committed = Config.from_registers(self.staged, 0, 0)
         self.pending = True
+
+    def load_hold(self):
+        """The word that the hold register takes for the pixel side, with the restart request."""
+        word = replace(self.committed, restart=int(self.restart_request))
+        self.restart_request = False
+        self.pending = False
+        return word
 
     def write(self, address, data, size=2):
         """Returns True for OKAY, False for ERROR."""
@@ -159,8 +167,8 @@ class Registers:
         elif word == COMMIT and lanes & 1 and data & 1:
             self.seq = (self.seq + 1) & 0xFF
             if data & 2:
-                self.restart ^= 1
-            self.committed = Config.from_registers(self.staged, self.seq, self.restart)
+                self.restart_request = True
+            self.committed = Config.from_registers(self.staged, self.seq, 0)
             self.pending = True
         return True
 
@@ -239,6 +247,7 @@ def tile_result(tile, config, background, levels):
                  for r in range(SIDE)]
 
         clipped = int(any(p == FULL_SCALE for row in pixels for p in row))
+        edge = int(any(dilated[r][x] for r, x in border))
 
         area = intensity = squares = peak = spots = 0
         for r in range(SIDE):
@@ -268,7 +277,7 @@ def tile_result(tile, config, background, levels):
         result["channels"].append(dict(
             threshold=limit, raw=raw, dilated=dilated, area=area, intensity=intensity, squares=squares,
             peak=peak, spots=spots, pairs=pairs, contrast=contrast, energy=energy, homogeneity=homogeneity,
-            bins=bins, clipped=clipped))
+            bins=bins, clipped=clipped, edge=edge))
     return result
 
 
@@ -277,6 +286,7 @@ def record_beats(tag, seq, levels, index, result):
     beats = [(tag & 0xFFFF) | ((seq & 0xFF) << 16) | ((levels & 0xF) << 24) | ((index & 0xFFFF) << 28)]
     for c, ch in enumerate(result["channels"]):
         beats[0] |= ch["clipped"] << (60 + c)
+        beats[0] |= ch["edge"] << (56 + c)
     for ch in result["channels"]:
         beats.append(ch["area"] | (ch["intensity"] << 11) | (ch["spots"] << 33) | (ch["peak"] << 43))
         beats.append(ch["squares"] | (ch["pairs"] << 34))
@@ -305,16 +315,17 @@ class PixelSide:
 
     def reset(self):
         self.snapshot = None
+        self.restart_request = False
         self.background = Background()
         self.loaded = False
-        self.last_restart = None
         self.open = None
         self.tiles = self.records = self.drops = 0
         self.output = []
 
     def take_snapshot(self, registers):
-        self.snapshot = registers.committed
-        registers.pending = False
+        """A restart request stays with the snapshots until a tile's copy takes it."""
+        self.snapshot = registers.load_hold()
+        self.restart_request = self.restart_request or bool(self.snapshot.restart)
 
     def beat(self, word, first=False, last=False, tag=0):
         """One beat taken by ingest. Returns the output of a tile that completes, else None."""
@@ -323,12 +334,12 @@ class PixelSide:
         if first:
             if self.open is not None:
                 self.drops += 1
-            copy = self.snapshot
-            if not self.loaded or copy.restart != self.last_restart:
+            copy = replace(self.snapshot, restart=int(self.restart_request))
+            self.restart_request = False
+            if not self.loaded or copy.restart:
                 self.background.mean = list(copy.init_mean)
                 self.background.dev = list(copy.init_dev)
                 self.loaded = True
-            self.last_restart = copy.restart
             self.open = dict(tag=tag, config=copy, beats=[])
         if self.open is None:
             return None

@@ -141,11 +141,12 @@ module cfe_tb;
   // errors and random numbers
 
   int       errors = 0;
+  int       errors_shown = 40;
   bit [31:0] random_state = 32'h1234_5678;
 
   function automatic void fail(string message);
     errors += 1;
-    if (errors <= 40)
+    if (errors <= errors_shown)
       $display("%0t ns ERROR %s", $realtime, message);
   endfunction
 
@@ -164,20 +165,43 @@ module cfe_tb;
 
   bit [31:0] staged [16];
   int        committed_seq;
-  bit        committed_restart;
   config_t   committed;
   config_t   history [$];
   realtime   history_time [$];
+  bit        history_lost [$];
+  int        delivered = -1;
   realtime   last_fab_reset = -1.0e9;
+  realtime   reset_before = -1.0e9;
+
+  // A fabric reset discards a restart request that has not reached the hold register. Before the next
+  // fabric edge after its commit none can have, and once a snapshot of it was seen or it has settled it
+  // has reached the pixel side. In between the outcome depends on the crossing, which the bench does not
+  // model, so a test must keep restart commits out of that interval.
+  function automatic void discard_restarts();
+    realtime age;
+    for (int i = delivered + 1; i < history.size(); i++) begin
+      age = $realtime - history_time[i];
+      if (!history[i].restart || history_lost[i] || age >= settle_of(history_time[i], reset_before))
+        continue;
+      if (age < fab_ps / 1000.0 - 1.0)
+        history_lost[i] = 1;
+      else
+        fail($sformatf("fabric reset %0.1f ns after the restart commit of sequence %0d, which may or may not have reached the hold register",
+                       age, history[i].seq));
+    end
+  endfunction
 
   function automatic void mirror_reset();
+    if (history.size() > 0)
+      discard_restarts();
     for (int i = 0; i < 16; i++)
       staged[i] = register_default(12'(4 * i));
     committed_seq = 0;
-    committed_restart = 0;
     committed = make_config(staged, 0, 0);
     history.push_back(committed);
     history_time.push_back($realtime);
+    history_lost.push_back(0);
+    reset_before = last_fab_reset;
   endfunction
 
   function automatic bit [31:0] lanes_of(bit [11:0] address, bit [2:0] size);
@@ -201,11 +225,10 @@ module cfe_tb;
       staged[word >> 2] = ((staged[word >> 2] & ~lanes) | (data & lanes)) & register_fields(word);
     end else if (word == COMMIT && lanes[0] && data[0]) begin
       committed_seq = (committed_seq + 1) % 256;
-      if (data[1])
-        committed_restart = !committed_restart;
-      committed = make_config(staged, committed_seq, committed_restart);
+      committed = make_config(staged, committed_seq, data[1]);
       history.push_back(committed);
       history_time.push_back($realtime);
+      history_lost.push_back(0);
     end
   endfunction
 
@@ -219,15 +242,16 @@ module cfe_tb;
 
   // The settle time bounds how long a committed set may take to reach the pixel side. Near a fabric
   // reset it allows for the pixel side abandoning an unanswered request after 256 cycles.
-  function automatic realtime settle_of(realtime at);
+  function automatic realtime settle_of(realtime at, realtime reset_at = last_fab_reset);
     realtime settle;
     settle = 1500.0;
-    if (at < last_fab_reset + 8000.0)
-      settle = last_fab_reset + 8000.0 - at;
+    if (at < reset_at + 8000.0)
+      settle = reset_at + 8000.0 - at;
     return settle;
   endfunction
 
-  function automatic bit find_config(bit [7:0] seq, realtime at, output config_t cfg);
+  // Gives the index in the history of the set that a tile's copy holds, or -1.
+  function automatic int find_config(bit [7:0] seq, realtime at, output config_t cfg);
     int chosen;
     int settled;
     chosen = -1;
@@ -243,13 +267,25 @@ module cfe_tb;
     if (chosen < 0) begin
       fail($sformatf("record carries sequence %0d, which no commit before its of_first (%0t ns) gave", seq, at));
       cfg = committed;
-      return 0;
+      return -1;
     end
     if (chosen < settled)
       fail($sformatf("tile at %0t ns uses sequence %0d although sequence %0d was committed at %0t ns",
                      at, seq, history[settled].seq, history_time[settled]));
     cfg = history[chosen];
-    return 1;
+    return chosen;
+  endfunction
+
+  // Every restart commit reloads the background at the first tile start whose copy holds that commit or
+  // a later one, so a tile reloads when a restart commit lies after the newest set that an earlier tile
+  // started with and up to its own. served is that newest set.
+  int        served = -1;
+
+  function automatic bit restart_due(int chosen);
+    for (int i = served + 1; i <= chosen; i++)
+      if (history[i].restart && !history_lost[i])
+        return 1;
+    return 0;
   endfunction
 
   // samples taken half a cycle before each rising edge
@@ -304,8 +340,7 @@ module cfe_tb;
   // of_ready one edge later. of_ready is therefore low at the first 26 edges after the release.
   localparam int READY_QUIET_EDGES = 26;
 
-  // Once the threshold of a tile is formed, of_ready stays high until beat 510 is taken. It may then
-  // fall while the last beat is awaited, because the count of beats received includes the ready.
+  // once the threshold of a tile is formed, of_ready stays high until beat 511 is taken
   localparam int READY_HELD_FROM = 16;
   int       ready_quiet_edges = READY_QUIET_EDGES;
 
@@ -335,6 +370,17 @@ module cfe_tb;
   bit       gap_loaded = 0;
   int       of_offered = 0;
 
+  // With a cadence the object finder can present a beat only in the cycles that end at an edge whose
+  // number modulo the cadence is the phase, and presents one there when of_ready is high.
+  int       cadence = 0;
+  int       cadence_phase = 0;
+
+  function automatic bit may_present();
+    if (cadence == 0)
+      return 1;
+    return (pix_edges + 1) % cadence == cadence_phase && of_ready === 1'b1;
+  endfunction
+
   initial begin
     forever begin
       @(posedge pix_clk);
@@ -347,7 +393,7 @@ module cfe_tb;
         gap_left = of_queue[0].gap;
         gap_loaded = 1;
       end
-      if (of_queue.size() > 0 && gap_left == 0) begin
+      if (of_queue.size() > 0 && gap_left == 0 && may_present()) begin
         of_valid = 1;
         of_data = of_queue[0].data;
         of_first = of_queue[0].first;
@@ -401,14 +447,18 @@ module cfe_tb;
   Tile      open_tile;
   int       open_beats = 0;
   bit       tile_open = 0;
+  bit       ready_reported = 0;
   int       tiles_accepted = 0;
   int       tiles_dropped = 0;
+  int       landed_total = 0;
+  longint   landed_edge = 0;
   realtime  first_times [$];
 
   function automatic void take_beat();
     if (s_of_first) begin
       if (tile_open)
         tiles_dropped += 1;
+      ready_reported = 0;
       open_tile = new;
       open_tile.tag = s_of_tag;
       open_tile.first_time = $realtime;
@@ -426,6 +476,8 @@ module cfe_tb;
       tiles_dropped += 1;
       tile_open = 0;
     end else if (open_beats == BEATS) begin
+      landed_total += 1;
+      landed_edge = pix_edges;
       accepted.push_back(open_tile);
       if (verbose)
         $display("%0t ns tile %h landed", $realtime, open_tile.tag);
@@ -486,6 +538,7 @@ module cfe_tb;
   // its state from before the pulse and lets the next record index tell which happened.
   bit       index_lenient = 0;
   Background saved_background = new;
+  int       saved_served;
   int       saved_started;
   int       saved_done;
   int       saved_accepted;
@@ -503,6 +556,7 @@ module cfe_tb;
   // The workload vectors hold release 1.2 records, so the header flags of the workload tiles are typed
   // here from the Python model.
   localparam bit [3:0] WORKLOAD_FLAGS [10] = '{4'h0, 4'h0, 4'h1, 4'h0, 4'h0, 4'h0, 4'hE, 4'h0, 4'h0, 4'h0};
+  localparam bit [3:0] WORKLOAD_EDGES [10] = '{4'hF, 4'hE, 4'hF, 4'hF, 4'h0, 4'h0, 4'h0, 4'h2, 4'hF, 4'h0};
 
   typedef struct {
     bit [15:0] tag;
@@ -515,6 +569,42 @@ module cfe_tb;
 
   clip_t    clip_expect [$];
   int       clip_checked = 0;
+
+  typedef struct {
+    bit [15:0] tag;
+    bit [3:0]  flags;
+  } edge_t;
+
+  edge_t    edge_expect [$];
+  int       edge_checked = 0;
+
+  typedef struct {
+    bit [15:0] tag;
+    int        threshold;
+    int        area;
+  } reload_t;
+
+  reload_t  reload_expect [$];
+  int       reload_checked = 0;
+  int       reload_area = -1;
+  bit [15:0] received_tag;
+  bit [63:0] received [RECORD_BEATS];
+
+  // ev_data, ev_first and ev_last while ev_valid is low
+  bit       offered_any = 0;
+  bit [63:0] offered_data;
+  bit [1:0] offered_marks;
+  bit       marks_free = 0;
+  longint   held_cycles = 0;
+
+  // is_tag between starts, and edges of the last image-store beat and header for the reset sweeps
+  bit       started_any = 0;
+  bit [15:0] started_tag;
+  int       starts_seen = 0;
+  int       images_done = 0;
+  longint   image_end_edge = 0;
+  int       headers_seen = 0;
+  longint   header_edge = 0;
 
   initial begin
     forever begin
@@ -559,6 +649,8 @@ module cfe_tb;
     config_t cfg;
     Result result;
     int index;
+    int chosen;
+    bit reload;
     expect_valid = 0;
     if (accepted.size() == 0) begin
       fail($sformatf("record %h with no accepted tile", header));
@@ -567,14 +659,14 @@ module cfe_tb;
     tile = accepted.pop_front();
     if (verbose)
       $display("%0t ns record header %h", $realtime, header);
-    void'(find_config(header[23:16], tile.first_time, cfg));
+    chosen = find_config(header[23:16], tile.first_time, cfg);
     if (index_lenient) begin
       short_reset_took = header[43:28] == 0;
       if (!short_reset_took) begin
         background.mean = saved_background.mean;
         background.dev = saved_background.dev;
         background.loaded = saved_background.loaded;
-        background.last_restart = saved_background.last_restart;
+        served = saved_served;
         records_started = saved_started;
         records_done = saved_done;
         tiles_accepted += saved_accepted;
@@ -584,7 +676,10 @@ module cfe_tb;
       index_lenient = 0;
     end
     index = records_started;
-    result = model.process_tile(tile, cfg, background, LEVELS, index);
+    reload = restart_due(chosen);
+    if (chosen > served)
+      served = chosen;
+    result = model.process_tile(tile, cfg, background, reload, LEVELS, index);
     last_result = result;
     expected = result.record;
     expect_valid = 1;
@@ -594,8 +689,10 @@ module cfe_tb;
       for (int i = 0; i < RECORD_BEATS; i++) begin
         bit [63:0] vector;
         vector = file_index * RECORD_BEATS + i < file_records.size() ? file_records[file_index * RECORD_BEATS + i] : '1;
-        if (i == 0 && file_index < 10)
+        if (i == 0 && file_index < 10) begin
           vector[63:60] = WORKLOAD_FLAGS[file_index];
+          vector[59:56] = WORKLOAD_EDGES[file_index];
+        end
         if (vector != expected[i])
           fail($sformatf("bench model and Python vectors differ at record %0d beat %0d", file_index, i));
       end
@@ -612,6 +709,26 @@ module cfe_tb;
       clip_checked += 1;
       void'(clip_expect.pop_front());
     end
+    if (edge_expect.size() > 0 && edge_expect[0].tag == tile.tag) begin
+      if (header[59:56] !== edge_expect[0].flags || result.edge_flags != edge_expect[0].flags)
+        fail($sformatf("tag %h: edge flags %b in the header and %b in the bench model, the tile has %b", tile.tag,
+                       header[59:56], result.edge_flags, edge_expect[0].flags));
+      edge_checked += 1;
+      void'(edge_expect.pop_front());
+    end
+    if (reload_expect.size() > 0 && reload_expect[0].tag == tile.tag) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (result.threshold[c] != reload_expect[0].threshold || result.area[c] != reload_expect[0].area)
+          fail($sformatf("tag %h channel %0d: threshold %0d and area %0d in the bench model, expected %0d and %0d",
+                         tile.tag, c, result.threshold[c], result.area[c], reload_expect[0].threshold,
+                         reload_expect[0].area));
+      reload_area = reload_expect[0].area;
+      reload_checked += 1;
+      void'(reload_expect.pop_front());
+    end else begin
+      reload_area = -1;
+    end
+    received_tag = tile.tag;
     if (typed_tag.size() > 0 && typed_tag[0] == tile.tag) begin
       for (int i = 1; i < RECORD_BEATS; i++)
         if (typed_beats[i] != expected[i])
@@ -641,6 +758,13 @@ module cfe_tb;
     end
     if (record_beat > 0 && s_ev_data[63:60] !== 4'h0)
       fail($sformatf("record beat %0d carries %b in bits 63:60", record_beat, s_ev_data[63:60]));
+    if (record_beat == 0 && s_ev_data[55:44] !== 12'h0)
+      fail($sformatf("header carries %h in bits 55:44", s_ev_data[55:44]));
+    if (record_beat < RECORD_BEATS)
+      received[record_beat] = s_ev_data;
+    if (reload_area >= 0 && record_beat % 3 == 1 && s_ev_data[10:0] !== 11'(reload_area))
+      fail($sformatf("tag %h channel %0d: area %0d in the record, expected %0d", expected[0][15:0], record_beat / 3,
+                     s_ev_data[10:0], reload_area));
     if (expect_valid && s_ev_data !== expected[record_beat])
       fail($sformatf("tag %h record beat %0d is %h, expected %h", expected[0][15:0], record_beat, s_ev_data,
                      expected[record_beat]));
@@ -687,17 +811,22 @@ module cfe_tb;
 
     if (checks_on) begin
       // object finder
-      if (pix_rst_n && reset_edges == 0 && tile_open && open_beats >= READY_HELD_FROM && open_beats < BEATS - 1 &&
-          s_of_ready !== 1'b1)
+      if (pix_rst_n && reset_edges == 0 && tile_open && open_beats >= READY_HELD_FROM && open_beats < BEATS &&
+          s_of_ready !== 1'b1 && !ready_reported) begin
         fail($sformatf("of_ready low after beat %0d of tag %h was taken", open_beats - 1, open_tile.tag));
+        ready_reported = 1;
+      end
       if (s_of_valid && s_of_ready === 1'b1)
         take_beat();
 
-      // image store
+      // image store, is_tag held until the next is_start through pixel resets too
       if (s_is_start === 1'b1) begin
         stream_t stream;
         stream.start_edge = pix_edges;
         stream.tag = s_is_tag;
+        started_tag = s_is_tag;
+        started_any = 1;
+        starts_seen += 1;
         if (verbose)
           $display("%0t ns is_start of tag %h", $realtime, s_is_tag);
         streams.push_back(stream);
@@ -705,6 +834,10 @@ module cfe_tb;
         is_starts += 1;
         if (pix_rst_n && is_starts > records_done + 2)
           fail($sformatf("pass %0d started while %0d records were not yet taken", is_starts, is_starts - 1 - records_done));
+      end else if (started_any && s_is_tag !== started_tag) begin
+        fail($sformatf("is_tag changed to %h without is_start, the tag of the last is_start was %h", s_is_tag,
+                       started_tag));
+        started_tag = s_is_tag;
       end
       if (s_is_valid === 1'b1) begin
         if (streams.size() == 0 || pix_edges != streams[0].start_edge + IMAGE_LATENCY + image_beats) begin
@@ -728,6 +861,8 @@ module cfe_tb;
           image_open.beat[image_beats] = s_is_data;
           image_beats += 1;
           if (image_beats == IMAGE_BEATS) begin
+            images_done += 1;
+            image_end_edge = pix_edges;
             images.push_back(image_open);
             void'(streams.pop_front());
             image_beats = 0;
@@ -747,9 +882,33 @@ module cfe_tb;
       end
       if (s_ev_valid === 1'b1 && s_ev_first === 1'b1 && !header_held) begin
         headers_offered += 1;
+        headers_seen += 1;
+        header_edge = pix_edges;
         header_edges.push_back(pix_edges);
       end
       header_held = s_ev_valid === 1'b1 && s_ev_first === 1'b1 && !s_ev_ready;
+
+      // ev_data keeps the last beat offered while ev_valid is low, through pixel resets too, and
+      // ev_first and ev_last keep theirs until a pixel reset
+      if (s_ev_valid === 1'b1) begin
+        offered_data = s_ev_data;
+        offered_marks = {s_ev_first, s_ev_last};
+        offered_any = 1;
+        if (pix_rst_n && since_release > 3)
+          marks_free = 0;
+      end else if (offered_any) begin
+        held_cycles += 1;
+        if (s_ev_data !== offered_data) begin
+          fail($sformatf("ev_data changed to %h with ev_valid low, the last beat offered was %h", s_ev_data,
+                         offered_data));
+          offered_data = s_ev_data;
+        end
+        if (!marks_free && {s_ev_first, s_ev_last} !== offered_marks) begin
+          fail($sformatf("ev_first %b and ev_last %b with ev_valid low, the last beat offered had %b and %b",
+                         s_ev_first, s_ev_last, offered_marks[1], offered_marks[0]));
+          marks_free = 1;
+        end
+      end
       waiting = s_ev_valid === 1'b1 && !s_ev_ready;
       waiting_beat = {s_ev_first, s_ev_last, s_ev_data};
       if (s_ev_valid === 1'b1 && s_ev_ready) begin
@@ -762,6 +921,7 @@ module cfe_tb;
   // The release of a pixel reset clears what the bench expects and starts the count of quiet cycles.
   always @(negedge pix_rst_n) begin
     reset_edges = 0;
+    marks_free = 1;
     if (verbose)
       $display("%0t ns pix_rst_n falls", $realtime);
   end
@@ -1045,8 +1205,10 @@ module cfe_tb;
       reg_read(STATUS, status);
       if (status[7:0] != 8'(committed_seq))
         fail($sformatf("STATUS committed sequence %0d, expected %0d", status[7:0], committed_seq));
-      if (status[15:8] == 8'(committed_seq) && status[17] && !status[16])
+      if (status[15:8] == 8'(committed_seq) && status[17] && !status[16]) begin
+        delivered = history.size() - 1;
         break;
+      end
       if ($realtime - begun > limit_ns) begin
         fail($sformatf("no snapshot of sequence %0d within %0d ns (STATUS %h)", committed_seq, limit_ns, status));
         break;
@@ -1055,10 +1217,15 @@ module cfe_tb;
     end
   endtask
 
+  // a record cut by a pixel reset is never resumed
+  function automatic bit record_waits();
+    return record_open && record_epoch == pixel_resets;
+  endfunction
+
   task automatic wait_quiet(int limit_cycles = 30000);
     int waited;
     waited = 0;
-    while ((of_queue.size() > 0 || accepted.size() > 0 || record_open || streams.size() > 0 || images.size() > 0)
+    while ((of_queue.size() > 0 || accepted.size() > 0 || record_waits() || streams.size() > 0 || images.size() > 0)
            && waited < limit_cycles) begin
       pix_cycles(16);
       waited += 16;
@@ -1382,7 +1549,7 @@ module cfe_tb;
         saved_background.mean = background.mean;
         saved_background.dev = background.dev;
         saved_background.loaded = background.loaded;
-        saved_background.last_restart = background.last_restart;
+        saved_served = served;
         saved_started = records_started;
         saved_done = records_done;
         saved_accepted = tiles_accepted;
@@ -1986,8 +2153,8 @@ module cfe_tb;
       new_k.loaded = 1;
       cfg_old = committed;
       cfg_old.k = {8'h30, 8'h30, 8'h30, 8'h30};
-      with_old = model.process_tile(tile, cfg_old, old_k, LEVELS, 0);
-      with_new = model.process_tile(tile, committed, new_k, LEVELS, 0);
+      with_old = model.process_tile(tile, cfg_old, old_k, 0, LEVELS, 0);
+      with_new = model.process_tile(tile, committed, new_k, 0, LEVELS, 0);
       if (with_old.area[0] == with_new.area[0])
         fail("the k change test tile does not tell k = 3 from k = 6");
     end
@@ -2352,6 +2519,675 @@ module cfe_tb;
     check_counters();
   endtask
 
+  // edge flags
+
+  // A flat tile of 100 to 249 stays below the threshold of about 360 that clip_config(300, 20, 0x30)
+  // gives, so only the pixels that a test sets to 1,500 or more have their raw mask set.
+  function automatic Tile flat_tile(bit [15:0] tag);
+    Tile tile;
+    tile = new;
+    tile.tag = tag;
+    for (int c = 0; c < model.channels; c++)
+      for (int r = 0; r < model.side; r++)
+        for (int x = 0; x < model.side; x++)
+          tile.pixel[c][r][x] = 100 + random_below(150);
+    return tile;
+  endfunction
+
+  function automatic void mask_pixel(Tile tile, bit [3:0] channels, int row, int column);
+    for (int c = 0; c < model.channels; c++)
+      if (channels[c])
+        tile.pixel[c][row][column] = 1500 + random_below(2000);
+  endfunction
+
+  function automatic void set_border(Tile tile, int value);
+    for (int c = 0; c < model.channels; c++)
+      for (int n = 0; n < model.side; n++) begin
+        tile.pixel[c][0][n] = value;
+        tile.pixel[c][SIDE - 1][n] = value;
+        tile.pixel[c][n][0] = value;
+        tile.pixel[c][n][SIDE - 1] = value;
+      end
+  endfunction
+
+  function automatic void expect_edge(bit [15:0] tag, bit [3:0] flags);
+    edge_t entry;
+    entry.tag = tag;
+    entry.flags = flags;
+    edge_expect.push_back(entry);
+  endfunction
+
+  // Masks one border pixel at a random place in each channel of flags, and one pixel inside rows and
+  // columns 2 to 29 in each of the others.
+  task automatic send_edge(bit [15:0] tag, bit [3:0] flags);
+    Tile tile;
+    int place;
+    tile = flat_tile(tag);
+    for (int c = 0; c < model.channels; c++) begin
+      place = random_below(SIDE);
+      if (!flags[c])
+        mask_pixel(tile, 4'(1 << c), 2 + random_below(SIDE - 4), 2 + random_below(SIDE - 4));
+      else
+        case (random_below(4))
+          0: mask_pixel(tile, 4'(1 << c), 0, place);
+          1: mask_pixel(tile, 4'(1 << c), SIDE - 1, place);
+          2: mask_pixel(tile, 4'(1 << c), place, 0);
+          default: mask_pixel(tile, 4'(1 << c), place, SIDE - 1);
+        endcase
+    end
+    expect_edge(tag, flags);
+    queue_tile(tile, 0, -1);
+  endtask
+
+  task automatic check_edges_done();
+    if (edge_expect.size() != 0)
+      fail($sformatf("%0d tiles with expected edge flags gave no record", edge_expect.size()));
+    edge_expect.delete();
+  endtask
+
+  task automatic test_edge();
+    Tile tile;
+    bit [15:0] tag;
+    int place;
+    bit [18:0] homogeneity;
+    bit [3:0] pattern [8] = '{4'h1, 4'h6, 4'h0, 4'h8, 4'hF, 4'h0, 4'h9, 4'h2};
+    tag = 16'hE000;
+    clip_config(300, 20, 8'h30);
+
+    // each channel alone on each side
+    for (int c = 0; c < model.channels; c++) begin
+      for (int side = 0; side < 4; side++) begin
+        tile = flat_tile(tag);
+        place = random_below(SIDE);
+        case (side)
+          0: mask_pixel(tile, 4'(1 << c), 0, place);
+          1: mask_pixel(tile, 4'(1 << c), SIDE - 1, place);
+          2: mask_pixel(tile, 4'(1 << c), place, 0);
+          default: mask_pixel(tile, 4'(1 << c), place, SIDE - 1);
+        endcase
+        expect_edge(tag, 4'(1 << c));
+        queue_tile(tile, 0, -1);
+        tag += 1;
+      end
+    end
+    wait_quiet();
+
+    // border reached through the dilation alone, then raw masks one pixel further in
+    for (int side = 0; side < 4; side++) begin
+      tile = flat_tile(tag);
+      place = 1 + random_below(SIDE - 2);
+      case (side)
+        0: mask_pixel(tile, 4'hF, 1, place);
+        1: mask_pixel(tile, 4'hF, SIDE - 2, place);
+        2: mask_pixel(tile, 4'hF, place, 1);
+        default: mask_pixel(tile, 4'hF, place, SIDE - 2);
+      endcase
+      expect_edge(tag, 4'hF);
+      queue_tile(tile, 0, -1);
+      tag += 1;
+    end
+    tile = flat_tile(tag);
+    mask_pixel(tile, 4'hF, 2, 2 + random_below(SIDE - 4));
+    mask_pixel(tile, 4'hF, SIDE - 3, 2 + random_below(SIDE - 4));
+    mask_pixel(tile, 4'hF, 2 + random_below(SIDE - 4), 2);
+    mask_pixel(tile, 4'hF, 2 + random_below(SIDE - 4), SIDE - 3);
+    expect_edge(tag, 4'h0);
+    queue_tile(tile, 0, -1);
+    tag += 1;
+
+    // A border decode three pixels ahead of P4 misses rows 10 to 12 of column 31 and flags (29, 29).
+    tile = flat_tile(tag);
+    for (int r = 10; r <= 12; r++)
+      mask_pixel(tile, 4'hF, r, SIDE - 1);
+    expect_edge(tag, 4'hF);
+    queue_tile(tile, 0, -1);
+    tile = flat_tile(tag + 1);
+    mask_pixel(tile, 4'hF, 29, 29);
+    expect_edge(tag + 1, 4'h0);
+    queue_tile(tile, 0, -1);
+    tag += 2;
+
+    // a corner alone in each channel, then the last pixel alone in every channel
+    for (int c = 0; c < model.channels; c++) begin
+      tile = flat_tile(tag);
+      mask_pixel(tile, 4'(1 << c), c / 2 ? SIDE - 1 : 0, c % 2 ? SIDE - 1 : 0);
+      expect_edge(tag, 4'(1 << c));
+      queue_tile(tile, 0, -1);
+      tag += 1;
+    end
+    tile = flat_tile(tag);
+    mask_pixel(tile, 4'hF, SIDE - 1, SIDE - 1);
+    expect_edge(tag, 4'hF);
+    queue_tile(tile, 0, -1);
+    tag += 1;
+
+    // raw mask over rows and columns 2 to 29, so that the dilated mask fills rows and columns 1 to 30
+    tile = flat_tile(tag);
+    for (int r = 2; r < model.side - 2; r++)
+      for (int x = 2; x < model.side - 2; x++)
+        mask_pixel(tile, 4'hF, r, x);
+    expect_edge(tag, 4'h0);
+    queue_tile(tile, 0, -1);
+    tag += 1;
+    wait_quiet();
+    for (int c = 0; c < model.channels; c++)
+      if (last_result.area[c] != 900)
+        fail($sformatf("channel %0d of the inner mask tile has area %0d, not 900", c, last_result.area[c]));
+
+    // border pixels at the threshold itself, then clipped border pixels under a saturated threshold
+    clip_config(300, 20, 8'h30);
+    tile = flat_tile(tag);
+    set_border(tile, 360);
+    expect_edge(tag, 4'h0);
+    expect_clip(tag, 4'h0);
+    queue_tile(tile, 0, -1);
+    tag += 1;
+    wait_quiet();
+    for (int c = 0; c < model.channels; c++)
+      if (last_result.threshold[c] != 360 || last_result.area[c] != 0)
+        fail($sformatf("channel %0d: threshold %0d and area %0d, the test needs 360 and 0", c,
+                       last_result.threshold[c], last_result.area[c]));
+    clip_config(4095, 4095, 8'hFF);
+    tile = flat_tile(tag);
+    set_border(tile, FULL_SCALE);
+    expect_edge(tag, 4'h0);
+    expect_clip(tag, 4'hF);
+    queue_tile(tile, 0, -1);
+    tag += 1;
+    wait_quiet();
+
+    // clipped and edge flags in one record and apart
+    clip_config(300, 20, 8'h30);
+    tile = flat_tile(tag);
+    mask_pixel(tile, 4'h3, 0, 7);
+    tile.pixel[0][15][15] = FULL_SCALE;
+    tile.pixel[2][20][9] = FULL_SCALE;
+    expect_edge(tag, 4'h3);
+    expect_clip(tag, 4'h5);
+    queue_tile(tile, 0, -1);
+    tile = flat_tile(tag + 1);
+    tile.pixel[1][16][16] = FULL_SCALE;
+    expect_edge(tag + 1, 4'h0);
+    expect_clip(tag + 1, 4'h2);
+    queue_tile(tile, 0, -1);
+    tile = flat_tile(tag + 2);
+    mask_pixel(tile, 4'h8, SIDE - 1, 12);
+    expect_edge(tag + 2, 4'h8);
+    expect_clip(tag + 2, 4'h0);
+    queue_tile(tile, 0, -1);
+    tile = flat_tile(tag + 3);
+    tile.pixel[2][0][0] = FULL_SCALE;
+    expect_edge(tag + 3, 4'h4);
+    expect_clip(tag + 3, 4'h4);
+    queue_tile(tile, 0, -1);
+    tag += 4;
+
+    // Masked blocks of 16 x 16 pixels at 2,000 give S_hom above 65,536 in channels 0 to 2. The blocks of
+    // channels 0 and 2 reach the border and that of channel 1 does not. Channel 3 has no mask, so its
+    // texture beat carries zero in bits 59:56 under header flags of 0101.
+    tile = flat_tile(tag);
+    for (int r = 0; r < model.side / 2; r++)
+      for (int x = 0; x < model.side / 2; x++) begin
+        tile.pixel[0][r][x] = 2000;
+        tile.pixel[2][r][x] = 2000;
+        tile.pixel[1][r + 8][x + 8] = 2000;
+      end
+    expect_edge(tag, 4'h5);
+    queue_tile(tile, 0, -1);
+    wait_quiet();
+    if (received_tag != tag)
+      fail($sformatf("last record taken has tag %h, expected %h", received_tag, tag));
+    for (int c = 0; c < model.channels; c++) begin
+      homogeneity = 19'(last_result.homogeneity[c]);
+      if (c < 3 && last_result.homogeneity[c] < 65536)
+        fail($sformatf("channel %0d: S_hom %0d, the test needs 65,536 or more", c, last_result.homogeneity[c]));
+      if (received[3 + 3 * c][59:41] !== homogeneity)
+        fail($sformatf("channel %0d: texture beat %h for S_hom %0d with header flags %b", c, received[3 + 3 * c],
+                       last_result.homogeneity[c], received[0][59:56]));
+    end
+    tag += 1;
+
+    // flagged and clear tiles back to back
+    for (int i = 0; i < 6; i++) begin
+      send_edge(tag, i % 2 ? 4'h0 : 4'(random_below(15) + 1));
+      tag += 1;
+    end
+    wait_quiet();
+
+    // Two records queued behind a stalled event processor while the next pass runs, as for the
+    // clipped flags.
+    for (int i = 0; i < 8; i++)
+      send_edge(tag + 16'(i), pattern[i]);
+    tag += 8;
+    ev_block_at = ev_beats + RECORD_BEATS - 1;
+    wait_header_offered();
+    pix_cycles(2500);
+    if (is_starts != records_done + 2)
+      fail($sformatf("%0d passes started behind the stalled last beat, expected 2", is_starts - records_done));
+    ev_block_at = ev_beats + 1;
+    wait_header_offered();
+    pix_cycles(2500);
+    if (is_starts != records_done + 2)
+      fail($sformatf("%0d passes started behind the stalled header, expected 2", is_starts - records_done));
+    ev_block_at = -1;
+    ev_mode = 1;
+    ev_permille = 300;
+    wait_quiet(40000);
+    ev_mode = 0;
+    check_edges_done();
+    check_clips_done();
+    $display("%0d records checked against their edge flags", edge_checked);
+    check_counters();
+  endtask
+
+  task automatic test_edge_resets();
+    Tile tile;
+    bit [63:0] held;
+    bit [15:0] tag;
+    tag = 16'hE100;
+    clip_config(300, 20, 8'h30);
+
+    // pixel reset in mid-pass after row 0 has set every flag, then clear and flagged tiles
+    tile = flat_tile(tag);
+    for (int c = 0; c < model.channels; c++)
+      mask_pixel(tile, 4'(1 << c), 0, random_below(SIDE));
+    queue_tile(tile, 0, -1);
+    while (streams.size() == 0)
+      @(posedge pix_clk);
+    pix_cycles(300);
+    pixel_reset(5, 0.3);
+    send_edge(tag + 1, 4'h0);
+    send_edge(tag + 2, 4'h4);
+    send_edge(tag + 3, 4'h0);
+    tag += 4;
+    wait_quiet();
+
+    // pixel reset while a flagged tile lands
+    tile = flat_tile(tag);
+    mask_pixel(tile, 4'hF, 0, 0);
+    queue_tile(tile, 0, -1);
+    while (of_queue.size() > 200)
+      @(posedge pix_clk);
+    pixel_reset(4, 0.6);
+    send_edge(tag + 1, 4'h0);
+    tag += 2;
+    wait_quiet();
+
+    // Pixel reset with a flagged header waiting. The header stays on ev_data through the reset and
+    // through the pass of the clear tile after it, until that tile's own header is loaded.
+    tile = flat_tile(tag);
+    mask_pixel(tile, 4'hF, SIDE - 1, random_below(SIDE));
+    ev_block_at = ev_beats;
+    queue_tile(tile, 0, -1);
+    wait_header_offered();
+    pix_cycles(3);
+    held = s_ev_data;
+    if (held[59:56] !== 4'hF || held[15:0] !== tag)
+      fail($sformatf("waiting header %h, expected tag %h with edge flags 1111", held, tag));
+    pixel_reset(6, 0.2);
+    ev_block_at = -1;
+    pix_cycles(40);
+    if (s_ev_data !== held)
+      fail($sformatf("ev_data %h after the pixel reset, the waiting header was %h", s_ev_data, held));
+    send_edge(tag + 1, 4'h0);
+    tag += 2;
+    wait_quiet();
+
+    // pixel reset after beat 5 of a flagged record
+    ev_block_at = ev_beats + 6;
+    send_edge(tag, 4'h5);
+    wait_header_offered();
+    pixel_reset(4, 0.5);
+    ev_block_at = -1;
+    send_edge(tag + 1, 4'hA);
+    send_edge(tag + 2, 4'h0);
+    tag += 3;
+    wait_quiet();
+
+    // Pixel reset in the pass of a flagged tile, once row 0 has set its flags, with ev_valid low since
+    // the last beat of the record before. ev_data keeps that beat through the reset, 2,000 idle cycles
+    // and the pass of a clear tile.
+    send_edge(tag, 4'h0);
+    wait_quiet();
+    held = s_ev_data;
+    tile = flat_tile(tag + 1);
+    mask_pixel(tile, 4'hF, 0, random_below(SIDE));
+    queue_tile(tile, 0, -1);
+    while (streams.size() == 0)
+      @(posedge pix_clk);
+    pix_cycles(200);
+    pixel_reset(5, 0.4);
+    pix_cycles(2000);
+    if (s_ev_valid !== 1'b0 || s_ev_data !== held)
+      fail($sformatf("ev_valid %b and ev_data %h after the reset, the last beat offered was %h", s_ev_valid,
+                     s_ev_data, held));
+    send_edge(tag + 2, 4'h0);
+    send_edge(tag + 3, 4'h3);
+    tag += 4;
+    wait_quiet();
+    check_counters();
+
+    // fabric reset with a flagged tile in its pass, and ID in the first cycle after the release
+    send_edge(tag, 4'h9);
+    tag += 1;
+    while (streams.size() == 0)
+      @(posedge pix_clk);
+    fab_rst_n = 0;
+    last_fab_reset = $realtime;
+    mirror_reset();
+    fab_cycles(3);
+    #1;
+    fab_rst_n = 1;
+    ahb_in.push_back(xfer(0, ID));
+    ahb_run(1);
+    if (ahb_out[0].rdata != {16'hCFE1, 8'h00, 4'(LEVELS), 4'(REVISION)} || REVISION != 4)
+      fail($sformatf("ID %h at the first edge after the fabric reset, expected revision 4", ahb_out[0].rdata));
+    wait_quiet();
+    wait_snapshot();
+    clip_config(300, 20, 8'h30);
+    send_edge(tag, 4'h6);
+    send_edge(tag + 1, 4'h0);
+    wait_quiet();
+    check_edges_done();
+    $display("%0d records checked against their edge flags", edge_checked);
+    check_counters();
+  endtask
+
+  // port registers through a pixel reset
+
+  // Asserts pix_rst_n a third of a cycle after the given edge and holds it for six cycles.
+  task automatic reset_after_edge(longint number);
+    if (pix_edges > number || (pix_edges == number && $realtime > pix_rise_time + 0.01))
+      fail($sformatf("a pixel reset due after edge %0d is late, the bench is at edge %0d", number, pix_edges));
+    while (pix_edges < number)
+      @(posedge pix_clk);
+    #(pix_period / 3.0);
+    pix_rst_n = 0;
+    pix_cycles(6);
+    #(pix_period * 0.8);
+    pix_rst_n = 1;
+  endtask
+
+  // A beat taken at the second rising edge after pix_rst_n asserts, at each beat position of a flagged
+  // record but the last. At the third edge run is low, but the record buffer and its fetch count are
+  // reset only after it, so the port register must not load the next beat there.
+  task automatic reset_after_take();
+    bit [15:0] tag;
+    tag = 16'hE200;
+    clip_config(300, 20, 8'h30);
+    for (int beat = 0; beat < RECORD_BEATS - 1; beat++) begin
+      ev_block_at = ev_beats + beat;
+      send_edge(tag, 4'hF);
+      wait_header_offered();
+      @(posedge pix_clk);
+      #(pix_period * 0.1);
+      pix_rst_n = 0;
+      pix_cycles(1);
+      ev_block_at = -1;
+      pix_cycles(5);
+      #(pix_period * 0.8);
+      pix_rst_n = 1;
+      send_edge(tag + 1, 4'h0);
+      tag += 2;
+      wait_quiet();
+    end
+    check_edges_done();
+  endtask
+
+  // With ev_ready high the header is loaded into the empty port register a fixed number of edges after
+  // the last image-store beat of its tile, and each later beat one edge after the beat before is taken.
+  // The third edge of a pixel reset is placed from one edge before the header load to one edge after the
+  // last take, so that it meets a load or a take at every beat position. The header is offered when the
+  // load is the second edge, and must not be when it is the third.
+  task automatic reset_at_loads();
+    longint distance;
+    int done;
+    int headers;
+    int waited;
+    bit [15:0] tag;
+    tag = 16'hE300;
+    ev_mode = 0;
+    ev_block_at = -1;
+    send_tile(CELL, 150, 1800, 32'hE300, tag);
+    wait_quiet();
+    distance = header_edge - image_end_edge;
+    $display("header offered %0d edges after the last image-store beat was seen", distance);
+    for (int shift = -1; shift <= 2 * RECORD_BEATS; shift++) begin
+      tag += 1;
+      done = images_done;
+      send_tile(shift % 2 ? NOISE : CELL, 150, 1800, 32'hE301 + shift, tag);
+      waited = 0;
+      while (images_done == done && waited < 4000) begin
+        @(posedge pix_clk);
+        waited += 1;
+      end
+      if (images_done == done) begin
+        fail($sformatf("tag %h: no image-store beats within 4,000 cycles", tag));
+        break;
+      end
+      headers = headers_seen;
+      reset_after_edge(image_end_edge + distance - 4 + shift);
+      if (shift == 1 && headers_seen == headers)
+        fail("no header offered with its load at the second edge of the pixel reset, so the load is not where the bench places it");
+      if (shift <= 0 && headers_seen != headers)
+        fail("the header was offered with its load at the third edge of the pixel reset or later");
+      wait_quiet();
+    end
+  endtask
+
+  // Tile 0x611C passes and its record is taken, then tile 0x601C lands, and its is_start is loaded a
+  // fixed number of edges after its last beat is taken. The third edge of a pixel reset is placed one
+  // edge before that load, at it and one edge after it. Only with the load at the second edge is
+  // is_start seen, and otherwise is_tag keeps 0x611C.
+  task automatic reset_at_start();
+    longint distance;
+    int done;
+    int starts;
+    int waited;
+    send_tile(CELL, 150, 1800, 32'hE400, 16'h611C);
+    wait_quiet();
+    starts = starts_seen;
+    send_tile(CELL, 150, 1800, 32'hE401, 16'h601C);
+    wait_quiet();
+    if (starts_seen != starts + 1 || start_edges.size() == 0) begin
+      fail("no is_start seen for the tile that sets the distance from landing to is_start");
+      return;
+    end
+    distance = start_edges[start_edges.size() - 1] - landed_edge;
+    $display("is_start seen %0d edges after the last beat was taken", distance);
+    for (int shift = -1; shift <= 1; shift++) begin
+      send_tile(CELL, 150, 1800, 32'hE402 + 2 * shift, 16'h611C);
+      wait_quiet();
+      done = landed_total;
+      starts = starts_seen;
+      send_tile(NOISE, 0, 0, 32'hE403 + 2 * shift, 16'h601C);
+      waited = 0;
+      while (landed_total == done && waited < 4000) begin
+        @(posedge pix_clk);
+        waited += 1;
+      end
+      if (landed_total == done) begin
+        fail("tag 601c did not land within 4,000 cycles");
+        break;
+      end
+      reset_after_edge(landed_edge + distance - 4 + shift);
+      if (shift == 1 && starts_seen == starts)
+        fail("no is_start with its load at the second edge of the pixel reset, so the load is not where the bench places it");
+      if (shift <= 0 && starts_seen != starts)
+        fail("is_start seen with its load at the third edge of the pixel reset or later");
+      if (shift <= 0 && s_is_tag !== 16'h611C)
+        fail($sformatf("is_tag %h after the pixel reset, the tag of the last is_start was 611c", s_is_tag));
+      wait_quiet();
+    end
+    send_tile(CELL, 150, 1800, 32'hE404, 16'h611D);
+    wait_quiet();
+  endtask
+
+  task automatic test_reset_take();
+    reset_after_take();
+    reset_at_loads();
+    reset_at_start();
+    check_counters();
+  endtask
+
+  // background restart
+
+  // Border pixels at one value and rows and columns 1 to 30 a ramp from 0 to 4,095 in raster order, in
+  // every channel.
+  function automatic Tile ramp_tile(bit [15:0] tag, int border);
+    Tile tile;
+    tile = new;
+    tile.tag = tag;
+    for (int c = 0; c < model.channels; c++)
+      for (int r = 0; r < model.side; r++)
+        for (int x = 0; x < model.side; x++)
+          if (r == 0 || r == SIDE - 1 || x == 0 || x == SIDE - 1)
+            tile.pixel[c][r][x] = border;
+          else
+            tile.pixel[c][r][x] = ((r - 1) * 30 + x - 1) * FULL_SCALE / 899;
+    return tile;
+  endfunction
+
+  task automatic send_ramp(bit [15:0] tag, int border, int threshold, int area);
+    reload_t entry;
+    entry.tag = tag;
+    entry.threshold = threshold;
+    entry.area = area;
+    reload_expect.push_back(entry);
+    queue_tile(ramp_tile(tag, border), 0, -1);
+  endtask
+
+  task automatic restart_config();
+    reg_write(CTRL, 32'h0);
+    reg_write(K, 32'h0);
+    for (int c = 0; c < CHANNELS; c++)
+      reg_write(BG0 + 12'(4 * c), 32'h0000_0064);
+  endtask
+
+  // Tile A under mean 100, deviation 0, k = 0 and bg_shift 0 from a restart commit. Its border of
+  // 2,000 leaves a running mean of 1,998 and a deviation of 1,898.
+  task automatic restart_tile_a(bit [15:0] tag);
+    restart_config();
+    commit_now(1);
+    wait_snapshot();
+    send_ramp(tag, 2000, 100, 1024);
+    wait_quiet();
+    for (int c = 0; c < CHANNELS; c++)
+      if (background.mean[c] != 1998 || background.dev[c] != 1898)
+        fail($sformatf("channel %0d: mean %0d and deviation %0d after tile A, the test needs 1,998 and 1,898", c,
+                       background.mean[c], background.dev[c]));
+  endtask
+
+  // Tile B has a border of 0 and the same ramp. Reloaded it has threshold 100 and area 1,001, and with
+  // the running mean 1,998 and area 557. A tile C like B that follows it with no restart commit has
+  // threshold 0 and area 1,023.
+  task automatic test_restart();
+    bit [15:0] tag;
+    tag = 16'h9000;
+
+    // one to four restart commits between tiles A and B, each waited for or in consecutive transfers
+    for (int count = 1; count <= 4; count++) begin
+      for (int waited = 1; waited >= 0; waited--) begin
+        restart_tile_a(tag);
+        if (waited) begin
+          for (int i = 0; i < count; i++) begin
+            commit_now(1);
+            wait_snapshot();
+          end
+        end else begin
+          for (int i = 0; i < count; i++)
+            ahb_in.push_back(xfer(1, COMMIT, 32'h3));
+          ahb_run();
+          wait_snapshot();
+        end
+        send_ramp(tag + 1, 0, 100, 1001);
+        send_ramp(tag + 2, 0, 0, 1023);
+        wait_quiet();
+        tag += 16;
+      end
+    end
+
+    // a restart request in a snapshot that no tile took stays through a later commit without restart
+    restart_tile_a(tag);
+    commit_now(1);
+    wait_snapshot();
+    commit_now();
+    wait_snapshot();
+    send_ramp(tag + 1, 0, 100, 1001);
+    wait_quiet();
+    tag += 16;
+
+    // A fabric reset asserted before the next fabric edge after a restart commit discards its request
+    // with the committed set. A request that has reached the pixel side is kept. Tile B then follows a
+    // commit without restart.
+    restart_tile_a(tag);
+    commit_now(1);
+    fabric_reset();
+    restart_config();
+    commit_now();
+    wait_snapshot();
+    send_ramp(tag + 1, 0, 1998, 557);
+    wait_quiet();
+    tag += 16;
+    restart_tile_a(tag);
+    commit_now(1);
+    wait_snapshot();
+    fabric_reset();
+    restart_config();
+    commit_now();
+    wait_snapshot();
+    send_ramp(tag + 1, 0, 100, 1001);
+    wait_quiet();
+
+    if (reload_expect.size() != 0)
+      fail($sformatf("%0d tiles with a typed threshold and area gave no record", reload_expect.size()));
+    reload_expect.delete();
+    $display("%0d records checked against their typed threshold and area", reload_checked);
+    check_counters();
+  endtask
+
+  // object finder cadence
+
+  // The object finder presents beats on even cycles, on odd cycles, and on one cycle in four at each
+  // phase. Beats 16 to 511 are then taken at that cadence, so two tiles land well within twice 512
+  // cadence cycles and a margin. Tiles that do not are reported and cleared by a pixel reset.
+  task automatic test_cadence();
+    config_t cfg;
+    int periods [6] = '{2, 2, 4, 4, 4, 4};
+    int phases [6] = '{0, 1, 0, 1, 2, 3};
+    int target;
+    int limit;
+    int waited;
+    cfg = random_config();
+    write_config(cfg);
+    commit_now();
+    wait_snapshot();
+    for (int i = 0; i < 6; i++) begin
+      cadence = periods[i];
+      cadence_phase = phases[i];
+      target = landed_total + 2;
+      send_tile(CELL, 150 + 30 * i, 1500, 32'h1100 + 32'(2 * i), 16'hB000 + 16'(2 * i));
+      send_tile(NOISE, 0, 0, 32'h1101 + 32'(2 * i), 16'hB001 + 16'(2 * i));
+      limit = 2 * (BEATS * cadence + 200);
+      waited = 0;
+      while (landed_total < target && waited < limit) begin
+        @(posedge pix_clk);
+        waited += 1;
+      end
+      if (landed_total < target) begin
+        fail($sformatf("cadence %0d phase %0d: %0d of 2 tiles landed in %0d cycles, %0d beats of the open tile taken",
+                       cadence, cadence_phase, 2 - (target - landed_total), limit, tile_open ? open_beats : 0));
+        of_queue.delete();
+        pixel_reset(6, 0.4);
+      end else begin
+        $display("cadence %0d phase %0d: two tiles landed in %0d cycles", cadence, cadence_phase, waited);
+      end
+      wait_quiet();
+    end
+    cadence = 0;
+    check_counters();
+  endtask
+
   // watchdog
 
   initial begin
@@ -2366,13 +3202,8 @@ module cfe_tb;
 
   // main
 
-  initial begin
-    #0.01;
-    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
-    $display("test %s, seed %0d, pix_clk %0.3f ns, fab_clk %0d ps, COOC_LEVELS %0d", test_name, seed, pix_period,
-             fab_ps, LEVELS);
-    start_up();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "stalls": test_stalls();
       "config": test_config();
@@ -2382,17 +3213,48 @@ module cfe_tb;
       "texture": test_texture();
       "threshold": test_threshold();
       "random": test_random();
-      "clipped": test_clipped();
-      "clipped_resets": test_clipped_resets();
-      default: fail($sformatf("no test named %s", test_name));
+      "flags": begin
+        test_clipped();
+        test_edge();
+      end
+      "reset_take": test_reset_take();
+      "flag_resets": begin
+        test_clipped_resets();
+        test_edge_resets();
+      end
+      "restart": test_restart();
+      "cadence": test_cadence();
+      default: fail($sformatf("no test named %s", name));
     endcase
+  endtask
+
+  initial begin
+    #0.01;
+    $timeformat(-9, 3, "", 0);
+    random_state = 32'(seed) * 32'h9E37_79B9 + 32'h1;
+    void'($value$plusargs("errors_shown=%d", errors_shown));
+    $display("test %s, seed %0d, pix_clk %0.3f ns, fab_clk %0d ps, COOC_LEVELS %0d", test_name, seed, pix_period,
+             fab_ps, LEVELS);
+    start_up();
+
+    // +test=NAME, or several names separated by commas, run one after the other
+    begin
+      int from;
+      from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(from, i - 1));
+          from = i + 1;
+        end
+    end
     pix_cycles(20);
-    if (accepted.size() != 0 || record_open || images.size() != 0)
+    if (accepted.size() != 0 || record_waits() || images.size() != 0)
       fail("tiles, records or image-store beats left over at the end");
     if (checked_records > 1 && order_checked == 0)
       fail("no pass followed a record, so the order of header and next pass went unchecked");
     $display("%0d passes started after the header of the record before, by %0d cycles at least", order_checked,
              order_margin);
+    $display("%0d cycles with ev_valid low checked for ev_data held", held_cycles);
     $display("%0d records checked, %0d errors", checked_records, errors);
     if (errors == 0)
       $display("BENCH PASS");

@@ -5,7 +5,7 @@ package cfe_tb_pkg;
   localparam int BEATS = 512;
   localparam int RECORD_BEATS = 13;
   localparam int FULL_SCALE = 4095;
-  localparam int REVISION = 2;
+  localparam int REVISION = 4;
 
   // tile kinds of the pixel generator shared with the Python model
   localparam int CELL = 0;
@@ -57,6 +57,7 @@ package cfe_tb_pkg;
     longint energy [CHANNELS];
     longint homogeneity [CHANNELS];
     bit [CHANNELS-1:0] clipped;
+    bit [CHANNELS-1:0] edge_flags;
     bit [63:0] record [RECORD_BEATS];
   endclass
 
@@ -64,7 +65,6 @@ package cfe_tb_pkg;
     int mean [CHANNELS];
     int dev [CHANNELS];
     bit loaded;
-    bit last_restart;
   endclass
 
   // configuration
@@ -231,7 +231,8 @@ package cfe_tb_pkg;
       return r >= 0 && r < side && x >= 0 && x < side;
     endfunction
 
-    function Result process_tile(Tile tile, config_t cfg, Background background, int levels, int index);
+    // the bench sets reload for a tile whose start uses a restart commit
+    function Result process_tile(Tile tile, config_t cfg, Background background, bit reload, int levels, int index);
       Result result;
       bit raw [SIDE][SIDE];
       int level [SIDE][SIDE];
@@ -252,14 +253,14 @@ package cfe_tb_pkg;
 
       result = new;
       result.clipped = '0;
-      if (!background.loaded || cfg.restart != background.last_restart) begin
+      result.edge_flags = '0;
+      if (!background.loaded || reload) begin
         for (int c = 0; c < channels; c++) begin
           background.mean[c] = int'(cfg.mean[c]);
           background.dev[c] = int'(cfg.dev[c]);
         end
         background.loaded = 1;
       end
-      background.last_restart = cfg.restart;
 
       for (int c = 0; c < channels; c++) begin
         mean = background.mean[c];
@@ -299,6 +300,8 @@ package cfe_tb_pkg;
                 if (in_tile(r + i, x + j) && raw[r + i][x + j])
                   any = 1;
             result.dilated[c][r][x] = any;
+            if (any && (r == 0 || r == SIDE - 1 || x == 0 || x == SIDE - 1))
+              result.edge_flags[c] = 1;
             p = tile.pixel[c][r][x] - int'(cfg.offset[c]);
             if (p < 0)
               p = 0;
@@ -370,6 +373,7 @@ package cfe_tb_pkg;
       result.record[0][23:16] = cfg.seq;
       result.record[0][27:24] = 4'(levels);
       result.record[0][43:28] = 16'(index);
+      result.record[0][59:56] = result.edge_flags;
       result.record[0][63:60] = result.clipped;
       for (int c = 0; c < channels; c++) begin
         result.record[1 + 3*c] = '0;
