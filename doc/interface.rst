@@ -475,9 +475,9 @@ With ``COMMIT[1]`` also 1 the commit requests a reload of the background from
 ``BG0`` to ``BG3``. The reload happens when the first tile starts that uses a
 configuration committed with that request or after it. Every restart commit
 is served, and restart commits whose sets reach the pixel side before that
-tile's ``of_first`` is taken give one reload together. A fabric reset discards
-a request whose set has not yet been loaded into the hold register, together
-with that set.
+tile's ``of_first`` is taken give one reload together. A request travels with
+its set, so a fabric reset that keeps a set from the pixel side (see the
+fabric reset rows of *Where requests meet*) discards the request with it.
 
 ``STATUS[15:8]``, ``STATUS[17]``, ``TILES`` and ``DROPS`` come from the pixel
 side through the status snapshot and lag it by at most 16 fabric-clock cycles
