@@ -556,10 +556,8 @@ falling while beat 511 is due after a gap. ``workload``, ``config``,
 Faults planted in the restart logic
 -----------------------------------
 
-Each fault below was put into a copy of the RTL of commit 522e0fa and run
-with the twelve runs in the four-state simulator. That RTL also kept a
-request of a copy whose tile had not started into the next copy, which the
-last row took away; the term was then taken out of the design.
+Each fault below was put into a copy of the release 1.6 RTL and run with the
+twelve runs in the four-state simulator.
 
 ===========================================================  ============================================
 fault                                                        runs that fail
@@ -582,8 +580,11 @@ the copy before it still holds a request and its tile has not started. Worked
 through ingest's framing, the next ``of_first`` is taken at the earliest at the
 edge at which the tile of the one before starts, where the fault gives the same
 request, so no run reaches it and no sequence was found in which it shows.
-Release 1.6's ingest therefore replaces the copy's request at every
-``of_first``. This rests on that reading of the framing, not on a proof.
+The term that the fault takes away, which passes a request from a copy whose
+tile has not started to the next copy, therefore does no work under the
+present framing. It stays in release 1.6, whose layout was signed with it,
+and is listed as a weakness: a layout built without it (run record *Release
+1.6*, r18f and r18g) did not pass the trunk stage in the time left.
 
 Not covered
 ===========

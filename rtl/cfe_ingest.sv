@@ -125,14 +125,14 @@ module cfe_ingest
     end
   end
 
-  // the copy's reload request, used up by the start of its tile. a copy taken
-  // at the edge where the tile before it starts replaces the request that
-  // this start has just used.
+  // reload request of the copy: the snapshot's restart request, and one that
+  // an earlier copy still holds if its tile has not started. a start uses it
+  // up.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       restart_q <= 1'b0;
     end else if (snap_taken) begin
-      restart_q <= snap.restart;
+      restart_q <= snap.restart | (restart_q & ~start);
     end else if (start) begin
       restart_q <= 1'b0;
     end
