@@ -99,7 +99,7 @@ def coverage(centres, points, reach):
     return covered
 
 
-def plan(layout, reaches, sample_step, candidate_step, apart):
+def plan(layout, reaches, sample_step, candidate_step):
     # row points stand a sample step apart along every third row, so the
     # reach shrinks by half the diagonal between them
     reaches = dict(reaches)
@@ -149,8 +149,6 @@ def plan(layout, reaches, sample_step, candidate_step, apart):
         while (uncovered & part).any():
             wanted = uncovered & part
             gains = numpy.array([numpy.count_nonzero(wanted[covered]) for covered in covers])
-            for index in chosen:
-                gains[numpy.hypot(centres[:, 0] - centres[index, 0], centres[:, 1] - centres[index, 1]) < apart] = -1
             best = int(numpy.argmax(gains))
             chosen.append(best)
             uncovered[covers[best]] = False
@@ -193,9 +191,6 @@ def plan(layout, reaches, sample_step, candidate_step, apart):
                     need = numpy.zeros(total, dtype=bool)
                     need[bare] = True
                     for candidate in near:
-                        if any(math.dist(centres[candidate], centres[other]) < apart
-                               for other in chosen if other not in (removed, neighbour)):
-                            continue
                         if numpy.count_nonzero(need[covers[candidate]]) == len(bare):
                             counts[covers[candidate]] += 1
                             chosen.remove(removed)
@@ -221,17 +216,13 @@ def main():
     parser.add_argument("--row-reach", type=float, required=True)
     parser.add_argument("--sample-step", type=float, default=10.0)
     parser.add_argument("--candidate-step", type=float, default=10.0)
-    # centres closer than a 25 um square's diagonal could share the square
-    # that names their cluster
-    parser.add_argument("--apart", type=float, default=36.0)
     arguments = parser.parse_args()
     try:
         layout = read_layout(arguments.layout)
         units = layout["units"]
         reaches = {"register": arguments.register_reach * units, "pin": arguments.pin_reach * units,
                    "row": arguments.row_reach * units}
-        centres, counts = plan(layout, reaches, int(arguments.sample_step * units), int(arguments.candidate_step * units),
-                               arguments.apart * units)
+        centres, counts = plan(layout, reaches, int(arguments.sample_step * units), int(arguments.candidate_step * units))
     except (OSError, ValueError) as error:
         print(f"spare plan: {error}")
         return 1
