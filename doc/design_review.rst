@@ -871,3 +871,64 @@ found three serious faults and one minor one, folded into the plan as below.
      - the mapping report (one cluster); the trunk report on the changed
        layout
      - passes, r17: eight cells in cluster 29_61; trunk report 157 of 157 on the changed layout
+
+Release 1.6
+===========
+
+Release 1.5 is signed off, but three rules of *cfe interface* do not hold at
+its ports. Each needs a change of the RTL, so release 1.6 is built through the
+whole flow on release 1.2's footprint, as release 1.4 was, rather than made as
+a second metal-only change. It eases no requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 30 22 18
+
+   * - id
+     - reason
+     - amendment
+     - covered by
+     - result
+   * - A-9
+     - At the third rising edge after ``pix_rst_n`` asserts, ``run`` is low but
+       the record buffer, the fetch count and the pass controller are reset
+       only after that edge. The record unit's load and the image-store tag's
+       load did not include ``run``, so ``ev_data`` took a beat never offered
+       (with a beat taken at the second edge, or a header due at the third)
+       and ``is_tag`` a tag with no ``is_start``, while both must keep their
+       values through a reset.
+     - Both loads wait for ``run`` (``run & full_q & ~ev_valid_q`` and
+       ``run & start_next``). ``ev_data`` and ``is_tag`` are the only
+       pixel-clock outputs that keep their values through a reset.
+     - bench ``+test=reset_take`` (every beat position, a header loaded at
+       the third edge with no beat taken, and the tag with ``is_start`` due
+       at the third edge), which fails on release 1.5's RTL
+     - passes, r18: the run of ``+test=flag_resets,reset_take`` passes in sign-off's bench and gate-level runs; release 1.5's RTL fails it on all three cases
+   * - A-10
+     - The committed restart flag toggled on each restart commit, and ingest
+       reloaded the background when a tile's copy of it differed from the
+       tile started before. An even number of restart commits between two
+       tile starts left it as it was, so the reload that software asked for
+       was lost, and the masks and every feature of the next tiles rested on
+       the running background.
+     - A restart commit is a request that the configuration crossing keeps
+       until the hold register takes it, that the snapshot register keeps
+       until a tile's configuration copy takes it, and that the copy keeps
+       until a tile start uses it. A fabric reset drops a request that the
+       hold register has not taken, with its set.
+     - bench ``+test=restart`` (one to four restart commits before a tile,
+       waited for and in consecutive transfers, and a tile after with no
+       restart), the bench's own reference and the model on the new rule
+     - passes, r18: the run of ``+test=threshold,restart`` passes; release 1.5's RTL gives area 557 where 1,001 is due after two and four restart commits
+   * - A-11
+     - Ingest counted a beat as taken at an edge whenever ``of_ready`` was
+       high. With 511 beats received, a cycle of ``of_ready`` high and no
+       beat gave 512 and dropped ``of_ready``, and the next cycle raised it
+       again, so an object finder that presents beats only on alternate
+       cycles never got beat 511 taken and the tile never landed.
+     - The count adds the beat taken at the edge (``of_valid & of_ready``),
+       which keeps the bound of 512 beats. ``of_ready`` stays a register
+       output.
+     - bench ``+test=cadence`` (beats presented on even cycles, odd cycles
+       and one cycle in four, with a bounded wait)
+     - passes, r18: the run of ``+test=malformed,cadence`` passes, both tiles landing at every cadence; release 1.5's RTL lands none

@@ -7,8 +7,8 @@ the north and south edges. Column c holds the two banks of channel c, from
 west to east. The scripts that build the floorplan find every object by
 query (macros by master name, pins by port name) and take their sizes from
 the design at floorplan time, so the figures below follow the netlist.
-The figures of release 1.4 come from its signing run r16 (the build of
-commit a1592fa), beside release 1.2's where they differ.
+The figures of release 1.6 come from its signing run r18, beside release
+1.2's where they differ.
 
 Outline
 -------
@@ -34,10 +34,10 @@ counts the cells that way, so the utilization below compares with the
 target.
 
 ======================================= ===================== =====================
-Figure                                  Release 1.2           Release 1.4
+Figure                                  Release 1.2           Release 1.6
 ======================================= ===================== =====================
-Standard cells at scan size             413,971 um2           414,225 um2
-Flip-flops                              9,443                 9,451
+Standard cells at scan size             413,971 um2           414,596 um2
+Flip-flops                              9,443                 9,454
 Tap cells, estimated                    60,858 um2            60,918 um2
 Macros (8 x 683.1 x 416.54 um)          2,276,308 um2         2,276,308 um2
 Utilization on the core                 0.460                 0.4598
@@ -488,22 +488,25 @@ to avoid the npc.2 rule of the kit. The cells are FIXED, and the cells and
 tie nets are marked dont_touch, so that timing repair and buffering leave
 them alone.
 
-======================================= ================ ================
-Figure                                  Release 1.2      Release 1.4
-======================================= ================ ================
-Cells a cluster                         16               18
-Clusters                                64               61
-Spare cells                             1,024            1,098
-Share of the placed cells               2.6%             2.95%
-Farthest register                       144.8 um         146.5 um
-Farthest signal pin                     not bound        192.5 um
-Farthest row point                      not bound        292.6 um
-======================================= ================ ================
+======================================= ================ ================ ================
+Figure                                  Release 1.2      Release 1.4      Release 1.6
+======================================= ================ ================ ================
+Cells a cluster                         16               18               18
+Clusters                                64               61               66
+Spare cells                             1,024            1,098            1,188
+Share of the placed cells               2.6%             2.95%            3.16%
+Farthest register                       144.8 um         146.5 um         138.3 um
+Farthest signal pin                     not bound        192.5 um         192.5 um
+Farthest row point                      not bound        292.6 um         295.5 um
+======================================= ================ ================ ================
 
-The figures of release 1.4 come from the placed DEF of run r16, whose
-placement holds 37,221 cells (fill, decap and taps aside). The farthest row
-point lies at (544.6, 1459.3) um, at the north edge of the band between the
-western clusters, and the farthest signal pin is ``is_data[7]``.
+The figures of release 1.6 come from the placed DEF of run r18, whose
+placement holds 37,588 cells (fill, decap and taps aside). The farthest row
+point lies at (2574.6, 1459.3) um, at the north edge of the band, and the
+farthest signal pin is ``is_data[7]``. Two cluster centres that the plan puts
+in one 25 um naming square stop the spare stage with an error; release 1.6's
+plan has none, and a spacing rule that would prevent it changed the plan of
+release 1.6's netlist (run record *Release 1.6*, r18h).
 
 .. figure:: spare_cells.png
 

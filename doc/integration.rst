@@ -94,17 +94,18 @@ measured by sign-off with every macro counted at 5 mW and each met5 strap fed
 only at its two ends, 1 um inside them (``signoff/power_sources.toml``), as
 the chip's grid can reach it:
 
-.. figures of the layout of the run record "Release 1.4"
+.. figures of the layout of the run record "Release 1.6"
 
 ======  ==========  ============  ===================
 rail    drop        of 1.80 V     left to the chip
 ======  ==========  ============  ===================
-VDD     6.18 mV     0.343%        1.657%
-VSS     5.95 mV     0.330%        1.670%
+VDD     6.17 mV     0.343%        1.657%
+VSS     6.00 mV     0.333%        1.667%
 ======  ==========  ============  ===================
 
-The worst drop lies at ``u_sram_b1c2.u_macro``, in the south row near the
-middle of the straps, the farthest point from both ends. Fed along every
+The worst drop on ``VDD`` lies at ``u_sram_b1c2.u_macro``, in the south row
+near the middle of the straps, the farthest point from both ends, and on
+``VSS`` at the pixel clock's tree in the middle of the band. Fed along every
 strap instead, the same grid dropped 0.047% (the layout of the run record
 *First whole sign-off run*). The chip's own analysis should take in the
 block's straps from the points where it joins them; what is left above is
@@ -133,33 +134,34 @@ clocks at every corner, over the registers alone and with the 16 macro clock
 pins included. The chip's object finder, image store and event processor
 should clock their port registers at the block's mean register arrival of
 ``pix_clk``, because the block's port budgets count from it. The tree of
-release 1.4 was built anew, so its figures are not release 1.2's. The chip's
+release 1.6 was built anew, so its figures are not release 1.5's. The chip's
 clock balance, the timing of its interfaces to the block and its scan
-patterns must take release 1.4's figures and views: the insertion is 0.41 ns
-shorter at ss, and a block clock that moves by 0.1 ns uses up the input hold
+patterns must take release 1.6's figures and views: the insertion is 0.19 ns
+longer at ss, and a block clock that moves by 0.1 ns uses up the input hold
 margin, while the chains are stitched again by location, so their order and
 the patterns change. Only the footprint (die, pins, pin order and supply
 straps) stands as in release 1.2. The figures of the layout of the run
-record *Release 1.4*, with sign-off's own parasitics, are:
+record *Release 1.6*, with sign-off's own parasitics, are:
 
-.. figures of the layout of the run record "Release 1.4"
+.. figures of the layout of the run record "Release 1.6"
 
 =================================================================  =================  =================
-figure                                                             release 1.4        release 1.2
+figure                                                             release 1.6        release 1.5
 =================================================================  =================  =================
-``pix_clk`` arrival over every sink, ss aged, routed               2.400 to 2.851 ns  2.842 to 3.261 ns
-``pix_clk`` skew over every sink, ss aged, routed                  0.452 ns           0.418 ns
-``pix_clk`` arrival over every sink, tt, routed                    1.282 to 1.530 ns  1.502 to 1.741 ns
-``pix_clk`` arrival over every sink, ff, routed                    0.901 to 1.074 ns  1.048 to 1.208 ns
-``pix_clk`` mean register arrival, ss, sign-off                    2.351 ns           2.843 ns
-``pix_clk`` mean register arrival, tt, sign-off                    1.295 ns           1.549 ns
-``pix_clk`` mean register arrival, ff, sign-off                    0.899 ns           1.060 ns
-``fab_clk`` mean register arrival, ss, sign-off                    1.266 ns           1.187 ns
+``pix_clk`` arrival over every sink, ss aged, routed               2.722 to 3.044 ns  2.400 to 2.852 ns
+``pix_clk`` skew over every sink, ss aged, routed                  0.322 ns           0.452 ns
+``pix_clk`` arrival over every sink, tt, routed                    1.414 to 1.595 ns  1.282 to 1.530 ns
+``pix_clk`` arrival over every sink, ff, routed                    0.973 to 1.122 ns  0.901 to 1.074 ns
+``pix_clk`` mean register arrival, ss, sign-off                    2.613 ns           2.352 ns
+``pix_clk`` mean register arrival, tt, sign-off                    1.412 ns           1.295 ns
+``pix_clk`` mean register arrival, ff, sign-off                    0.977 ns           0.899 ns
+``fab_clk`` mean register arrival, ss, sign-off                    1.274 ns           1.266 ns
+clock slew at the registers, tt, sign-off                          131.1 ps           144.0 ps
 =================================================================  =================  =================
 
 Read back with a chip clock of zero insertion, as in the frame below, the
-hold check of ``of_valid`` into the block has +0.095 ns at ss, +0.017 ns at
-tt and -0.084 ns at ff, since the block's registers see the clock late by
+hold check of ``of_valid`` into the block has -0.571 ns at ss, -0.285 ns at
+tt and -0.280 ns at ff, since the block's registers see the clock late by
 their insertion. A neighbour clocked near the block's mean arrival has that
 margin back.
 
@@ -351,8 +353,8 @@ shift     1            1
 ========  ===========  =============
 
 Full scan has seven chains on ``pix_clk`` and one on ``fab_clk``, stitched by
-location. The 61 unused spare flops are on no chain. In the layout of the run
-record *Release 1.4*:
+location. The 66 unused spare flops are on no chain. In the layout of the run
+record *Release 1.6*:
 
 .. include:: integration_tables.inc
    :start-after: .. chain-table-start
@@ -400,14 +402,14 @@ Read-back
   ``FLOW_HOME`` in its environment. The ``grade.tcl`` and ``clock_trunk.tcl``
   that it writes must equal those of the hand-off byte for byte.
 
-In the hand-off of the layout of the run record *Release 1.4* every read
+In the hand-off of the layout of the run record *Release 1.6* every read
 passed, and all 726 figures agreed to 0.1 ps in every mode and corner. Its ss
-view gave +0.699 ns of setup and its ff view +0.136 ns of hold, as sign-off
-did. ``cfe.pg.v`` linked 477,251 cells with 1,813,580 supply pins, all on
-their nets, and its 148,815 port and connection lines equalled those of
-``cfe.v``, with 438,457 fill and tap cells besides. The pin table of the
-hand-off equals release 1.2's. ``make handoff`` took 5 min 25 s with
-``THREADS=4``. The frame's paths:
+view gave +0.487 ns of setup and its ff view +0.131 ns of hold, as sign-off
+did. ``cfe.pg.v`` linked 479,246 cells with 1,821,560 supply pins, all on
+their nets, and its 151,624 port and connection lines equalled those of
+``cfe.v``, with 439,137 fill and tap cells besides. The pin table of the
+hand-off equals release 1.2's. ``make handoff`` took 2 min 19 s at the
+default eight threads. The frame's paths:
 
 .. include:: integration_tables.inc
    :start-after: .. frame-table-start
@@ -453,7 +455,7 @@ Changes after release
 
 A functional change after release is made in the metal and via layers alone,
 on the block's spare cells, so that the chip keeps the block's released base
-masks. The block carries 61 clusters of spare cells (1,098 cells: four
+masks. The block carries 66 clusters of spare cells (1,188 cells: four
 buffers, gates, a scan flop, two antenna diodes and a tie cell each, named
 ``spare_<row>_<column>_<type>_<index>``), placed FIXED within 150 um of every
 register, 200 um of every signal pin and 300 um of every point of the rows
