@@ -31,8 +31,11 @@ sign-off's slack, electrical, clock, frozen and equivalence checks (r17a with
 its goals too); mapping r17b is that of 99d0f9f with the transfer register
 tapped in place of the read enable. Row r17e is the record of the change's figures, and row r17
 the signing run of release 1.5, which signs the rebuilt base and then the
-change; its figures are the change's. Every SRAM path figure is an
-estimate, since the macro has only a typical view.
+change; its figures are the change's. Rows r18a to r18i are builds of
+release 1.6 in the working tree on the way to cb7ee82 (r18i in a fresh
+clone), timed by sign-off's groups but bench, mutants, DRC and LVS, and row
+r18 is its signing run. Every SRAM path figure is an estimate, since the
+macro has only a typical view.
 
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
 run    commit    stage reached    WNS ns    TNS ns    hold ns    overflow  DRC    area um2     record
@@ -72,4 +75,14 @@ r17c   99d0f9f   change, timed    +0.698    0         +0.135     0         0    
 r17d   3db65b8   change, timed    +0.698    0         +0.135     0         0      n/r          ``r17_release_1_5.rst``
 r17e   cfb121b   change, part     +0.698    0         +0.135     0         0      497,577      ``r17_release_1_5.rst``
 r17    8a865ef   sign-off x2      +0.698    0         +0.135     0         0      497,577      ``r17_release_1_5.rst``
+r18a   41a8c65   sign-off, part   +0.072    0         -0.572     0         0      513,560      ``r18_release_1_6.rst``
+r18b   da5a1c0   clock tree       n/a       n/a       n/a        n/a       n/a    n/r          ``r18_release_1_6.rst``
+r18c   da5a1c0   clock tree       n/a       n/a       n/a        n/a       n/a    n/r          ``r18_release_1_6.rst``
+r18d   da5a1c0   sign-off, part   +0.484    0         +0.138     0         0      497,180      ``r18_release_1_6.rst``
+r18e   1311355   sign-off, part   +0.487    0         +0.131     0         0      497,019      ``r18_release_1_6.rst``
+r18f   eef6453   placement        n/a       n/a       n/a        n/a       n/a    n/r          ``r18_release_1_6.rst``
+r18g   8b9a1a0   clock trunk      n/a       n/a       n/a        n/a       n/a    n/r          ``r18_release_1_6.rst``
+r18h   cedd99a   sign-off, part   n/r       0         n/r        0         0      n/r          ``r18_release_1_6.rst``
+r18i   a504f1e   routed           n/r       n/r       n/r        n/r       n/r    n/r          ``r18_release_1_6.rst``
+r18    cb7ee82   sign-off         +0.487    0         +0.131     0         0      497,019      ``r18_release_1_6.rst``
 =====  ========  ===============  ========  ========  =========  ========  =====  ===========  ==============================
