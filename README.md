@@ -58,6 +58,9 @@ the tree and run at commit 9be67f7 (`eco/`, `flow/eco_*`,
 - CI (`.ci/run` with an empty HOME, four threads, in a clean clone of
   commit cb7ee82) passed in 21 min 14 s while the signing run used the other
   cores.
+- Commits after cb7ee82 change only documents and records (the review table,
+  floorplan and integration notes with the hand-off's tables, the run record
+  and this README); no source, script or setting.
 
 The table gives release 1.6's figures (signing run r18, build of commit
 cb7ee82) beside release 1.5's (run r17).
