@@ -481,23 +481,22 @@ fabric reset rows of *Where requests meet*) discards the request with it.
 
 ``STATUS[15:8]``, ``STATUS[17]``, ``TILES`` and ``DROPS`` come from the pixel
 side through the status snapshot and lag it by at most 16 fabric-clock cycles
-in steady operation.
-A pixel reset cuts the status handshake, which the fabric side abandons and
-restarts after 256 of its cycles, so after a pixel reset these fields can keep
-their old values for up to 300 fabric-clock cycles before they read the pixel
-side's reset values. After a fabric reset the fabric side waits 16 of its
-cycles before it requests status, so these fields read zero in every transfer
-whose address phase is taken at one of the first 20 rising edges of ``fab_clk``
-after the release, and zero until the first status capture, which comes within
-32 fabric-clock cycles of the release while the pixel side is out of reset. ``STATUS[16]`` falls a few pixel-clock cycles before the
+in steady operation. A pixel reset cuts the status handshake, which the fabric
+side abandons and restarts after 256 of its cycles, so after a pixel reset
+these fields can keep their old values for up to 300 fabric-clock cycles before
+they read the pixel side's reset values. After a fabric reset the fabric side
+waits 16 of its cycles before it requests status, so these fields read zero in
+every transfer whose address phase is taken at one of the first 20 rising edges
+of ``fab_clk`` after the release, and zero until the first status capture,
+which comes within 32 fabric-clock cycles of the release while the pixel side
+is out of reset. ``STATUS[16]`` falls a few pixel-clock cycles before the
 snapshot is taken, and ``STATUS[15:8]`` equal to ``STATUS[7:0]`` with
 ``STATUS[17]`` set and ``STATUS[16]`` clear shows that the pixel side holds the
 committed set.
 
-A fabric reset returns every register and the committed set to the reset
-values of the table and the committed sequence number to 0, and sets
-``STATUS[16]``. The pixel side then requests the defaults as a
-new snapshot.
+A fabric reset returns every register and the committed set to the reset values
+of the table and the committed sequence number to 0, and sets ``STATUS[16]``.
+The pixel side then requests the defaults as a new snapshot.
 
 Where requests meet
 ===================
