@@ -57,7 +57,8 @@ the tree and run at commit 9be67f7 (`eco/`, `flow/eco_*`,
   integration-tables` wrote the integration notes' tables from it.
 - CI (`.ci/run` with an empty HOME, four threads, in a clean clone of
   commit cb7ee82) passed in 21 min 14 s while the signing run used the other
-  cores.
+  cores, and again in a clean clone of 568092b, after the records, in 18 min
+  5 s.
 - Commits after cb7ee82 change only documents and records (the review table,
   floorplan and integration notes with the hand-off's tables, the run record
   and this README); no source, script or setting.
